@@ -1,0 +1,81 @@
+{
+  "top": "dmu",
+  "files": [
+    "rtl/dmu_pkg.sv",
+    "rtl/dmu_clock_gate.sv",
+    "rtl/dmu_reset_sync.sv",
+    "rtl/dmu_sync.sv",
+    "rtl/dmu_multiples.sv",
+    "rtl/dmu_decimal_adder.sv",
+    "rtl/dmu_accumulator.sv",
+    "rtl/dmu_table.sv",
+    "rtl/dmu_lane.sv",
+    "rtl/dmu_front.sv",
+    "rtl/dmu_order_queue.sv",
+    "rtl/dmu_collector.sv",
+    "rtl/dmu_counters.sv",
+    "rtl/dmu_ring.sv",
+    "rtl/dmu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dmu_tb",
+    "files": [
+      "tb/dmu_model_pkg.sv",
+      "tb/dmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/dmu_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design of Optimized Conditional Speculative Decimal Adders"
+    ]
+  }
+}
