@@ -10,6 +10,8 @@
     "rtl/dmu_accumulator.sv",
     "rtl/dmu_table.sv",
     "rtl/dmu_lane.sv",
+    "rtl/dmu_unpack.sv",
+    "rtl/dmu_credit.sv",
     "rtl/dmu_front.sv",
     "rtl/dmu_order_queue.sv",
     "rtl/dmu_collector.sv",
