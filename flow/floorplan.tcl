@@ -1,0 +1,101 @@
+# Outline, register file macros, rows, taps and pins
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Outline
+initialize_floorplan -site $site_name -rows $core_rows -sites $core_sites -core_space 0
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Lane columns
+# West to east: lane 0, lane 1, the centre column, lane 2, lane 3.
+set lane_width [expr {($core_width - $centre_width) / 4.0}]
+proc lane_left {lane} {
+  global core_left lane_width centre_width
+  set left [expr {$core_left + $lane * $lane_width}]
+  if {$lane >= 2} {
+    set left [expr {$left + $centre_width}]
+  }
+  return $left
+}
+
+# Register file macros
+# Each lane's pair stands back to back on the lane's centre line, flush with the north edge.
+# The low half keeps its pins to the west, the high half is mirrored to face east.
+set macro_width 0
+set macro_height 0
+set lane_macros [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $macro_master} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {lane\D*(\d+)} $name -> lane]} {
+    error "no lane index in macro name $name"
+  }
+  if {[regexp -nocase {high} $name]} {
+    set half high
+  } elseif {[regexp -nocase {low} $name]} {
+    set half low
+  } else {
+    error "macro $name is neither the low nor the high half"
+  }
+  if {[dict exists $lane_macros $lane $half]} {
+    error "two $half macros in lane $lane"
+  }
+  dict set lane_macros $lane $half $inst
+  set macro_width [expr {double([$master getWidth]) / $dbu}]
+  set macro_height [expr {double([$master getHeight]) / $dbu}]
+}
+if {[dict size $lane_macros] != 4} {
+  error "expected macros in 4 lanes, found [dict size $lane_macros]"
+}
+
+# The macro pins are on M4 at a 0.096 um pitch from the macro's edge, so the macro's bottom
+# edge goes on a multiple of the M4 track pitch, the nearest one below the north edge.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_pitch [expr {double([lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]) / $dbu}]
+set macro_bottom [expr {floor(($core_top - $macro_height) / $m4_pitch + 1e-6) * $m4_pitch}]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+
+foreach lane [lsort -integer [dict keys $lane_macros]] {
+  set centre [expr {[lane_left $lane] + $lane_width / 2.0}]
+  set low_left [expr {floor(($centre - $macro_width) / $site_width) * $site_width}]
+  set high_left [expr {$low_left + $macro_width}]
+  place_macro -macro_name [[dict get $lane_macros $lane low] getName] \
+    -location [list $low_left $macro_bottom] -orientation R0 -exact
+  place_macro -macro_name [[dict get $lane_macros $lane high] getName] \
+    -location [list $high_left $macro_bottom] -orientation MY -exact
+  puts [format "lane %d: macros at x %.3f and %.3f, y %.3f" $lane $low_left $high_left $macro_bottom]
+}
+
+# Rows and taps
+# Rows are cut around the macros with the pin-side halo. The rows beside each pair stay, for
+# the hold buffers of the macro inputs.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_pin_side -halo_width_y $macro_halo_south
+
+# Request pins
+# North edge between the halos of the two inner macros, above the centre column
+set request_left [expr {[[[dict get $lane_macros 1 high] getBBox] xMax] / double($dbu) + $macro_halo_pin_side}]
+set request_right [expr {[[[dict get $lane_macros 2 low] getBBox] xMin] / double($dbu) - $macro_halo_pin_side}]
+set_io_pin_constraint -pin_names {req_*} -region top:$request_left-$request_right
+
+# Result pins
+# Middle of the south edge
+set core_middle [expr {$core_left + $core_width / 2.0}]
+set result_left [expr {$core_middle - $result_pin_span / 2.0}]
+set result_right [expr {$core_middle + $result_pin_span / 2.0}]
+set_io_pin_constraint -pin_names {res_*} -region bottom:$result_left-$result_right
+
+# Clocks, resets, ring and scan
+set_io_pin_constraint -pin_names {clk rst_n ring_* scan_*} -region left:*
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage 2_1_floorplan
