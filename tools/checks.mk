@@ -1,0 +1,194 @@
+# Project checks: scan shift, four-state reset, SLVT share, clock skew, accumulate loop
+
+BUILD ?= build
+PYTHON ?= python3
+POPPY ?= poppy
+OPENROAD ?= openroad
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 900
+CHECKS_DIR = $(BUILD)/checks
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Kit views
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(CHECK_PLATFORM)/lef/fakeregfile_64x64.lef
+check_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) \
+               $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+             $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+CHECK_KIT_MODELS = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CHECK_OWN_MODELS = models/ICGx1_ASAP7_75t_L.sv models/fakeregfile_64x64.sv
+CHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Run-time cell models, never committed
+CHECK_CELLS = $(CHECKS_DIR)/cells.v
+
+$(CHECK_CELLS): scripts/cell_models.py $(CHECK_OWN_MODELS)
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/cell_models.py --out $@ $(addprefix --own ,$(CHECK_OWN_MODELS)) \
+	  $(addprefix --lef ,$(filter %_L_1x_220121a.lef %_SL_1x_220121a.lef,$(CHECK_LEFS))) $(CHECK_KIT_MODELS)
+
+# Netlist of a DEF
+$(CHECKS_DIR)/%.v: $(BUILD)/layout/%.def scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	CHECK_LEFS="$(CHECK_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	  $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/write_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+
+# Scan shift
+# The stitched netlist of the last layout stage by default.
+SCAN_STAGE ?= 3_3_place_detail
+SCAN_NETLIST ?= $(CHECKS_DIR)/$(SCAN_STAGE).v
+SCAN_DIR = $(CHECKS_DIR)/scan
+
+# Shifts every chain of netlist $(1), logs to $(2).log and compares with the traced chains
+define scan_shift
+	@mkdir -p $(SCAN_DIR)
+	timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --timescale 1ns/1ps --top scan_shift_tb \
+	  $(CHECK_CELLS) $(CHECK_OWN_MODELS) $(1) tests/scan/scan_shift_tb.sv > $(2).log 2>&1 || \
+	  (status=$$?; tail -20 $(2).log; echo "FAIL shift simulation ended with status $$status"; false)
+	$(PYTHON) scripts/scan_chains.py --netlist $(1) $(addprefix --lef ,$(CHECK_LEFS)) --log $(2).log --report $(2).txt
+endef
+
+.PHONY: scan-shift scan-shift-fails
+scan-shift: $(SCAN_NETLIST) $(CHECK_CELLS)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/shift)
+
+# Must fail on a copy with one link broken and on a copy with two SI pins swapped
+scan-shift-fails: $(SCAN_NETLIST) $(CHECK_CELLS)
+	@mkdir -p $(SCAN_DIR)
+	@for fault in break swap; do \
+	  $(PYTHON) tests/scan/plant_fault.py $$fault $(SCAN_NETLIST) $(SCAN_DIR)/$$fault.v || exit 1; \
+	  if $(CHECK_MAKE) scan-shift SCAN_NETLIST=$(SCAN_DIR)/$$fault.v > $(SCAN_DIR)/$$fault.out 2>&1; then \
+	    echo "scan-shift passed a netlist with a $$fault fault"; exit 1; \
+	  fi; \
+	  grep '^FAIL\|SCAN FAIL' $(SCAN_DIR)/$$fault.out || { tail -5 $(SCAN_DIR)/$$fault.out; exit 1; }; \
+	done
+
+# Four-state reset check
+# Runs from the unknown state with each reset first, on the RTL and on the synthesized netlist.
+# The RTL's assertions are left out: before the first reset their disable condition is unknown
+# too, so they fire on the unknown start rather than on a fault.
+XCHECK_NETLIST ?= $(BUILD)/synth/dmu.v
+XCHECK_DIR = $(CHECKS_DIR)/xcheck
+XCHECK_ORDERS = ring core
+
+# Runs the bench on sources $(1) with reset order $(2) and options $(4), logging to $(3)
+xcheck_run = timeout $(CHECK_TIMEOUT) $(POPPY) sim $(4) --threads $(CHECK_THREADS) --timescale 1ns/1ps --top xcheck_tb $(1) tests/xcheck/xcheck_tb.sv +first=$(2) > $(3) 2>&1 && grep -q '^XCHECK PASS' $(3) && ! grep -q 'XCHECK FAIL' $(3)
+
+.PHONY: xcheck xcheck-fails
+xcheck: $(CHECK_CELLS) $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	@failed=0; \
+	for order in $(XCHECK_ORDERS); do \
+	  if $(call xcheck_run,$(CHECK_OWN_MODELS) $(CHECK_RTL),$$order,$(XCHECK_DIR)/rtl_$$order.log,--no-assert); then \
+	    echo "PASS xcheck rtl, $$order reset first"; \
+	  else \
+	    echo "FAIL xcheck rtl, $$order reset first"; grep -m 20 'XCHECK FAIL\|failed in\|error' $(XCHECK_DIR)/rtl_$$order.log || tail -5 $(XCHECK_DIR)/rtl_$$order.log; failed=1; \
+	  fi; \
+	  if $(call xcheck_run,$(CHECK_CELLS) $(CHECK_OWN_MODELS) $(XCHECK_NETLIST),$$order,$(XCHECK_DIR)/netlist_$$order.log,-nospecify); then \
+	    echo "PASS xcheck netlist, $$order reset first"; \
+	  else \
+	    echo "FAIL xcheck netlist, $$order reset first"; grep -m 20 'XCHECK FAIL\|failed in\|error' $(XCHECK_DIR)/netlist_$$order.log || tail -5 $(XCHECK_DIR)/netlist_$$order.log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Must fail on a copy of the RTL whose result valid register has lost its reset
+XCHECK_FAULT_RTL = $(XCHECK_DIR)/fault/dmu_collector.sv
+
+xcheck-fails:
+	@mkdir -p $(dir $(XCHECK_FAULT_RTL))
+	sed 's/output_valid <= 1.b0;/output_valid <= output_valid;/' rtl/dmu_collector.sv > $(XCHECK_FAULT_RTL)
+	@! cmp -s rtl/dmu_collector.sv $(XCHECK_FAULT_RTL) || (echo "fault not planted"; false)
+	@if $(call xcheck_run,$(CHECK_OWN_MODELS) $(patsubst rtl/dmu_collector.sv,$(XCHECK_FAULT_RTL),$(CHECK_RTL)),ring,$(XCHECK_DIR)/fault.log,--no-assert); then \
+	  echo "xcheck passed an RTL without the result valid reset"; false; \
+	else \
+	  grep 'XCHECK FAIL' $(XCHECK_DIR)/fault.log; grep -q 'res_valid is' $(XCHECK_DIR)/fault.log; \
+	fi
+
+# SLVT share
+VT_DEF ?= $(BUILD)/layout/3_3_place_detail.def
+VT_LIMIT ?= 25
+
+.PHONY: check-vt check-vt-fails
+check-vt:
+	$(PYTHON) scripts/check_vt.py --limit $(VT_LIMIT) $(VT_DEF)
+
+# Must fail at a limit of 0% and on a copy in which every logic cell became SLVT
+check-vt-fails:
+	@mkdir -p $(CHECKS_DIR)/vt
+	@if $(PYTHON) scripts/check_vt.py --limit 0 $(VT_DEF); then echo "check-vt passed at a limit of 0%"; false; fi
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- \S+ [A-Z][A-Za-z0-9]*x\S*)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(VT_DEF) > $(CHECKS_DIR)/vt/all_slvt.def
+	@if $(PYTHON) scripts/check_vt.py --limit $(VT_LIMIT) $(CHECKS_DIR)/vt/all_slvt.def; then echo "check-vt passed an all-SLVT copy"; false; fi
+
+# Timing sessions, one corner each
+TIMING_SDC ?= constraints/func.sdc
+
+# Runs Tcl script $(1) on DEF $(2) with SPEF $(3) at corner $(4), logging to $(5), with more
+# variables $(6)
+define timing_run
+	@mkdir -p $(dir $(5))
+	@CHECK_LEFS="$(CHECK_LEFS)" TIMING_LIBS="$(call check_libs,$(4))" TIMING_DEF=$(2) TIMING_SPEF=$(3) \
+	  TIMING_CORNER=$(4) TIMING_SDC=$(TIMING_SDC) TIMING_RC=$(CHECK_PLATFORM)/setRC.tcl $(6) \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit $(1) > $(5) 2>&1; \
+	status=$$?; grep -v '^\[\(INFO\|WARNING\)' $(5); exit $$status
+endef
+
+# Clock skew at the port registers and register file pins
+CLOCK_DEF ?= $(BUILD)/layout/3_3_place_detail.def
+CLOCK_SPEF ?=
+CLOCK_CORNERS ?= SS FF
+
+.PHONY: check-clock check-clock-fails
+check-clock:
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  $(CHECK_MAKE) clock-corner CLOCK_CORNER=$$corner || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: clock-corner
+clock-corner:
+	$(call timing_run,scripts/check_clock.tcl,$(CLOCK_DEF),$(CLOCK_SPEF),$(CLOCK_CORNER),$(CHECKS_DIR)/clock/$(CLOCK_CORNER).log)
+
+# Must fail on the placed design, which has no clock tree
+check-clock-fails:
+	@if $(CHECK_MAKE) clock-corner CLOCK_CORNER=SS CLOCK_DEF=$(BUILD)/layout/3_3_place_detail.def CLOCK_SPEF= \
+	  > $(CHECKS_DIR)/clock_fails.out 2>&1; then \
+	  echo "check-clock passed a design without a clock tree"; false; \
+	fi
+	grep '^FAIL no clock tree' $(CHECKS_DIR)/clock_fails.out
+
+# Accumulate loop report
+LOOP_DEF ?= $(BUILD)/layout/3_3_place_detail.def
+LOOP_SPEF ?=
+LOOP_LANES ?= 4
+LOOP_REPORT ?= $(BUILD)/reports/loop_report.txt
+LOOP_DIR = $(CHECKS_DIR)/loop
+
+.PHONY: loop-report loop-report-fails loop-corner
+loop-report:
+	$(CHECK_MAKE) loop-corner LOOP_CORNER=SS
+	$(CHECK_MAKE) loop-corner LOOP_CORNER=FF
+	@mkdir -p $(dir $(LOOP_REPORT))
+	@{ echo "# Accumulate loop of each lane, worst setup and hold slack in ps"; \
+	  grep -h '^#' $(LOOP_DIR)/SS.txt $(LOOP_DIR)/FF.txt; \
+	  printf '%-4s %-27s %-6s %8s %8s  %s\n' lane path corner setup hold "setup path | hold path"; \
+	  grep -hv '^#' $(LOOP_DIR)/SS.txt $(LOOP_DIR)/FF.txt | sort -s -n -k1,1; } > $(LOOP_REPORT)
+	@cat $(LOOP_REPORT)
+
+loop-corner:
+	$(call timing_run,scripts/loop_report.tcl,$(LOOP_DEF),$(LOOP_SPEF),$(LOOP_CORNER),$(LOOP_DIR)/$(LOOP_CORNER).log,LOOP_LANES=$(LOOP_LANES) LOOP_ROWS=$(LOOP_DIR)/$(LOOP_CORNER).txt)
+
+# Must fail on a copy in which lane 3 has no accumulator registers
+loop-report-fails:
+	@mkdir -p $(LOOP_DIR)
+	sed 's/g_lane\\\[3\\\]\.u_lane\.u_accumulator\./g_lane\\[3\\].u_lane.lost_accumulator./g' $(LOOP_DEF) > $(LOOP_DIR)/lane3_lost.def
+	@if $(CHECK_MAKE) loop-corner LOOP_CORNER=SS LOOP_DEF=$(LOOP_DIR)/lane3_lost.def LOOP_SPEF= \
+	  > $(LOOP_DIR)/fails.out 2>&1; then \
+	  echo "loop-report passed a design without lane 3's accumulator"; false; \
+	fi
+	grep '^FAIL lane 3' $(LOOP_DIR)/fails.out
