@@ -35,6 +35,7 @@ module dmu_collector
   logic                            negative_next;
   logic                            zero_next;
   logic                            output_clk;
+  logic                            output_enable;
   logic                            output_valid;
   logic [4*PRODUCT_DIGITS-1:0]     output_digits;
   logic                            output_negative;
@@ -72,9 +73,12 @@ module dmu_collector
     end
   end
 
+  // The flags are control outputs, so the reset clears them through the same gate
+  assign output_enable = load | ~rst_sync_n;
+
   dmu_clock_gate u_output_gate (
     .clk(clk),
-    .enable(load),
+    .enable(output_enable),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
@@ -82,9 +86,17 @@ module dmu_collector
   always_ff @(posedge output_clk) begin
     output_digits <= digits_next;
     output_negative <= negative_next;
-    res_zero <= zero_next;
-    res_exception <= head_exception;
     res_tag <= head_tag;
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_sync_n) begin
+      res_zero <= 1'b0;
+      res_exception <= 1'b0;
+    end else begin
+      res_zero <= zero_next;
+      res_exception <= head_exception;
+    end
   end
 
   // Sign C or D, and an all-zero product for an exception
