@@ -51,11 +51,23 @@
       "tb/dmu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/dmu_products.memh"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=operands +seed=3",
+      "+test=backpressure_f1 +seed=4",
+      "+test=enables_f2 +seed=5",
+      "+test=lanes_f3 +seed=6",
+      "+test=spacing_f4 +seed=7",
+      "+test=reset_f5 +seed=8",
+      "+test=ring_reset_f7 +seed=9",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
