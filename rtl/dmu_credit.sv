@@ -1,7 +1,7 @@
 // Lane credits, lane pick and the request ready register.
 // Each lane's free slots and builder spacing are counted here, together with the free order-queue
 // entries, all charged when a request is accepted. The ready register and the picked lane are set one
-// cycle ahead, so they also treat the request that may be accepted at the coming edge as taken.
+// cycle ahead for both outcomes of the coming edge, and the request handshake selects between them.
 // The picked lane travels with the request, so a change of the lane enables steers only later requests.
 module dmu_credit
   import dmu_pkg::*;
@@ -10,6 +10,7 @@ module dmu_credit
   input  logic                 rst_sync_n,
   input  logic [LANES-1:0]     lane_enable,
   input  logic [LANES-1:0]     slot_release,
+  input  logic                 incoming,
   input  logic                 accepted,
   input  logic [LANE_BITS-1:0] accepted_lane,
   input  logic                 returned,
@@ -34,12 +35,15 @@ module dmu_credit
   logic [QUEUE_BITS:0]        queue_free_next;
   logic [LANES-1:0]           taken;
   logic [LANES-1:0]           given_back;
-  logic [LANES-1:0]           pending;
-  logic [LANES-1:0]           eligible;
+  logic [LANES-1:0]           eligible_idle;
+  logic [LANES-1:0]           eligible_busy;
+  logic [LANES-1:0]           eligible_from;
   logic [LANES-1:0]           eligible_after;
-  logic [LANE_BITS-1:0]       search_base;
-  logic                       pending_any;
-  logic                       queue_ok;
+  logic [LANE_BITS-1:0]       start_lane;
+  logic                       ready_idle;
+  logic                       ready_busy;
+  logic [LANE_BITS-1:0]       pick_idle;
+  logic [LANE_BITS-1:0]       pick_busy;
   logic                       ready_next;
   logic [LANE_BITS-1:0]       pick_next;
 
@@ -54,14 +58,10 @@ module dmu_credit
     end
   end
 
-  // A request that may be accepted at the coming edge
-  assign pending_any = ready & rst_sync_n;
-
   // Per-lane slots and builder spacing
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign taken[lane] = accepted & (accepted_lane == LANE_BITS'(lane));
     assign given_back[lane] = returned & (returned_lane == LANE_BITS'(lane));
-    assign pending[lane] = pending_any & (pick_lane == LANE_BITS'(lane));
 
     always_comb begin
       free_slots_next[lane] = free_slots[lane] - SLOT_COUNT_BITS'(taken[lane]);
@@ -92,7 +92,9 @@ module dmu_credit
       builder_wait[lane] <= builder_wait_next[lane];
     end
 
-    assign eligible[lane] = lane_enable[lane] & (free_slots_next[lane] != '0) & (builder_wait_next[lane] == '0) & ~pending[lane];
+    // Busy: the picked lane takes a request at the coming edge and is not free for the next one
+    assign eligible_idle[lane] = lane_enable[lane] & (free_slots_next[lane] != '0) & (builder_wait_next[lane] == '0);
+    assign eligible_busy[lane] = eligible_idle[lane] & (pick_lane != LANE_BITS'(lane));
   end
 
   // Order queue entries
@@ -108,33 +110,52 @@ module dmu_credit
     queue_free <= queue_free_next;
   end
 
-  assign queue_ok = queue_free_next > (QUEUE_BITS + 1)'(pending_any);
+  assign ready_idle = (|eligible_idle) & (queue_free_next != '0);
+  assign ready_busy = (|eligible_busy) & (queue_free_next > (QUEUE_BITS + 1)'(1));
 
-  // Round-robin pick, starting after the last picked lane
+  // Round-robin pick
+  // Without a request the picked lane stays while it is eligible; after one the search starts past it.
   // The search starts from lane 0 in reset, so the pick is known at release.
-  assign search_base = rst_sync_n ? pick_lane : LANE_BITS'(LANES - 1);
+  assign start_lane = rst_sync_n ? pick_lane : '0;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      eligible_after[lane] = eligible[lane] & (LANE_BITS'(lane) > search_base);
+      eligible_from[lane] = eligible_idle[lane] & (LANE_BITS'(lane) >= start_lane);
+      eligible_after[lane] = eligible_busy[lane] & (LANE_BITS'(lane) > pick_lane);
     end
   end
 
   always_comb begin
-    pick_next = rst_sync_n ? pick_lane : LANE_BITS'(0);
+    pick_idle = start_lane;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (eligible[lane]) begin
-        pick_next = LANE_BITS'(lane);
+      if (eligible_idle[lane]) begin
+        pick_idle = LANE_BITS'(lane);
+      end
+    end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (eligible_from[lane]) begin
+        pick_idle = LANE_BITS'(lane);
+      end
+    end
+  end
+
+  always_comb begin
+    pick_busy = pick_lane;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (eligible_busy[lane]) begin
+        pick_busy = LANE_BITS'(lane);
       end
     end
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (eligible_after[lane]) begin
-        pick_next = LANE_BITS'(lane);
+        pick_busy = LANE_BITS'(lane);
       end
     end
   end
 
-  assign ready_next = (|eligible) & queue_ok;
+  // Outcome of the coming edge
+  assign ready_next = incoming ? ready_busy : ready_idle;
+  assign pick_next = incoming ? pick_busy : pick_idle;
 
   always_ff @(posedge clk) begin
     ready <= ready_next;

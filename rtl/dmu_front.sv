@@ -60,6 +60,7 @@ module dmu_front
     .rst_sync_n(rst_sync_n),
     .lane_enable(lane_enable),
     .slot_release(slot_release),
+    .incoming(accept),
     .accepted(request_valid),
     .accepted_lane(request_lane),
     .returned(unpack_valid & unpack_exception),
