@@ -5,6 +5,7 @@ BUILD := build
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/checks.mk
 
 .DELETE_ON_ERROR:
 
@@ -16,9 +17,13 @@ LAYOUT_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
               $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
               $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
               $(KIT_LEF)/fakeregfile_64x64.lef
-LAYOUT_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
-                $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+# Standard cells of one corner in LVT and SLVT; the register file has a single view for both
+corner_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)) \
+                $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
               $(KIT_LIB)/fakeregfile_64x64.lib
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
+LAYOUT_LIBS = $(SLOW_LIBS) $(FAST_LIBS)
 
 # Layout inputs
 LAYOUT_DIR := $(BUILD)/layout
@@ -32,7 +37,9 @@ export TOP
 export NETLIST = $(LAYOUT_NETLIST)
 export SDC = $(LAYOUT_SDC)
 export LEF_FILES = $(LAYOUT_LEFS)
-export LIB_FILES = $(LAYOUT_LIBS)
+export LIB_FILES = $(SLOW_LIBS)
+export SLOW_LIB_FILES = $(SLOW_LIBS)
+export FAST_LIB_FILES = $(FAST_LIBS)
 
 # Content stamps
 # A stamp is rewritten only when its file's content changes, so a stage reruns only when
@@ -73,16 +80,35 @@ $(LAYOUT_DIR)/3_1_place_global.odb: $(call hashes,flow/global_place.tcl $(LAYOUT
 $(LAYOUT_DIR)/3_2_scan_stitch.odb: $(call hashes,flow/scan_stitch.tcl $(LAYOUT_DIR)/3_1_place_global.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/scan_stitch.tcl,3_2_scan_stitch)
 
-$(LAYOUT_DIR)/3_3_place_detail.odb: $(call hashes,flow/detail_place.tcl $(LAYOUT_DIR)/3_2_scan_stitch.odb) $(STAGE_INPUTS)
+$(LAYOUT_DIR)/3_3_place_detail.odb: $(call hashes,flow/detail_place.tcl flow/reports.tcl $(LAYOUT_DIR)/3_2_scan_stitch.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/detail_place.tcl,3_3_place_detail)
 
-.PHONY: floorplan grid scan_swap place_global scan_stitch place
+$(LAYOUT_DIR)/4_1_cts.odb: $(call hashes,flow/clock_tree.tcl flow/reports.tcl $(LAYOUT_DIR)/3_3_place_detail.odb) $(STAGE_INPUTS)
+	$(call run_stage,flow/clock_tree.tcl,4_1_cts)
+
+$(LAYOUT_DIR)/4_2_cts_repair.odb: $(call hashes,flow/cts_repair.tcl flow/reports.tcl $(LAYOUT_DIR)/4_1_cts.odb) $(STAGE_INPUTS)
+	$(call run_stage,flow/cts_repair.tcl,4_2_cts_repair)
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(call hashes,flow/global_route.tcl flow/reports.tcl $(LAYOUT_DIR)/4_2_cts_repair.odb) $(STAGE_INPUTS)
+	$(call run_stage,flow/global_route.tcl,5_1_grt)
+
+$(LAYOUT_DIR)/5_2_route.odb: $(call hashes,flow/detail_route.tcl flow/reports.tcl $(LAYOUT_DIR)/5_1_grt.odb) $(STAGE_INPUTS)
+	$(call run_stage,flow/detail_route.tcl,5_2_route)
+
+$(LAYOUT_DIR)/6_final.odb: $(call hashes,flow/final.tcl flow/reports.tcl $(LAYOUT_DIR)/5_2_route.odb) $(STAGE_INPUTS)
+	$(call run_stage,flow/final.tcl,6_final)
+
+.PHONY: floorplan grid scan_swap place_global scan_stitch place cts grt route final
 floorplan: $(LAYOUT_DIR)/2_1_floorplan.odb
 grid: $(LAYOUT_DIR)/2_2_grid.odb
 scan_swap: $(LAYOUT_DIR)/2_3_scan_swap.odb
 place_global: $(LAYOUT_DIR)/3_1_place_global.odb
 scan_stitch: $(LAYOUT_DIR)/3_2_scan_stitch.odb
 place: $(LAYOUT_DIR)/3_3_place_detail.odb
+cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
+grt: $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
 
 # Floorplan and scan targets
 CHECK_DIR := $(LAYOUT_DIR)/check
@@ -108,14 +134,80 @@ check-floorplan-fails: $(LAYOUT_DIR)/3_3_place_detail.odb
 	  grep -q '^FAIL.*orientation' $(CHECK_DIR)/flipped_macro.log; \
 	fi
 
-# Placed layout picture
-LAYOUT_IMAGE := doc/images/dmu_placed.png
+# Final GDS
+# The routed DEF merged with the kit's cell layouts. The register file has no layout in the
+# kit, so it stays an empty cell of its name.
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_EMPTY_CELLS = fakeregfile_64x64
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: layout-image
+.PHONY: gds
+gds: $(LAYOUT_DIR)/6_final.gds
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/6_final.def --tech $(KIT_LAYER_TECH) \
+	  --lef $(LAYOUT_LEFS) --cells $(KIT_GDS) --empty '$(GDS_EMPTY_CELLS)' --top $(TOP) \
+	  --output $@ > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/6_final_gds.log; rm -f $@; false)
+	@tail -1 $(LAYOUT_DIR)/logs/6_final_gds.log
+
+# Hand-off views
+# Each timing model comes from a session with its corner alone, since with both loaded the
+# fast model took the slow clock-to-output. The models are written from constraints without
+# the input drivers, whose delay would otherwise go into every arc.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_SDC_DIR := $(VIEWS_DIR)/constraints
+VIEW_RUN = VIEW_DIR=$(VIEWS_DIR) $(LAYOUT_RUN)
+VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
+        $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).v
+
+.PHONY: views
+views: $(VIEWS)
+
+$(VIEWS_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS_SDC_DIR)
+	for file in constraints/*.sdc; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEWS_SDC_DIR)/$$(basename $$file); done
+
+$(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEW_RUN) flow/abstract.tcl > $(LAYOUT_DIR)/logs/view_abstract.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_abstract.log; false)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/6_final.odb flow/timing_model.tcl $(VIEWS_SDC_DIR)/func.sdc
+	LAYOUT_CORNERS=$* SDC=$(VIEWS_SDC_DIR)/func.sdc $(VIEW_RUN) flow/timing_model.tcl \
+	  > $(LAYOUT_DIR)/logs/view_timing_$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_timing_$*.log; false)
+
+$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc &: $(LAYOUT_DIR)/6_final.odb flow/parasitics.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	LAYOUT_CORNERS=slow SDC=constraints/func.sdc $(VIEW_RUN) flow/parasitics.tcl \
+	  > $(LAYOUT_DIR)/logs/view_parasitics.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_parasitics.log; false)
+
+$(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/6_final.v $@
+
+# Layout pictures
+# The placed picture shows cells, macros and pins. The routed one shows the macros and the
+# two upper signal layers; at that width the cells are not drawn, and the lower layers would
+# take the file over 300 KB.
+LAYOUT_IMAGE := doc/images/dmu_placed.png
+ROUTED_IMAGE := doc/images/dmu_layout.png
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/save_image.tcl
+
+.PHONY: layout-image routed-image
 layout-image: $(LAYOUT_IMAGE)
+routed-image: $(ROUTED_IMAGE)
 
 $(LAYOUT_IMAGE): $(LAYOUT_DIR)/3_3_place_detail.odb flow/save_image.tcl
 	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
-	IMAGE_DEF=$(LAYOUT_DIR)/3_3_place_detail.def IMAGE_FILE=$@ IMAGE_WIDTH=940 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/save_image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1
+	IMAGE_DEF=$(LAYOUT_DIR)/3_3_place_detail.def IMAGE_FILE=$@ IMAGE_WIDTH=840 IMAGE_LAYERS= \
+	  $(IMAGE_RUN) > $(LAYOUT_DIR)/logs/image.log 2>&1
 	@test $$(stat -c %s $@) -lt 300000 || (echo "$@ is over 300 KB"; rm $@; false)
+
+$(ROUTED_IMAGE): $(LAYOUT_DIR)/6_final.odb flow/save_image.tcl
+	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
+	IMAGE_DEF=$(LAYOUT_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 IMAGE_LAYERS='M6 M7' \
+	  $(IMAGE_RUN) > $(LAYOUT_DIR)/logs/routed_image.log 2>&1
+	@test $$(stat -c %s $@) -lt 300000 || (echo "$@ is over 300 KB"; rm $@; false)
+
+# Continuous integration
+include ci.mk

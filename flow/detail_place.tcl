@@ -2,12 +2,25 @@
 
 set ::env(STAGE_INPUT) 3_2_scan_stitch
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 
 # Placement
 # Starts from the first placement, which the chains were stitched to.
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Tie cells
+# The register files' write masks are tied high, 64 pins a macro. Each load gets a tie cell
+# of its own beside it, so no tie net crosses the die and repair puts no buffers behind one.
+repair_tie_fanout -separation $tie_separation $tie_high_port
+repair_tie_fanout -separation $tie_separation $tie_low_port
+
+# Port buffers
+# Every signal port gets a buffer of its own at its pin, and later repairs keep it, so that
+# no port meets logic directly.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
 
 # Slew, capacitance and fanout
 estimate_parasitics -placement
@@ -17,17 +30,8 @@ repair_design
 detailed_placement
 check_placement -verbose
 
-# Placed timing at the slow corner, ideal clocks
+# Placed timing, ideal clocks
 estimate_parasitics -placement
-set report_dir [file join $::env(LAYOUT_DIR) reports]
-file mkdir $report_dir
-set report [open [file join $report_dir 3_3_place_detail.rpt] w]
-puts $report "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-puts $report "total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
-puts $report "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-close $report
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -fields {input_pins slew cap fanout} -digits 1 >> [file join $report_dir 3_3_place_detail.rpt]
-report_design_area >> [file join $report_dir 3_3_place_detail.rpt]
+report_stage_timing 3_3_place_detail
 
 save_stage 3_3_place_detail

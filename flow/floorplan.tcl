@@ -1,4 +1,4 @@
-# Outline, register file macros, rows, taps and pins
+# Outline, register file macros, rows, taps and pin regions
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -13,7 +13,8 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 
 # Lane columns
 # West to east: lane 0, lane 1, the centre column, lane 2, lane 3.
-set lane_width [expr {($core_width - $centre_width) / 4.0}]
+set centre_width [expr {$core_width - 4 * $lane_width}]
+puts [format "lanes %.3f um, centre column %.3f um" $lane_width $centre_width]
 proc lane_left {lane} {
   global core_left lane_width centre_width
   set left [expr {$core_left + $lane * $lane_width}]
@@ -80,22 +81,26 @@ foreach lane [lsort -integer [dict keys $lane_macros]] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo_pin_side -halo_width_y $macro_halo_south
 
+# Pin regions
+# The pin placer may centre a pin on a region's end, so each region is taken in by one track
+# of the pin layer to keep the whole pin inside.
+set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]]
+set pin_inset [expr {double([lindex [$pin_grid getGridX] 1] - [lindex [$pin_grid getGridX] 0]) / $dbu}]
+
 # Request pins
 # North edge between the halos of the two inner macros, above the centre column
-set request_left [expr {[[[dict get $lane_macros 1 high] getBBox] xMax] / double($dbu) + $macro_halo_pin_side}]
-set request_right [expr {[[[dict get $lane_macros 2 low] getBBox] xMin] / double($dbu) - $macro_halo_pin_side}]
+set request_left [expr {[[[dict get $lane_macros 1 high] getBBox] xMax] / double($dbu) + $macro_halo_pin_side + $pin_inset}]
+set request_right [expr {[[[dict get $lane_macros 2 low] getBBox] xMin] / double($dbu) - $macro_halo_pin_side - $pin_inset}]
 set_io_pin_constraint -pin_names {req_*} -region top:$request_left-$request_right
 
 # Result pins
 # Middle of the south edge
 set core_middle [expr {$core_left + $core_width / 2.0}]
-set result_left [expr {$core_middle - $result_pin_span / 2.0}]
-set result_right [expr {$core_middle + $result_pin_span / 2.0}]
+set result_left [expr {$core_middle - $result_pin_span / 2.0 + $pin_inset}]
+set result_right [expr {$core_middle + $result_pin_span / 2.0 - $pin_inset}]
 set_io_pin_constraint -pin_names {res_*} -region bottom:$result_left-$result_right
 
 # Clocks, resets, ring and scan
 set_io_pin_constraint -pin_names {clk rst_n ring_* scan_*} -region left:*
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 save_stage 2_1_floorplan

@@ -1,4 +1,5 @@
-# Power grid: M1 and M2 rails, M9 and M8 straps, stacked vias down to the rails and the macros
+# Power grid: M1 and M2 rails, M9 and M8 straps, stacked vias down to the rails and the macros,
+# then the signal pins
 
 set ::env(STAGE_INPUT) 2_1_floorplan
 source [file join [file dirname [info script]] load.tcl]
@@ -56,7 +57,9 @@ pdngen -dont_add_pins
 
 # Supply pins
 # Every M8 and M9 strap is a pin of its rail, the straps over the macros too, so that the
-# macros draw their current straight from the parent's grid.
+# macros draw their current straight from the parent's grid. A strap's end may reach past
+# the die to enclose the via on the outermost rail, so its pin is cut at the die's edge.
+set die [$block getDieArea]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -74,7 +77,8 @@ foreach net_name {VDD VSS} {
       }
       set layer [$sbox getTechLayer]
       if {[$layer getName] in {M8 M9}} {
-        odb::dbBox_create $bpin $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        odb::dbBox_create $bpin $layer [expr {max([$sbox xMin], [$die xMin])}] [expr {max([$sbox yMin], [$die yMin])}] \
+          [expr {min([$sbox xMax], [$die xMax])}] [expr {min([$sbox yMax], [$die yMax])}]
       }
     }
   }
@@ -83,5 +87,10 @@ foreach net_name {VDD VSS} {
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Signal pins
+# They go into the floorplan's regions only now, so that the pin placer keeps them clear of
+# the via stacks on the outermost rails.
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 save_stage 2_2_grid

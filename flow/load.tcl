@@ -14,18 +14,43 @@ if {[info exists ::env(STAGE_INPUT)]} {
     read_lef $lef
   }
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# Corners
+# Slow for setup, fast for hold, both with every threshold in use. The register file has
+# one Liberty view, so both corners read it. A session for one corner's timing view names
+# that corner alone.
+if {[info exists ::env(LAYOUT_CORNERS)]} {
+  set corners $::env(LAYOUT_CORNERS)
+} else {
+  set corners {slow fast}
 }
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
 if {![info exists ::env(STAGE_INPUT)]} {
   read_verilog $::env(NETLIST)
   link_design $::env(TOP)
 }
 
-# Constraints and wire values
+# Constraints
+# Behind the clock tree the port budgets take a reference pin near the registers' mean clock
+# arrival, so a stage after the tree sets clock_tree_built before the constraints are read.
 read_sdc $::env(SDC)
-source [file join $platform_dir setRC.tcl]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_dont_use $dont_use_cells
+
+# Wire values
+# Estimates follow the extraction rules, so that they foretell the extracted timing. A
+# set_wire_rc after the rules would replace them for every net, and the clock trunks are
+# priced by the layers they are routed on in any case.
+source [file join $platform_dir setRC.tcl]
+set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

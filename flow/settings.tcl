@@ -7,10 +7,12 @@ set tap_master TAPCELL_ASAP7_75t_L
 set macro_master fakeregfile_64x64
 
 # Floorplan
-# The outline is 4:1, from the first area estimate at 53% utilization.
-set core_rows 226
-set core_sites 4520
-set centre_width 18.0
+# The outline is 4:1 and holds the scan netlist at 53% utilization. Each lane is 942 sites
+# wide, so the rows beside its macro pair keep 14 um after the halo and the snapping to
+# sites; the centre column takes the rest.
+set core_rows 201
+set core_sites 4020
+set lane_width 50.868
 set macro_halo_pin_side 3.0
 set macro_halo_south 1.08
 set min_row_beside_macros 14.0
@@ -25,13 +27,17 @@ set tap_distance 25
 
 # Power grid
 # M9 straps every 10.8 um per rail feed the rails; two more of each rail cross every macro.
-# M8 straps sit midway between rails, and the ground and power straps are 19 rows apart.
+# Each M8 strap is centred on a rail of its own net, so that it merges with that rail's via
+# stacks and clears those of the other rail, and the ground and power straps are 19 rows
+# apart. Where they cross a macro they then pass at least 0.5 um from the stacked vias on
+# the macro's supply pins of the other net, which alternate every 0.768 um from the macro's
+# bottom edge at 26.256 um.
 set rail_width 0.018
 set strap_pitch 10.8
 set strap_width 1.6
 set m9_offset 2.7
 set m8_width 0.144
-set m8_offset [expr {10.5 * 0.27 - $m8_width / 2.0}]
+set m8_offset [expr {12 * 0.27}]
 set m8_spacing [expr {19 * 0.27 - $m8_width}]
 set macro_strap_width 0.96
 set macro_strap_pitch 4.0
@@ -49,6 +55,35 @@ set signal_layer_max M7
 set clock_layer_min M4
 set clock_layer_max M7
 
+# Cells barred from every step, as in synthesis
+# Repair adds no scan flops or clock gates, and no flop without a scan twin or of another
+# threshold, since the scan swap matches DFFHQN to SDFH of the same cell family.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL}
+
 # Placement
 set place_density 0.62
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set tie_high_port TIEHIx1_ASAP7_75t_L/H
+set tie_low_port TIELOx1_ASAP7_75t_L/L
+set tie_separation 0.5
+
+# Clock tree, in ps
+# The macros' clock pins join the register tree after it is built.
+set macro_clock_pin_names {rclk wclk}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_max_skew 30
+set cts_max_slew 60
+
+# Timing repair, in ps
+# Almost every scan hop needs a hold buffer at this margin, more than the default cap of a
+# fifth of the cells allows.
+set setup_margin 0
+set hold_margin 20
+set hold_buffer_percent 40
+
+# Detailed routing
+# It starts only within 2% of the core period of setup closure.
+set route_entry_slack -22
+
+# Fillers of both thresholds, widest first
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

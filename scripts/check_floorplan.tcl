@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Targets
 set utilization_target 53.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
 set aspect_target 4.0
 set aspect_tolerance 0.01
 set min_pin_side_halo 3.0
@@ -67,11 +67,10 @@ if {$::env(CHECK_STAGE) eq "swap"} {
   set target_rows [expr {round(sqrt($cell_area / ($utilization_target / 100.0) / $aspect_target) / $row_height)}]
   set target_sites [expr {round($aspect_target * $target_rows * $row_height / $site_width)}]
   set target_width [expr {$target_sites * $site_width}]
-  set target_lane [expr {($target_width - $centre_width) / 4.0}]
-  set target_row_length [expr {($target_lane - 2 * 8.36) / 2.0 - $macro_halo_pin_side}]
-  puts [format "outline at %.0f%%: %d rows of %d sites (%.2f x %.2f um), lanes %.2f um, rows beside the macros %.2f um" \
+  set target_centre [expr {$target_width - 4 * $lane_width}]
+  puts [format "outline at %.0f%%: %d rows of %d sites (%.2f x %.2f um), centre column %.2f um beside lanes of %.2f um" \
     $utilization_target $target_rows $target_sites $target_width [expr {$target_rows * $row_height}] \
-    $target_lane $target_row_length]
+    $target_centre $lane_width]
   puts "$failures failed"
   exit [expr {$failures > 0}]
 }
@@ -89,7 +88,7 @@ verdict [expr {abs($height - $core_rows * $row_height) < 1e-6}] "height of $core
 
 # Register file macros
 set core_width [um [$core dx]]
-set lane_width [expr {($core_width - $centre_width) / 4.0}]
+set centre_width [expr {$core_width - 4 * $lane_width}]
 proc lane_centre {lane} {
   global core lane_width centre_width
   set left [expr {[um [$core xMin]] + $lane * $lane_width}]
