@@ -1,0 +1,47 @@
+# Continuous integration: bench, layout to placement, equivalence, early sign-off, floorplan
+
+CI_DIR = $(BUILD)/ci
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/dmu.toml
+CI_CHECKS ?= lock,design,bench,mutants
+PLACED = $(LAYOUT_DIR)/3_3_place_detail
+
+.PHONY: ci ci-function ci-place ci-place-fails ci-equiv ci-early ci-floorplan
+
+ci:
+	@bash scripts/ci_steps.sh ci-function ci-place ci-place-fails ci-equiv ci-early ci-floorplan
+
+# Bench and mutants on the RTL
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j 8
+
+# Layout through placement, stopped by the placed-design check
+CHECK_PLACED_RUN = openroad -no_splash -exit scripts/check_placed.tcl
+
+ci-place: $(PLACED).odb
+	@mkdir -p $(CI_DIR)/placed
+	CHECK_DEF=$(PLACED).def CHECK_DIR=$(CI_DIR)/placed $(CHECK_PLACED_RUN) > $(CI_DIR)/placed/check.log 2>&1 || (grep -v '^\[' $(CI_DIR)/placed/check.log; false)
+	@grep -E '^(PASS|FAIL|check_placed)' $(CI_DIR)/placed/check.log
+
+# The same check must stop on a name that matches nothing and on unconstrained endpoints
+ci-place-fails: $(PLACED).odb
+	@mkdir -p $(CI_DIR)/placed_bad
+	@for case in unmatched_name clocks_only; do \
+	  if SDC=tests/cases/$$case.sdc CHECK_DEF=$(PLACED).def CHECK_DIR=$(CI_DIR)/placed_bad $(CHECK_PLACED_RUN) > $(CI_DIR)/placed_bad/$$case.log 2>&1; then \
+	    echo "check_placed passed the bad case $$case"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(CI_DIR)/placed_bad/$$case.log; \
+	done
+
+# The last netlist of the placement flow against the RTL
+$(PLACED).v: $(PLACED).odb scripts/write_netlist.tcl
+	NETLIST_DEF=$(PLACED).def NETLIST_OUT=$@ openroad -no_splash -exit scripts/write_netlist.tcl > $(CI_DIR)/write_netlist.log 2>&1 || (tail $(CI_DIR)/write_netlist.log; false)
+
+ci-equiv: $(PLACED).v
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED).v
+
+# Constraints and taps on the placed design
+ci-early: $(PLACED).odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI_DIR)/early
+
+ci-floorplan: check-floorplan check-floorplan-fails
