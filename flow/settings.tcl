@@ -75,11 +75,11 @@ set cts_max_skew 30
 set cts_max_slew 60
 
 # Timing repair, in ps
-# Almost every scan hop needs a hold buffer at this margin, more than the default cap of a
-# fifth of the cells allows.
+# The flow's hold figure at the fast corner lies within 1 ps of sign-off's, so 10 ps of margin
+# is enough. At 20 ps almost every scan hop took a buffer, 8,194 in all.
 set setup_margin 0
-set hold_margin 20
-set hold_buffer_percent 40
+set hold_margin 10
+set hold_buffer_percent 25
 
 # Detailed routing
 # It starts only within 2% of the core period of setup closure.
