@@ -173,6 +173,25 @@ module xcheck_tb;
     ring_shift = 1'b0;
   endtask
 
+  // Power-up with the core reset first
+  // rst_n is asserted first and held until the ring reset has acted, as the specification's
+  // power-up rule asks, so the lane enables are known when the core domain leaves reset.
+  task automatic power_up_core_first();
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    core_known = 1;
+    $display("rst_n released at %t", $realtime);
+    repeat (RESET_CYCLES) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_known = 1;
+    $display("ring_rst_n released at %t", $realtime);
+  endtask
+
   // res_ready toggles so that results wait in the output register now and then
   always @(negedge clk) begin
     res_ready <= ($urandom_range(3) != 0);
@@ -189,7 +208,9 @@ module xcheck_tb;
     $display("start from unknown state, %s reset first", first);
 
     repeat (5) @(negedge ring_clk);
-    if (first == "core") begin
+    if (first == "overlap") begin
+      power_up_core_first();
+    end else if (first == "core") begin
       core_reset();
       repeat (SETTLE_CYCLES) @(negedge clk);
       ring_reset();
