@@ -1,0 +1,218 @@
+=============
+Design review
+=============
+
+Rows F1 to F11 are faults of the first plan, each shown by a concrete case
+before any design work. Rows A1 to A6 are later changes that touched the
+architecture, reviewed the same way. Each row gives the severity, the fix that
+the specification now carries and the test or run that covers it. Tests named
+``test=...`` are runs of the top-level testbench.
+
+All eleven testbench runs pass on the current RTL. The floorplan check (``make
+check-floorplan``), the scan shift simulation (``make scan-shift``) and the
+early sign-off run pass on the placed design of run 5, the current layout. The
+sign-off timing groups passed on the routed layout of run 4 and have not yet
+run on run 5 (``runs/README.rst``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With ``res_ready`` low, lane 0's job B loads the lane result register at
+       edge 46, but job C had passed the "register empty" check at its first
+       read (edge 44). C's product overwrites B's at edge 62, the wrong tag
+       leaves and the order queue waits for ever.
+     - breaks function
+     - A job enters resolution only when its lane's result register is empty
+       (made stricter in A1). The accumulator and low product register hold on
+       their clock gate until then.
+     - ``test=backpressure_f1``, and the lane's assertion that a resolution
+       never overwrites a waiting result. Passes.
+   * - F2
+     - A request accepted on lane 0's credit at edge e is dispatched at e+2 to
+       lane 1, because a ring update cleared lane 0's enable at e+1. Lane 1's
+       slots are full, a live slot is overwritten and an order entry never
+       completes. Per-bit synchronizers can also show 0001 to 0010 as 0000 or
+       0011.
+     - breaks function
+     - The credit logic picks the lane and the lane number travels with the
+       request, so enables steer only later requests.
+     - ``test=enables_f2``. Passes.
+   * - F3
+     - With one lane enabled, two back-to-back requests reach the lane 4 cycles
+       apart. The second loads the 1x register at edge 6 while the first still
+       builds 5x, 7x, 8x and 9x from it, and 2 x 5 returns 15.
+     - breaks function
+     - A lane takes a new job only when its builder is free, 9 cycles after its
+       previous dispatch. This is part of the credit.
+     - ``test=lanes_f3``, with one, two and three lanes enabled. Passes.
+   * - F4
+     - Lane 0 gets job A at edge 0 and job B at edge 19. A's last step loads
+       the adder operands at edge 28, and B's fixed build order loads its 9x
+       operands at 19 + 9 = 28. Spacings of 21, 22 and 25 cycles clash the same
+       way.
+     - breaks function
+     - Resolution has priority, and the build takes its four adder passes on
+       the first free operand cycles. The nine writes still end 9 cycles after
+       dispatch.
+     - ``test=spacing_f4``, with spacings of 19, 21, 22 and 25 cycles on one
+       lane and on two, the lane's assertion that the operand registers never
+       serve two jobs, and ``test=latency`` (31 edges). Passes.
+   * - F5
+     - The ``clk`` side raises the request with count 5,000, and ``rst_n`` is
+       pulsed just before the ring side's copy edge. About 3.3 ns after release
+       the holding register reloads with 0 inside the copy window, and a
+       capture reads a count that never existed.
+     - breaks function
+     - After its reset the ``clk`` side waits 64 ``clk`` cycles and for its
+       synchronized acknowledge to be low before it loads the holding register.
+     - ``test=reset_f5``, pulsing ``rst_n`` at 16 phases of the handshake.
+       Passes.
+   * - F6
+     - ASAP7's only flop with a reset, ``DFFASRHQNx1``, has no scan version, so
+       asynchronously reset control flops would take about 144 of the 147 ring
+       flops and over 150 core flops off the chains. Synchronous clears alone
+       would leave ``req_ready`` high at the edge after ``rst_n`` falls.
+     - blocks a requirement
+     - Only the four synchronizer flops have an asynchronous reset. Control
+       registers clear synchronously with the clock-gate enables forced on,
+       each reset is held at least 8 cycles, and ``req_ready`` and
+       ``res_valid`` are ANDed with the synchronizer output.
+     - The scan shift simulation, which finds every flop but those four on a
+       chain, passes. ``test=reset_f5``, ``test=ring_reset_f7`` and two
+       ``test=random`` runs (each reset alone and both overlapping) pass. The
+       four-state check (``make xcheck``) passes with the ring reset first and
+       fails with the core reset first (see A5).
+   * - F7
+     - ``ring_rst_n`` set the enables to 1111 but cleared the ring register. An
+       update in the first cycle after release copied 0000 into the enables,
+       every lane stopped and ``req_ready`` stayed low.
+     - breaks function
+     - The ring register's enable field resets to ones. A capture just after
+       the release may read zero counters, as the interface specification
+       states.
+     - ``test=ring_reset_f7``. Passes.
+   * - F8
+     - About 6,300 flops grow by 0.073 µm² each in the scan swap, 459 µm² in
+       all, which took the 12,400 µm² core of the first plan from 53% to 56.7%.
+       Its 4,700 µm² cell estimate also implied an average cell smaller than
+       any two-input gate the flow allows.
+     - blocks a requirement
+     - Utilization is measured after the scan swap, before taps and repair,
+       and the outline is computed from that measurement (A4).
+     - ``make check-floorplan``, 52.8%. Passes.
+   * - F9
+     - At 50 µm a lane and a 3 µm halo, the rows between lane 0's low macro and
+       the west edge were 13.6 µm, under the 14 µm below which rows get no
+       taps, and the macros' hold buffers would have landed there.
+     - blocks sign-off
+     - The rule (lane width - 16.72 µm) / 2 - halo >= 14 µm, and the
+       hold-buffer room kept as rows.
+     - ``make check-floorplan`` (rows of 14.04 µm) and the tap rule of the
+       early sign-off run. Both pass.
+   * - F10
+     - A clock gate whose test enable is held at 1 passes no edge in the timer,
+       so the flow saw every gated flop as unclocked in shift and repaired no
+       scan hold. Sign-off times them, and one chain step at FF had about 15 ps
+       before skew.
+     - blocks a requirement
+     - The flow's constraints leave ``scan_en`` free, and only sign-off's
+       ``shift`` mode holds it at 1.
+     - Sign-off hold in ``shift`` at FF, +17 ps on run 4. Not yet run on run
+       5.
+   * - F11
+     - 207 pins on the middle 60 µm of the north edge reach 4 to 7 µm over the
+       flush inner macros and their halos, so about 50 request bits cannot have
+       their input registers under the edge.
+     - costs margin
+     - The request pins stay between the inner macros' halos (41.76 µm).
+     - The pin-side items of ``make check-floorplan``, and the placed and
+       routed timing runs, where the request inputs meet their budget. Pass.
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The plan let a job resolve when its lane's result register was being
+       emptied in that cycle. The take comes from ``res_ready``, which arrives
+       445 ps into the cycle, and would then reach the stall, the
+       accumulator's clock-gate enable and the select of the adder's 253
+       operand flops in the same cycle.
+     - costs margin
+     - A job resolves only when the result register is already empty. This
+       costs one cycle, and only when a resolution was waiting.
+     - ``test=backpressure_f1``, which holds ``res_ready`` low across several
+       resolutions on every lane, and ``test=latency``. Pass.
+   * - A2
+     - The plan's 33-digit accumulator keeps positions 31 and 32, which are
+       always zero because every table word is below 9 x 10^31 and the held
+       value stays below 10^31. They are registers that serve no function.
+     - costs area
+     - The accumulator holds 31 digits and 31 carries. The result register
+       stores 46 digits, and product digit 46 is tied to zero.
+     - ``test=operands`` (every length pair with all nines, long carry runs)
+       and ``test=random``. Pass.
+   * - A3
+     - The first RTL charged the credits every cycle as if a request were
+       accepted. With one idle lane enabled, ``req_ready`` was high only every
+       other cycle, and the lane pick collapsed onto one lane, so products in a
+       light stream met a busy lane and took 35 edges instead of 31.
+     - breaks a requirement
+     - ``req_ready`` and the lane pick are computed for both outcomes of the
+       coming edge, and ``req_valid`` selects between them. Round robin starts
+       past the accepted lane, and without a request the pick stays while its
+       lane is eligible.
+     - ``test=spacing_f4`` and ``test=lanes_f3``, which found the fault, and
+       the idle ``req_ready`` check at the end of every run. Pass.
+   * - A4
+     - At four lanes synthesis gave about half the planned 48,000 cells, and
+       the first outline of 244.08 µm by 61.02 µm held the netlist at 41.8%
+       against 53%. Five lanes would need ten SRAMs and about 268 µm of width,
+       67 µm of height at 4:1, more than the strip's 61 µm.
+     - blocks a requirement
+     - ``LANES`` stays 4, and the outline is recomputed from the measured area
+       as 201 rows of 4,020 sites (217.08 µm by 54.27 µm), with lanes of 942
+       sites.
+     - ``make check-floorplan`` (52.8%, rows of 14.04 µm, pin sides) and the
+       tap rule of the early sign-off run. Pass.
+   * - A5
+     - The lane enables live in the ring domain. With ``ring_rst_n`` not yet
+       asserted, ``req_ready`` is unknown after ``rst_n``. In the four-state
+       netlist simulation with the core reset first, the lane pick stays
+       unknown even after the ring reset, and so do ``req_ready`` and the
+       result outputs.
+     - breaks function
+     - At power-up both resets are asserted, and ``rst_n`` is held for at
+       least 8 ``clk`` cycles after the first ``ring_clk`` edge under
+       ``ring_rst_n``.
+     - The four-state check with the ring reset first, on the RTL and the
+       netlist, passes, and every testbench run starts this way. ``make
+       xcheck`` still runs the core-first order, which this rule excludes, and
+       fails there.
+   * - A6
+     - ``res_zero`` and ``res_exception`` were loaded only with a result, so
+       the four-state check found them unknown after reset until the first
+       result.
+     - blocks a requirement
+     - ``rst_n`` clears both through the output register's clock gate, and
+       they stay low until the first result loads the output register.
+     - The four-state check with the ring reset first, on the RTL and the
+       netlist. Passes.

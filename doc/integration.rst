@@ -1,0 +1,204 @@
+===========================
+Integrating the dmu macro
+===========================
+
+``dmu`` is a flat hard macro in ASAP7, one for each core and sixteen on the
+chip. It sits in the strip between the load-store unit to the north and the
+store queue to the south, takes requests on its north edge and returns results
+on its south edge. The macro is 217.08 µm by 54.27 µm, an outline fixed at RTL
+freeze. It is placed unrotated and unmirrored, because its pin sides follow the
+data flow of the strip.
+
+Views
+-----
+
+The Makefile builds all views from the routed layout (``make gds views``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - merged layout of the macro, with the SRAMs as empty cells of their name
+   * - LEF
+     - abstract with size, pins and obstructions on M1 to M9
+   * - Netlist
+     - final Verilog netlist with the scan chains stitched
+   * - Liberty
+     - timing models at SS (0.63 V, 100 C) and at FF
+   * - SPEF
+     - extracted parasitics of the routed macro
+   * - SDC
+     - the block's constraints for the ``func`` and ``shift`` modes, in ps and
+       fF
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Edge
+     - Pins
+     - Place
+   * - North
+     - ``req_valid``, ``req_ready``, ``req_multiplicand``,
+       ``req_multiplicand_len``, ``req_multiplier``, ``req_multiplier_len``,
+       ``req_tag`` (207 pins on M5)
+     - a 41.76 µm span, 87.65 µm to 129.41 µm from the west edge, between the
+       two inner SRAM columns
+   * - South
+     - ``res_valid``, ``res_ready``, ``res_product``, ``res_zero``,
+       ``res_exception``, ``res_tag`` (202 pins on M5)
+     - the middle 60 µm of the edge
+   * - West
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,
+       ``ring_out``, ``ring_shift``, ``ring_capture``, ``ring_update``,
+       ``scan_en``, ``scan_in``, ``scan_out`` (28 pins on M4)
+     - along the full height
+   * - East
+     - none
+     -
+
+The LEF gives each pin's exact position. The top routes no signal across the
+macro, which uses all metals from M1 to M9.
+
+Supply
+------
+
+The supply pins are ``VDD`` and ``VSS``, drawn as every M8 and M9 strap of the
+macro. M9 straps 1.6 µm wide run north to south every 10.8 µm for each rail,
+and two narrower straps of each rail cross every SRAM. M8 straps run east to
+west at the same pitch. The top connects its grid to the M9 straps. The macro
+draws about 30 mW, of which 20 mW are the eight SRAMs at 2.5 mW each and the
+rest is an estimate for the standard cells.
+
+The static IR-drop limit is split between the levels. The macro keeps its own
+drop within 2% of the supply, measured from its M9 pins to its cells and SRAMs.
+The drop of the top's grid up to those pins adds to it, so the top must hold
+the drop of its grid to the chip's budget less the macro's 2%.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``clk``
+     - 900 MHz
+     - the core clock, locked to one eighth of the DDR5-7200 transfer rate. The
+       load-store unit and the store queue run on the same clock.
+   * - ``ring_clk``
+     - 100 MHz
+     - the chip's configuration ring clock, asynchronous to ``clk``
+   * - both, in ``shift``
+     - 100 MHz
+     - the scan shift clock
+
+Both clocks enter as ports and the macro makes no divided or generated clock.
+The Liberty views carry the insertion delay of the internal trees. The port
+budgets count from the mean clock arrival at the macro's port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Ports
+     - Budget
+   * - request inputs and ``res_ready``
+     - arrive at most 445 ps after the ``clk`` edge
+   * - ``req_ready`` and the result outputs
+     - leave 500 ps of the cycle to the outside
+   * - ``ring_*``
+     - 4 ns each way on ``ring_clk``
+   * - all ports in ``shift``
+     - 4 ns each way against their 10 ns clock
+   * - drive and load
+     - each input, the clocks included, is driven as by ``BUFx2_ASAP7_75t_L``,
+       and each output drives 4 fF
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
+Both are active low, asserted asynchronously at the pin and released inside the
+macro through a two-flop synchronizer. Each must be held for at least 8 cycles
+of its own clock, with that clock running, because the control registers clear
+synchronously. During scan shift both resets are held inactive.
+
+At power-up the top must assert both resets, and release ``rst_n`` no earlier
+than ``ring_rst_n``. The lane enables live in the ring domain, and until the
+ring reset has set them ``req_ready`` is unknown. After power-up the two resets
+are independent. The top may reset either domain alone, for example the ring
+without disturbing traffic.
+
+Configuration ring for software
+-------------------------------
+
+Each macro holds a 72-bit ring register with the lane enables in bits 7:0, the
+job counter in bits 39:8 and the exception counter in bits 71:40. On the chip
+the macros are chained, ``ring_out`` of one into ``ring_in`` of the next, and
+``ring_clk``, ``ring_shift``, ``ring_capture`` and ``ring_update`` are common
+to all macros on the chain. A chain of N macros is therefore a shift register
+of 72N bits, and a full pass takes 72N shifts, 11.5 µs for sixteen macros at
+100 MHz.
+
+Software works the ring in passes:
+
+#. Raise ``ring_capture`` for one ``ring_clk`` cycle. Each macro loads its
+   enables and a recent snapshot of its counters.
+#. Raise ``ring_shift`` for 72N cycles. At each shift the controller samples
+   the last macro's ``ring_out`` and drives the first macro's ``ring_in``. The
+   bits come out least significant first, starting with the last macro of the
+   chain, whose ``ring_out`` reaches the controller. Bits driven in the same
+   order land in the same places, and a value sent back unchanged restores the
+   ring.
+#. To change the enables, send the new enable bits in place of the old ones
+   during that pass, and then raise ``ring_update`` for one cycle. Each macro
+   copies bits 3:0 of its ring register into its enable register. The other
+   bits of the enable field read 0, and the counter fields are read only.
+
+Capture, update and shift should be raised one at a time. If several are high
+together, only capture acts, or else update. The counters count delivered
+results and delivered exception results, wrap at 2^32 and are read a few
+``ring_clk`` periods behind. A macro whose enables are all clear accepts no
+requests, and its core then stalls on a decimal multiply until software enables
+a lane again. After ``ring_rst_n`` all four lanes are enabled (8'h0F).
+
+The ring ports have 4 ns each way on ``ring_clk``, which leaves ample time for
+the wire from one macro's ``ring_out`` to the next macro's ``ring_in``. Hold on
+that wire depends on the ``ring_clk`` skew between the two macros, which the
+top's timing covers.
+
+Scan
+----
+
+The macro has nine scan chains, and chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 7 hold the ``clk`` flops, 798 or 799 each, and
+chain 8 holds the 143 ``ring_clk`` flops. In shift mode ``scan_en`` is 1, both
+clocks run at 100 MHz and both resets are inactive. The capture cycle is timed
+by the functional constraints. Because ``scan_en`` also opens the test enable
+of all clock gates, it must be 0 in functional operation.
+
+Every scan flop inverts, and the stitching adds inverters of its own, so each
+chain's polarity, order and length must be taken from the final netlist. The
+four flops of the two reset synchronizers are not on any chain. The SRAMs are
+not covered by scan, but their read registers are on the chains.
+
+Status
+------
+
+* The views are built from the routed layout, but the macro has not passed
+  sign-off. ``runs/README.rst`` gives the state of each run.
+* The macro's power and IR drop have not been measured. The 30 mW above is an
+  estimate.
+* The SRAM model has a typical view only, and the figures that rest on it are
+  estimates.
+* The SRAMs have no memory test.

@@ -1,0 +1,581 @@
+=====================
+dmu interface
+=====================
+
+The ``dmu`` block takes multiply requests on its north port and returns the
+results, in the order the requests were accepted, on its south port. Both ports
+run on ``clk`` with valid and ready handshakes. A serial configuration ring on
+``ring_clk`` holds the lane enables and two result counters. This document
+gives what is seen at the ports and in the ring, and it is the reference for
+the testbench and the reference model. Products are checked bit for bit against
+the reference model (``tb/dmu_model_pkg.sv``), which follows the format rules
+below.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.111 ns period
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``clk`` domain, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns period, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``ring_clk`` domain, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - ``clk``
+     - a request is offered
+   * - ``req_ready``
+     - out
+     - 1
+     - ``clk``
+     - the unit can accept a request at the next rising edge
+   * - ``req_multiplicand``
+     - in
+     - 128
+     - ``clk``
+     - packed multiplicand field, first byte in bits 127:120
+   * - ``req_multiplicand_len``
+     - in
+     - 4
+     - ``clk``
+     - multiplicand length in bytes minus one (0 to 15)
+   * - ``req_multiplier``
+     - in
+     - 64
+     - ``clk``
+     - packed multiplier field, first byte in bits 63:56
+   * - ``req_multiplier_len``
+     - in
+     - 3
+     - ``clk``
+     - multiplier length in bytes minus one (0 to 7)
+   * - ``req_tag``
+     - in
+     - 6
+     - ``clk``
+     - returned unchanged with the result
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - a result is offered
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - the receiver takes the result at the next rising edge
+   * - ``res_product``
+     - out
+     - 192
+     - ``clk``
+     - packed product, 47 digits in bits 191:4 and the sign in bits 3:0
+   * - ``res_zero``
+     - out
+     - 1
+     - ``clk``
+     - the product's magnitude is zero
+   * - ``res_exception``
+     - out
+     - 1
+     - ``clk``
+     - the request had a data exception
+   * - ``res_tag``
+     - out
+     - 6
+     - ``clk``
+     - the request's tag
+   * - ``ring_in``
+     - in
+     - 1
+     - ``ring_clk``
+     - serial data into bit 71 of the ring register
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - bit 0 of the ring register
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``ring_clk``
+     - shift the ring register one place toward ``ring_out``
+   * - ``ring_capture``
+     - in
+     - 1
+     - ``ring_clk``
+     - load the enables and the counter snapshot into the ring register
+   * - ``ring_update``
+     - in
+     - 1
+     - ``ring_clk``
+     - copy the ring register's enable field into the enable register
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - scan chain inputs, chains 0 to 7 on ``clk`` and 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - scan chain outputs
+
+In functional operation the testbench holds ``scan_en`` and ``scan_in`` at 0.
+``scan_out`` carries no functional meaning and is not checked. The RTL ties it
+to 0, and the chains are stitched only in the netlist. The design is built with
+``LANES`` = 4.
+
+Operand format
+--------------
+
+A packed field holds two digits a byte, most significant digit first, and ends
+with the sign in the low nibble of its last byte. A field of L+1 bytes, where L
+is its length code, therefore carries 2L+1 digits. Each field is left-aligned
+on its bus, and the bytes past its length are ignored, whatever they hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Field
+     - Bus
+     - Length code L
+     - Bytes
+     - Digits
+   * - Multiplicand
+     - ``req_multiplicand``
+     - 0 to 15
+     - L+1, at most 16
+     - 2L+1, at most 31
+   * - Multiplier
+     - ``req_multiplier``
+     - 0 to 7
+     - L+1, at most 8
+     - 2L+1, at most 15
+
+On a bus of W bits, nibble n counted from the top (n = 0, 1, ...) lies in bits
+``[W-1-4n : W-4-4n]``. Digit j of a field, the one of weight 10^j, is nibble
+2L-j, and the sign is nibble 2L+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Nibble value
+     - In a digit position
+     - In the sign position
+   * - 0 to 9
+     - the digit
+     - data exception
+   * - A, C, E, F
+     - data exception
+     - plus
+   * - B, D
+     - data exception
+     - minus
+
+A request has a data exception when either field holds an invalid nibble within
+its length. A request without an exception gives its product in this form:
+
+* ``res_product[4j+7 : 4j+4]`` is digit j of the product, for j = 0 to 46. The
+  product of a 31-digit and a 15-digit number is below 10^46, so digit 46 is
+  always 0.
+* ``res_product[3:0]`` is C (1100) when the operand signs agree and D (1101)
+  when they differ. This holds for a zero product too.
+* ``res_zero`` is high when the product's magnitude is zero, and
+  ``res_exception`` is low.
+
+A request with a data exception gives ``res_product`` all zeros, ``res_zero``
+low and ``res_exception`` high. ``res_tag`` always returns the request's
+``req_tag``.
+
+Examples
+~~~~~~~~
+
+Bytes past a field's length are shown as 0 unless the example is about them.
+Values are in SystemVerilog hexadecimal.
+
++12345 times -67. The multiplicand has 5 digits (L = 2) and the multiplier is
+written with 3 digits (L = 1), since a field always holds an odd number of
+digits.
+
+::
+
+  req_multiplicand = 128'h12345C00_00000000_00000000_00000000   len 2
+  req_multiplier   =  64'h067D0000_00000000                     len 1
+  res_product      = 192'h00000000_00000000_00000000_00000000_00000000_0827115D
+  res_zero = 0, res_exception = 0
+
++0 times -5 gives a negative zero.
+
+::
+
+  req_multiplicand = 128'h0C000000_00000000_00000000_00000000   len 0
+  req_multiplier   =  64'h5D000000_00000000                     len 0
+  res_product      = 192'h00000000_00000000_00000000_00000000_00000000_0000000D
+  res_zero = 1, res_exception = 0
+
+The largest operands, 31 nines times 15 nines, with F as a plus sign.
+
+::
+
+  req_multiplicand = 128'h99999999_99999999_99999999_9999999C   len 15
+  req_multiplier   =  64'h99999999_9999999F                     len 7
+  res_product      = 192'h09999999_99999998_99999999_99999999_00000000_0000001C
+  res_zero = 0, res_exception = 0
+
+Sign codes A and B give +7 times -3.
+
+::
+
+  req_multiplicand = 128'h7A000000_00000000_00000000_00000000   len 0
+  req_multiplier   =  64'h3B000000_00000000                     len 0
+  res_product      = 192'h00000000_00000000_00000000_00000000_00000000_0000021D
+
+Bytes past the length are ignored, even when they are not valid digits.
+
+::
+
+  req_multiplicand = 128'h5F000000_00000000_00000000_00000000   len 0
+  req_multiplier   =  64'h2CFFFFFF_FFFFFFFF                     len 0
+  res_product      = 192'h00000000_00000000_00000000_00000000_00000000_0000010C
+
+A digit position holding A is a data exception, and so is a sign of 5.
+
+::
+
+  req_multiplicand = 128'h1A3C0000_00000000_00000000_00000000   len 1
+  req_multiplier   =  64'h9C000000_00000000                     len 0
+  res_product      = 192'h0, res_zero = 0, res_exception = 1
+
+  req_multiplicand = 128'h4C000000_00000000_00000000_00000000   len 0
+  req_multiplier   =  64'h45000000_00000000                     len 0
+  res_product      = 192'h0, res_zero = 0, res_exception = 1
+
+Handshakes
+----------
+
+Both ports follow the same rule. A transfer happens on a rising edge of ``clk``
+at which valid and ready are both high. Once the sender raises valid, it holds
+valid and the whole payload unchanged until the transfer.
+
+On the request port the testbench is the sender. ``req_ready`` comes from a
+register, gated only by the reset synchronizer, and does not depend on
+``req_valid`` in the same cycle. The payload is sampled only at the transfer edge, and the inputs
+may hold anything while ``req_valid`` is low.
+
+On the result port the unit is the sender. ``res_ready`` may be held low for
+any number of cycles, and nothing is lost. The output register takes the next
+result at the same edge at which the current one transfers, so results can
+leave on consecutive edges.
+
+Every accepted request gives exactly one result, and results leave in the order
+the requests were accepted. A reset of the ``clk`` domain is the one case that
+breaks this, because ``rst_n`` drops the requests in flight.
+
+When requests wait
+~~~~~~~~~~~~~~~~~~
+
+``req_ready`` is high when the unit can take one more request. It is computed
+one cycle ahead. The unit picks the lane for the next request at that point,
+and a request is accepted only when all of these hold:
+
+* Some enabled lane has a free job slot (a lane has four) and has not been
+  given a job in the last 8 cycles (dispatches to one lane are at least 9
+  cycles apart).
+* The order queue, which has 32 entries, has a free entry for it.
+
+It follows that no request is accepted while all lanes are disabled, and that
+at most 33 requests are accepted and not yet delivered at any time (32 in the
+order queue and one in the output register). A unit that is out of reset, has
+at least one lane enabled and has nothing outstanding holds ``req_ready`` high.
+A request with a data exception takes no lane, but it takes an order queue
+entry and its place in the result order like any other request.
+
+Lanes are picked in round-robin order over the enabled lanes that can take a
+job, starting past the lane of the last accepted request. With n lanes enabled,
+``res_ready`` high and requests s or more cycles apart, where n x s is at least
+32, every product therefore meets an idle lane and takes the latency without
+contention. This holds, for example, for four lanes and a request every 9
+cycles, or two lanes and one every 17 cycles.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is the number of rising ``clk`` edges from the edge that accepts a
+request to the edge after which ``res_valid`` is high with its result. Without
+contention, which means that nothing else is outstanding when the request is
+accepted and that ``res_ready`` stays high, a product takes 31 edges and the
+limit is 32. An exception result also stays within 32.
+
+A lane finishes one multiply every 16 cycles. With n lanes enabled,
+``res_ready`` high and a request with valid operands always offered, results
+leave at one per 16/n cycles on average, which is one every 4 cycles with four
+lanes.
+
+The testbench prints two figures, which sign-off records as
+``bench_lane_interval_cycles`` (at most 16) and ``bench_max_latency_cycles``
+(at most 32):
+
+* ``FIGURE lane_interval_cycles N`` comes from the workload run
+  (``test=workload``). N is the mean spacing in cycles between transfers of
+  products (results without an exception), taken over at least 100 products
+  after the first 20, times the number of enabled lanes.
+* ``FIGURE latency_cycles N`` comes from the run that sends isolated requests
+  (``test=latency``). N is the largest latency seen.
+
+Contended resources
+-------------------
+
+Where two requests can meet on one resource in the same cycle, the outcome is
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Resource
+     - What can meet
+     - Outcome
+   * - Lane job slot
+     - a new job and the reads of the slot's previous job
+     - A slot is given to a new job only after the last table read of its
+       previous job has been sent to the macro. A table word is therefore never
+       read and written in one cycle.
+   * - Lane builder
+     - two jobs for one lane
+     - The second dispatch comes at least 9 cycles after the first, which keeps
+       the first job's multiplicand until its multiples are built.
+   * - Lane adder
+     - a build pass of one job and the resolution of another
+     - Resolution wins. The build pass moves to the next free cycle, and the
+       job's nine table writes still end by the ninth edge after dispatch, so
+       the latency does not change.
+   * - Lane result register
+     - the resolution of a job and a result still waiting to leave
+     - The job enters resolution only when the result register is already
+       empty, so a register emptied at an edge takes the next result one edge
+       later. Until then the accumulator holds and the next job's reads wait.
+       No result is overwritten.
+   * - Output register
+     - the collector's next result and the transfer of the current one
+     - Both happen at the same edge.
+   * - Order queue
+     - a push at dispatch and a pop by the collector
+     - Both take effect at the same edge, and the order between them is free. A
+       full queue holds ``req_ready`` low.
+   * - Ring register
+     - ``ring_capture``, ``ring_update`` and ``ring_shift`` at one edge
+     - Only the highest-priority operation acts, capture before update before
+       shift.
+   * - Lane enables
+     - an enable change and a request whose lane is already picked
+     - The request keeps its lane and completes there, even if that lane's
+       enable falls before dispatch. The new enables steer only later requests.
+   * - Counter holding register
+     - a result transfer and the load of the holding register at one edge
+     - The order is free. Either count is one that the counter held.
+   * - Snapshot register
+     - a capture and a snapshot copy at one ``ring_clk`` edge
+     - The capture takes the snapshot as it was before that edge.
+
+Configuration ring
+------------------
+
+The ring register is 72 bits wide. Bit 0 drives ``ring_out`` and ``ring_in``
+enters at bit 71.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 34 32
+
+   * - Bits
+     - Field
+     - Loaded by a capture with
+     - Reset value
+   * - 7:0
+     - lane enables
+     - the enable register, bit i for lane i. Bits at and above ``LANES`` read
+       0.
+     - 1 for bits below ``LANES``, 0 above (8'h0F with four lanes)
+   * - 39:8
+     - job counter
+     - the snapshot of the job counter
+     - 0
+   * - 71:40
+     - exception counter
+     - the snapshot of the exception counter
+     - 0
+
+Operations
+~~~~~~~~~~
+
+Each operation acts at a rising edge of ``ring_clk`` at which its input is
+high. The control inputs should be raised one at a time. If several are high at
+one edge, only the one of highest priority acts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Input
+     - Priority
+     - Action
+   * - ``ring_capture``
+     - 1
+     - loads the whole ring register from the enable register and the counter
+       snapshot
+   * - ``ring_update``
+     - 2
+     - copies ring bits ``LANES-1:0`` into the enable register. Bits above them
+       and the counter fields are ignored, and the ring register keeps its
+       contents.
+   * - ``ring_shift``
+     - 3
+     - moves bit i+1 into bit i for i = 0 to 70 and ``ring_in`` into bit 71
+   * - none
+     -
+     - the ring register holds
+
+``ring_out`` changes only just after a rising ``ring_clk`` edge. To read the
+ring, the controller raises ``ring_capture`` for one edge and then
+``ring_shift`` for 72 edges, sampling ``ring_out`` at each shift edge. The k-th
+shift edge samples bit k-1, so the bits arrive least significant first. To
+write the enables, the controller presents bit 0 of the new value on
+``ring_in`` at the first of 72 shift edges and bit 71 at the last, and then
+raises ``ring_update`` for one edge. A read and a write can use the same pass
+of 72 shifts. For example, enabling lanes 0 and 2 alone takes 72 shifts with
+8'h05 in the first eight bits sent, bit 0 first, followed by one update.
+
+An update reaches the lane choice through a two-flop synchronizer on each bit.
+Requests accepted after the fourth rising ``clk`` edge that follows the update
+edge are placed by the new enables. A lane whose enable falls takes no new job
+and finishes the ones it holds, and their results are delivered in order. When
+an update clears all enables, no request is accepted at or after the sixth
+rising ``clk`` edge that follows the update edge, until a later update sets an
+enable again.
+
+Counters and the snapshot's age
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The job counter counts all result transfers on the result port, exception
+results included. The exception counter counts the transfers with
+``res_exception`` high. Both are 32 bits, count a transfer at the ``clk`` edge
+after it, wrap from 2^32-1 to 0 and are cleared by ``rst_n``. ``ring_rst_n``
+does not touch them.
+
+The counters reach the ring through a snapshot register, which is refreshed
+continuously a few ``ring_clk`` periods behind the counters. A capture
+therefore returns a pair of counts that is slightly old, but always consistent,
+because both counts come from the same ``clk`` edge. With T standing for 16
+``ring_clk`` periods, a captured pair is one that the two counters held
+together at some rising ``clk`` edge in this window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Capture at edge t
+     - Window of the captured pair
+   * - normally
+     - from t - T to t
+   * - while ``rst_n`` is asserted, and up to 24 ``ring_clk`` periods after its
+       release
+     - from T before the assertion of ``rst_n`` to t
+   * - up to T after the release of ``ring_rst_n``
+     - from T before the assertion of ``ring_rst_n`` to t, or both counts zero
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and released inside the unit
+through a two-flop synchronizer on its clock. Each must be held for at least 8
+cycles of its own clock, with that clock running. In simulation the testbench
+changes a reset pin away from the rising edges of its clock. After power-up the
+two resets are independent and can be asserted alone, together or overlapping.
+
+At power-up both resets must be asserted. The lane enables belong to the ring
+domain, so ``req_ready`` is unknown until ``ring_rst_n`` has acted, and
+``rst_n`` must be held for at least 8 ``clk`` cycles after the first rising
+``ring_clk`` edge at which ``ring_rst_n`` is asserted. Releasing ``rst_n`` no
+earlier than ``ring_rst_n`` meets this. No output is judged before both resets
+have acted, and both are asserted this way at the start of each run.
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - When
+     - Seen at the ports
+   * - Assertion
+     - ``req_ready`` and ``res_valid`` fall right away, without a clock edge.
+       No transfer happens at the first rising edge after ``rst_n`` falls or at
+       any later edge while it is low.
+   * - During the reset
+     - All requests in flight and the result in the output register are dropped
+       and never delivered. The order queue, the credits and both counters are
+       cleared. ``res_zero`` and ``res_exception`` are cleared and stay low
+       until the first result after the release loads the output register. The ring
+       keeps working, and the lane enables keep their values.
+   * - Release
+     - ``req_ready`` rises in the first cycle after the synchronized release,
+       that is just after the second rising ``clk`` edge following the rise of
+       ``rst_n``, provided a lane is enabled. A request held valid through the
+       release is accepted at the third edge. ``res_valid`` stays low until the
+       result of a request accepted after the release.
+
+``ring_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - When
+     - Seen at the ports
+   * - During the reset
+     - From the first rising ``ring_clk`` edge with ``ring_rst_n`` low, the
+       ring register holds its reset value, so ``ring_out`` is 1. The enable
+       register is set to all ones and the snapshot to zero. ``ring_capture``,
+       ``ring_update`` and ``ring_shift`` are ignored.
+   * - ``clk`` side
+     - Requests and results go on undisturbed, and the counters keep counting.
+       Lanes that were disabled take requests accepted from the fourth rising
+       ``clk`` edge after the enables were set.
+   * - Release
+     - The first ``ring_clk`` edge that acts on an operation is the third
+       rising edge after ``ring_rst_n`` rises. An update at that edge copies
+       the reset value, so all lanes stay enabled. A capture reads the enables
+       as all ones, and its counts follow the window above.

@@ -1,0 +1,673 @@
+======================
+Decimal multiply unit
+======================
+
+The decimal multiply unit, ``dmu``, multiplies a packed-decimal operand of up
+to 31 digits by one of up to 15 digits and returns the 47-digit packed product.
+It is hardened in ASAP7 as one flat macro and runs at 900 MHz. The work is
+spread over four identical lanes. A lane builds the nine multiples of its
+multiplicand into a table held in two 64x64 two-port SRAMs, then walks the
+multiplier from its least significant digit and adds one table word a cycle
+into a carry-save decimal accumulator. With four lanes, each finishing a
+multiply every 16 cycles, the unit takes a new request every 4 cycles.
+
+What the unit shows at its ports and registers, with the operand format and the
+rules a testbench checks, is given in the interface specification
+(``doc/interface.rst``). What chip integration needs is in
+``doc/integration.rst``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 900 MHz (1,111 ps) at SS, 0.63 V, 100 C with 5% OCV, setup uncertainty
+       33 ps, hold uncertainty 8 ps. Hold is also met at FF.
+   * - Ring clock ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` (scan shift with both clocks at 100 MHz)
+   * - Size
+     - about 48,000 cells (an estimate) and eight 64x64 two-port SRAMs
+   * - Vt mix
+     - SLVT at most 25% of cells, LVT unrestricted
+   * - Outline
+     - 4:1 rectangle, starting utilization 53%, fixed at RTL freeze
+   * - Layers
+     - M1 to M7 for signals, M8 and M9 for power
+   * - Static IR drop
+     - at most 2% on each rail, with each SRAM taken as 2.5 mW
+
+Names
+-----
+
+The limits, the constraints and the sign-off configuration use these names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level
+     - ``dmu``, flat, the only level, configured by ``signoff/dmu.toml``
+   * - Clocks
+     - ``clk`` (1.111 ns in ``func``), ``ring_clk`` (10 ns)
+   * - Resets
+     - ``rst_n`` for the ``clk`` domain, ``ring_rst_n`` for the ``ring_clk``
+       domain, both active low
+   * - Modes
+     - ``func`` (main) and ``shift`` (both clocks at 10 ns, ``scan_en`` high)
+   * - Port prefixes
+     - ``req_`` request, ``res_`` result, ``ring_`` configuration ring,
+       ``scan_`` test
+   * - Lane count
+     - ``LANES`` = 4 in ``rtl/dmu_pkg.sv``, never overridden (see
+       `Lane count and area`_)
+
+Data flow
+---------
+
+Front end
+~~~~~~~~~
+
+The request is registered right under the north edge. In the next cycle the
+unpack stage right-aligns both fields with byte multiplexers, checks each
+nibble, decodes the signs and masks the digits past each field's length. In the
+cycle after that, dispatch hands the job to its lane and writes an entry into
+the order queue. A request with a data exception takes no lane and goes into
+the order queue with its tag alone.
+
+``req_ready`` is computed one cycle ahead from credits, so an accepted request
+never waits inside the front end. The credit logic counts each lane's free
+slots (4 after reset, one fewer at each dispatch, one more at each
+``slot_release`` pulse from the lane) and runs a builder timer per lane, which
+keeps dispatches to one lane at least 9 cycles apart. It also counts the free
+order-queue entries. A lane is eligible when it is enabled and has a free slot
+and a free builder. An exception, found only after unpack, gives its lane's
+slot and builder back at once.
+
+The ready register and the lane pick are computed for both outcomes of the
+coming edge, a request accepted or not, and ``req_valid`` selects between the
+two. Without a request the picked lane stays while it is eligible, and
+otherwise moves to the next eligible lane. After an acceptance the search starts
+past the accepted lane, so the lanes take requests in round-robin order. An
+idle unit with a lane enabled therefore holds ``req_ready`` high. The picked
+lane number travels with the request through unpack and dispatch, so a change
+of the lane enables steers only later requests.
+
+Lane
+~~~~
+
+Each lane has four job slots. A slot holds the multiplier digits, the product
+sign and the tag in registers, and owns 16 words of the table at word address
+``slot * 16 + multiple``. Words 1 to 9 of each slot are used.
+
+The multiples come from the registered multiplicand (1x), which is 32 digits
+wide with digit 31 always zero. Doubling and quintupling are digit-local:
+
+* Digit *i* of 2x is ``(2 d(i)) mod 10``, plus 1 when ``d(i-1)`` is 5 or more.
+* Digit *i* of 5x is 5 when ``d(i)`` is odd, plus ``d(i-1)`` halved and rounded
+  down.
+
+4x and 8x apply the doubling again. The other four are hard multiples that need
+a carry chain, the point that "Design of High-Performance Parallel Fully
+Redundant Decimal Multiplier", section 1, makes for 3x. Each takes one pass
+through the lane adder: 3x = 2x + 1x, 6x = 5x + 1x, 7x = 5x + 2x and 9x = 8x +
+1x. For the multiplicand 12345, the doubling rule gives 24690 and the
+quintupling rule gives 61725 without any carry chain.
+
+The nine words are written one a cycle, at the nine edges after dispatch.
+
+Lane adder
+~~~~~~~~~~
+
+The lane adder is a 32-digit conditional speculative BCD adder with a
+parallel-prefix carry tree and carry-select digit sums, after "Design of
+Optimized Conditional Speculative Decimal Adders", sections 2 and 3. The
+conditional +6 pre-correction makes the decimal carries equal to the binary
+carries out of the digits, so a Kogge-Stone tree over 32 digit generate and
+propagate signals finds them, and each carry selects one of two precomputed
+digit sums. Its operands and its sum are registered. Operand selection (a build
+pair, or the accumulator's digit and carry vectors) happens in the cycle
+before, ahead of the operand registers, and the adder itself is a
+register-to-register path.
+
+A job uses the adder five times, for its four hard multiples and for the final
+resolution of its product. Resolution has priority. The build takes its four
+passes on the first free operand cycles after the job arrives and fills the
+other write cycles with the digit-local multiples. The nine writes still end 9
+cycles after dispatch.
+
+Tables
+~~~~~~
+
+A lane has two ``fakeregfile_64x64`` macros behind the wrapper ``dmu_table``,
+each with one read port and one write port, both clocked by ``clk``. The low
+macro holds digits 0 to 15 of each word and the high macro digits 16 to 31, so
+one read gives a whole 32-digit multiple. The read data is registered in flops
+placed at each macro's pin edge. A slot is written only after the last read of
+its previous job has been sent to the macro. A word is therefore never read and
+written in the same cycle. The wrapper ties the write mask to all ones.
+
+Accumulator
+~~~~~~~~~~~
+
+Each lane keeps 31 BCD digits ``D(i)`` and 31 stored carries ``C(i)``. One step
+takes the registered table word ``M`` for one multiplier digit and forms ``S(i)
+= D(i) + C(i) + M(i)``, which is at most 19. It then stores ``D(i) = S(i+1) mod
+10`` and sets ``C(i)`` when ``S(i)`` is 10 or more. The low digit ``S(0) mod
+10`` is final and shifts into the 15-digit low product register. A zero
+multiplier digit reads nothing and feeds a zero word. The first step of a job
+ignores the stored state. We keep plain BCD digits with a separate carry bit
+rather than an overloaded digit set, because the table words are already in
+BCD and the loop then needs only a digit adder with decimal correction.
+
+The plan had 33 positions. Every table word is below 9 x 10^31, so the value
+held after each step stays below 10^31 and positions 31 and 32 would always be
+zero. ``S(31)`` is the word's top digit alone.
+
+The first steps of 12345 x 67 show the format. The multiplier digits enter as
+7, 6 and then zeros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 22 14 18 18
+
+   * - Step
+     - Word M
+     - S(4) to S(0)
+     - Retired
+     - D after
+     - C after
+   * - 1
+     - 86415 (7x)
+     - 8, 6, 4, 1, 5
+     - 5
+     - 8641
+     - 0000
+   * - 2
+     - 74070 (6x)
+     - 7, 12, 6, 11, 1
+     - 1
+     - 7261
+     - 1010
+   * - 3
+     - 0
+     - 0, 8, 2, 7, 1
+     - 1
+     - 827
+     - 0000
+
+After step 2 the upper part holds 7261 + 1010 = 8271, and with the retired
+digits 15 the partial product is 827,115, which is the final product.
+
+The 15th step also loads its digit and carry vectors straight into the adder's
+operand registers. The upper digits ``D + C`` then pass once through the lane
+adder, and the lane writes its 31 upper and 15 low digits into the result
+register, which stores 46 digits. Product digit 46 is tied to zero, because the
+product is below 10^46.
+
+Collector
+~~~~~~~~~
+
+The order queue has 32 entries of exception flag, lane index and tag. Its head
+names a lane or an exception entry. The collector moves that lane's result
+register, or the exception entry, into the output register above the south edge
+and frees the entry. ``res_tag`` comes from the order-queue entry.
+
+A job enters resolution only when its lane's result register is already empty.
+Until then the accumulator and the low product register hold on their
+clock-gate enable, and the next job's reads wait. The accumulate loop therefore
+has no stall multiplexer, and a stall always falls at the end of a job. A
+register that is emptied at the same edge does not count, because the take
+comes from ``res_ready`` late in the cycle and would reach the stall and, through
+it, the adder's operand selection of 253 flops. The rule costs one cycle, and
+only when a resolution was waiting.
+
+``res_ready`` feeds the output register's clock-gate enable, the order-queue
+pop, the lane result registers' take and the delivered-result counter, and
+nothing in the lanes' step control.
+
+Schedule
+--------
+
+A lane runs in frames of 16 cycles. In one frame it does the 15 steps of one
+job and one handover cycle, writes the next job's nine multiples into another
+slot, and uses the adder for that job's four hard multiples and for the
+previous job's resolution. Without contention, counting rising ``clk`` edges
+from the edge that accepts the request:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Step
+   * - 1
+     - unpack registered
+   * - 2
+     - dispatch, 1x registered in the lane
+   * - 3 to 11
+     - nine table writes
+   * - 12
+     - first read address
+   * - 13
+     - first word in the read register
+   * - 14 to 28
+     - 15 accumulate steps, the last also loads the adder's operand registers
+   * - 29
+     - resolution sum registered
+   * - 30
+     - lane result register loaded
+   * - 31
+     - output register loaded, ``res_valid`` high
+
+The schedule takes 31 edges against the limit of 32. The testbench measures 31
+(``bench_latency_cycles``) and a lane interval of 15.98 cycles
+(``bench_lane_interval_cycles``). The spare edge was kept for a second
+read-data register, which placement showed is not needed (see `Accumulate
+loop`_).
+
+Configuration ring
+------------------
+
+The ring is a 72-bit shift register on ``ring_clk`` that holds the lane enables
+and the two counters (job and exception). Its fields and operations are
+specified in the interface document. Only the highest-priority operation acts
+at an edge. The enable field resets to ones in the bits below ``LANES``
+(8'h0F), and the bits at and above ``LANES`` read 0.
+
+The enable register sits in the ``ring_clk`` domain, and each enable bit crosses
+to ``clk`` through a separate two-flop synchronizer. Because the bits can
+arrive in different cycles, a change from 0001 to 0010 can show 0000 or 0011
+for a cycle on the ``clk`` side. That is harmless because a lane is picked once,
+at the credit, and the choice stays with the request.
+
+The counters run on ``clk``. A four-phase request and acknowledge handshake
+copies them continuously into a snapshot register on ``ring_clk``. The ``clk``
+side loads its holding register only while its synchronized acknowledge is low,
+and the ring side copies it only while its synchronized request is high, so the
+holding register is stable whenever it is copied. After ``rst_n`` the ``clk``
+side waits 64 ``clk`` cycles, which is more than six ``ring_clk`` periods, and
+then until its synchronized acknowledge is low, before it loads the holding
+register again. A copy that the ring side had already started therefore still
+sees a stable holding register, which has no reset.
+
+Resets
+------
+
+Each reset passes through a two-flop synchronizer in its domain, which clears
+asynchronously and releases on the clock. These four flops are the only ones
+with an asynchronous reset, because no ASAP7 scan flop has one. The control
+registers take the synchronized reset as a synchronous clear, and the reset
+forces their clock-gate enables on to let the clear reach gated registers.
+That is why each reset must be held for at least 8 cycles of its own clock with
+the clock running. Datapath registers have no reset, with one exception:
+``res_zero`` and ``res_exception`` are control outputs, so ``rst_n`` clears
+them, and they stay low until the first result loads the output register.
+
+``req_ready`` and ``res_valid`` are ANDed with the synchronizer output. They
+fall as soon as ``rst_n`` is asserted, and no transfer can happen while the
+logic behind them is in reset.
+
+``rst_n`` alone clears the ``clk`` domain. Jobs in flight are dropped without
+results, and the order queue, the credits and the counters are cleared, while
+the ring and its enables run on. ``ring_rst_n`` alone sets every lane enable,
+resets the ring register's enable field to match, clears the rest of the ring
+register and the snapshot, and leaves the ``clk`` domain undisturbed. The
+interface document gives the cycle-level effect of each reset at the ports.
+
+At power-up both resets must be asserted. The lane enables live in the ring
+domain, so until ``ring_rst_n`` has acted they are unknown, and so are the lane
+pick and ``req_ready``. In a four-state netlist simulation the pick stays
+unknown even after a later ring reset, so ``rst_n`` must be held for at least 8
+``clk`` cycles after the first rising ``ring_clk`` edge at which ``ring_rst_n``
+is asserted. Releasing ``rst_n`` no earlier than ``ring_rst_n`` meets this.
+
+Test
+----
+
+The design is full scan with mux-D scan flops. A flow script swaps them in
+after the floorplan, and chains are stitched by location after the first global
+placement. The netlist has 6,532 flops. Eight balanced chains of 798 or 799
+flops hold the ``clk`` flops and a ninth chain of 143 flops holds the
+``ring_clk`` flops, so no chain mixes clocks. Only the four reset synchronizer
+flops stay off the chains. Each scan flop (``SDFHx1_ASAP7_75t_L``) inverts,
+because it has only an inverted output.
+
+Every clock gate is an instance of ``dmu_clock_gate``, which instantiates the
+kit cell ``ICGx1_ASAP7_75t_L``. The RTL has 88 of them, and synthesis infers
+none. ``scan_en`` drives the test enable of all of them. The sign-off mode
+``shift`` holds ``scan_en`` at 1 and both resets inactive. The flow's
+constraints leave ``scan_en`` free, because a clock gate whose test enable is
+held at 1 passes no clock edge in the timer, and the flow would then see the
+gated flops as unclocked and skip hold repair on their shift paths. The SRAMs
+are not covered by scan. Their read registers are on the chains.
+
+Floorplan
+---------
+
+The block fills a strip between the load-store unit to the north and the store
+queue to the south, which fixes its height. The request port is on the north
+edge, the result port on the south edge, and clocks, resets, ring and scan on
+the west edge.
+
+.. figure:: images/dmu_placed.png
+   :width: 100%
+
+   The placed block: lanes 0 and 1, the centre column and lanes 2 and 3 from
+   west to east, with each lane's SRAM pair flush with the north edge.
+
+Lane count and area
+~~~~~~~~~~~~~~~~~~~
+
+The plan left ``LANES`` between 3 and 5 until the first synthesis. At four
+lanes synthesis maps 25,950 cells, about half the estimate of 48,000. The
+6,532 flops came out as planned, but the other logic takes less than half of
+the 41,700 cells of 0.09 µm² that the plan expected (table below).
+
+We kept four lanes. Five would bring the count nearer the estimate (about
+31,000 cells) but need ten SRAMs and five lane columns of at least 50.72 µm
+each (see `Macros and the row-length rule`_). With the centre column that is a
+core at least 268 µm wide and, at 4:1, about 67 µm tall, more than the 61 µm
+height of the first outline estimate. Three lanes would miss the throughput of
+one multiply every 4 cycles.
+
+Utilization is standard cells and macros over the core area, measured on the
+netlist after the scan swap and before taps, buffering and repair. The
+floorplan check (``make check-floorplan``) measures it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Part
+     - Count
+     - Area (µm²)
+   * - Scan flops (``SDFHx1``)
+     - 6,528
+     - 2,380
+   * - Other cells, with the 88 clock gates and 4 synchronizer flops
+     - 19,422
+     - 1,974
+   * - SRAMs (8.36 x 28.0 µm)
+     - 8
+     - 1,873
+   * - Total
+     -
+     - 6,226
+
+The plan's estimate was 7,920 µm², from which it took a first outline of 244.08
+µm by 61.02 µm. That outline held the netlist at only 41.8%
+(``runs/01_trial_placement.rst``).
+
+Outline
+~~~~~~~
+
+At 53% and 4:1 the measured area asks for a core of 11,750 µm², 54.2 µm tall.
+On the placement grid of 0.27 µm rows and 0.054 µm sites that is 201 rows of
+4,020 sites, a core of 217.08 µm by 54.27 µm (11,781 µm²), which the netlist
+fills to 52.8%. The die equals the core. This outline replaced the first
+estimate and was fixed at RTL freeze. It is lower than the first estimate, so
+the block stays within the strip.
+
+Columns and lane width
+~~~~~~~~~~~~~~~~~~~~~~
+
+From west to east the core holds lane 0, lane 1, a centre column, lane 2 and
+lane 3. Each lane is 942 sites (50.868 µm) wide, the width that the row-length
+rule below needs, and the centre column takes the remaining 13.61 µm, with the
+front end in its north half and the collector and output register in its south
+half. The request pins sit above the centre column and the result pins below
+it, so operands and results travel at most half the width. The ring logic sits
+next to its pins at the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Column
+     - West edge (µm)
+     - East edge (µm)
+     - Macro pair (µm)
+   * - Lane 0
+     - 0
+     - 50.868
+     - 17.064 to 33.784
+   * - Lane 1
+     - 50.868
+     - 101.736
+     - 67.932 to 84.652
+   * - Centre column
+     - 101.736
+     - 115.344
+     -
+   * - Lane 2
+     - 115.344
+     - 166.212
+     - 132.408 to 149.128
+   * - Lane 3
+     - 166.212
+     - 217.080
+     - 183.276 to 199.996
+
+Macros and the row-length rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's two SRAMs stand back to back on the lane's centre line, flush with the
+north edge. The low macro is unflipped with its pins facing west, and the high
+macro is mirrored with its pins facing east. The read-data pins lie in the
+bottom 6 µm of each macro, next to the accumulator rows below. Each half of the
+read word then fans out over its half of the lane, about 25 µm, into the
+accumulator digits, which run west to east in digit order in the full-width
+rows below the macros. Macros get a halo of 3 µm on the pin side.
+
+Rows shorter than 14 µm beside a macro get no well taps, so the rows beside a
+macro pair must satisfy
+
+``(lane width - 16.72 µm) / 2 - halo >= 14 µm``
+
+where 16.72 µm is the width of two macros. With the 3 µm halo the lane must be
+at least 50.72 µm wide. The 942-site lane leaves 14.04 µm after the macro pair
+and the row ends snap to the site grid. The macro inputs need hold buffers at
+all corners, about five for each of the 78 timed inputs of a macro. At roughly
+0.1 µm² each that is some 40 µm² beside each macro, against 14 µm by 28 µm =
+392 µm² of rows. Those rows therefore stay rows and get at most a partial
+placement blockage.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 45 25
+
+   * - Edge
+     - Pins
+     - Span
+     - Layer, pitch
+   * - North
+     - 207
+     - between the halos of lane 1's high macro and lane 2's low macro, 87.65
+       µm to 129.41 µm (41.76 µm)
+     - M5, about 0.19 µm
+   * - South
+     - 202
+     - middle 60 µm, 78.54 µm to 138.54 µm
+     - M5, about 0.30 µm
+   * - West
+     - 28
+     - full height
+     - M4, about 1.9 µm
+   * - East
+     - none
+     -
+     -
+
+Keeping the request pins off the inner macros lets each request bit have its
+input register right under the edge. Supply pins are the M8 and M9 straps.
+
+Clocking
+--------
+
+``clk`` enters at the west edge and drives one tree across the strip, built of
+``BUFx12_ASAP7_75t_L`` with a skew target of 30 ps. The tree builder gave the
+SRAMs a tree of their own, which clocked them far ahead of the registers around
+them. The flow therefore takes the SRAMs' clock pins (``rclk`` and ``wclk``)
+off the clock net while the tree is built. Afterwards each macro gets a buffer
+of its own beside its pins, hung on the register tree at the level where the
+macro's clock arrives nearest the mean arrival of the registers. In each lane
+the accumulator and the low product register sit behind one clock gate, whose
+enable is the step enable, and that gate provides the hold described under
+Collector.
+
+``ring_clk`` clocks the 145 ring-side flops next to the west pins. Three kinds
+of signal cross between the domains:
+
+* the lane enables, each through a two-flop synchronizer into ``clk``,
+* the counter handshake, with the request synchronized into ``ring_clk`` and
+  the acknowledge into ``clk``, and the 64-bit holding register kept stable by
+  the protocol,
+* the two resets, each through a two-flop synchronizer.
+
+The constraints bound each crossing and the asynchronous reset inputs with a
+maximum delay of one core period, 1.111 ns, and give them no hold check. In
+``shift`` both clocks run at 10 ns.
+
+Timing budgets
+--------------
+
+``dmu`` is the only level, so sign-off times the whole block at once and no
+flat-timing script across a hierarchy is needed. As built, the lane adder's
+carry tree, not the accumulate loop, is the worst setup path in every routed
+run (``runs/README.rst``).
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+Each step of the loop is one cycle with no multicycle path. The path runs from
+the read-data register through up to 25 µm of buffered wire, one AND gate for
+the job start, the three-input digit adder with decimal correction, and the
+scan multiplexer of the destination flop. The digit and carry registers feed
+the same adder through the start gate. The estimate below comes from the
+slow-corner LVT library with the 5% late derate, before placement. The wire and
+skew lines are allowances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Element (estimate)
+     - ps
+   * - Read register clock-to-output (``SDFHx1``, 4.5 fF)
+     - 92
+   * - Wire up to 25 µm with one buffer (allowance)
+     - 40
+   * - Job-start gate
+     - 32
+   * - 4-bit sum of digit, word digit and stored carry
+     - 159
+   * - Decimal correction and digit select
+     - 205
+   * - Setup of the scan flop, multiplexer included
+     - 39
+   * - Clock skew (allowance)
+     - 30
+   * - Setup uncertainty
+     - 33
+   * - Total
+     - 630
+   * - Left of 1,111 ps
+     - 481
+
+After placement the per-lane loop report (``make loop-report``) gives every
+lane at least 570 ps of setup slack at SS, with ideal clocks. The job-start
+signal comes from one register a lane and fans out to the 155 digit and carry
+inputs, and that margin covers its buffering.
+
+Other paths
+~~~~~~~~~~~
+
+The lane adder's carry tree is register to register, with operand selection a
+cycle ahead, and has the full period. The SRAM read takes 218 ps from clock to
+read data in the macro's view, into flops at the pin edge. That view is typical
+only, so the constraints derate the macro by 10%, and figures that rest on it
+are estimates.
+
+Request inputs arrive 445 ps into the cycle and feed only the input registers
+under the north edge, and ``req_valid`` also the select in front of the ready
+and lane-pick registers. Result outputs leave from the output register above
+the south edge, and the outside takes 500 ps. All inputs, the clocks included,
+are driven by ``BUFx2_ASAP7_75t_L``, and all outputs drive 4 fF. Ring ports
+have 4 ns each way on ``ring_clk``. In ``shift`` each port has 4 ns each way
+against its 10 ns clock. Port budgets count from the mean clock arrival at the
+port registers.
+
+Timing repair fixes hold at both corners with a margin of 10 ps, because the
+flow's hold figure at the fast corner agrees with sign-off's within 1 ps
+(``runs/03_estimates_and_hold.rst``).
+
+Vt mix
+~~~~~~
+
+Standard cells use LVT. Synthesis and repair take SLVT only where a path needs
+it, mostly in the lane adder. The placed design has 1.8% SLVT cells (``make
+check-vt``) against the cap of 25%. The flops stay LVT.
+
+Power grid and IR drop
+----------------------
+
+Signals route on M2 to M7, with M1 only for cell pins, and clocks on M4 to M7.
+The grid has M1 and M2 followpins and these straps, all of which are the
+block's supply pins:
+
+* M9 straps 1.6 µm wide, running north to south every 10.8 µm for each rail,
+  with stacked vias down to the followpins,
+* two more M9 straps of each rail, 0.96 µm wide, over every macro, with stacked
+  vias down to the macro's M4 supply pins,
+* M8 straps running east to west, each centred on a rail of its own net, which
+  tie the M9 straps together.
+
+The block is fed over its M9 pins, so the drop inside the block lies in the
+followpins and the via stacks. The budget is taken at the slow-corner supply,
+2% of 0.63 V, which is 12.6 mV. Static IR drop has not been measured yet, so
+the figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - SRAMs, 8 x 2.5 mW
+     - 20 mW
+   * - Standard cells (estimate until the workload gives power)
+     - 10 mW
+   * - Block current at 0.63 V
+     - 48 mA
+   * - Cell current per VDD followpin (two half rows), average
+     - 0.87 µA/µm
+   * - Same in the accumulator rows (taken as 3x average)
+     - 2.6 µA/µm
+   * - M1 and M2 followpins in parallel
+     - 28 Ω/µm
+   * - Via stack M2 to M9, single cuts
+     - 81 Ω
+   * - Via stack M4 to M9, single cuts
+     - 46 Ω
+
+A followpin fed by straps at pitch ``P`` from both ends drops ``j r P^2 / 8``
+at its middle, and each crossing carries ``j P`` through its via stack. In the
+accumulator rows at ``P`` = 10.8 µm that is 1.1 mV along the followpin and 2.3
+mV in the stack, 3.4 mV in all.
+
+Each SRAM draws about 4.0 mA through its 19 VDD stripes on M4, which run across
+its full width. With two M9 straps of each rail over the macro, each stripe
+carries about 0.11 mA through a 46 Ω stack at each crossing, which costs 4.8
+mV. A single strap would double that, so every macro gets two.

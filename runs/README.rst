@@ -1,0 +1,69 @@
+====
+Runs
+====
+
+Every layout run that decided something, newest last. Slacks are in ps at the slow corner for
+setup and at the fast corner for hold. "Flow" figures come from the layout flow's own reports,
+"sign-off" figures from the sign-off command on the same layout. Area is the standard-cell area
+without fillers and taps. Figures that time paths through the register files rest on their
+typical-only timing view, so those paths are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (flow / sign-off)
+     - TNS
+     - Hold at FF (flow / sign-off)
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - 1
+     - placement, trial outline 244.08 x 61.02 um
+     - +88.9 / not run
+     - 0
+     - -8.6 (ideal clocks, before repair)
+     - 0 (trial global route)
+     - not routed
+     - 27,178, utilization 41.8%
+     - `01_trial_placement.rst`
+   * - 2
+     - GDS, 53% outline
+     - +97.0 / +108.4
+     - 0
+     - +17.1 / +15.9
+     - 0
+     - 0
+     - 36,336
+     - `02_first_route.rst`
+   * - 3
+     - GDS, buffers on every port
+     - +92.3 / +115.7
+     - 0
+     - +16.8 / +16.3
+     - 0
+     - 0
+     - 37,590
+     - `02_first_route.rst`
+   * - 4
+     - GDS, parasitic estimates from the extraction rules
+     - +171.6 / +183.1
+     - 0
+     - +18.0 / +17.1
+     - 0
+     - 0
+     - 35,941, 5,199.4 um2
+     - `03_estimates_and_hold.rst`
+   * - 5
+     - GDS, current RTL, 10 ps hold margin
+     - +54.5 / see `04_first_signoff.rst`
+     - 0
+     - +8.7 / see `04_first_signoff.rst`
+     - 3 tracks after repair, none left in detailed routing
+     - 0
+     - 32,078, 4,903.9 um2
+     - `04_first_signoff.rst`
+
+Sign-off figures that the command records itself are in ``runs/signoff.csv``.
