@@ -209,5 +209,24 @@ $(ROUTED_IMAGE): $(LAYOUT_DIR)/6_final.odb flow/save_image.tcl
 	  $(IMAGE_RUN) > $(LAYOUT_DIR)/logs/routed_image.log 2>&1
 	@test $$(stat -c %s $@) -lt 300000 || (echo "$@ is over 300 KB"; rm $@; false)
 
+# Sign-off
+# From a clean checkout: synthesis to GDS and the views, the sign-off command, then the
+# project's own checks on the final layout. ASAP7 has one set of extraction rules, so the
+# slow view's parasitics serve both corners.
+FINAL_DEF = $(LAYOUT_DIR)/6_final.def
+FINAL_SPEF = $(BUILD)/views/dmu.spef
+OWN_CHECKS = check-floorplan scan-shift xcheck check-vt check-clock loop-report
+OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
+                 LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
+
+.PHONY: signoff own-checks
+signoff: gds views
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu
+	$(MAKE) own-checks
+	@$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print("verdict:", r["verdict"]); sys.exit(r["verdict"] != "PASS")' $(BUILD)/signoff/dmu/report.json
+
+own-checks: $(FINAL_DEF) $(FINAL_SPEF)
+	@bash scripts/ci_steps.sh $(foreach check,$(OWN_CHECKS),"$(check) $(OWN_CHECK_VARS)")
+
 # Continuous integration
 include ci.mk

@@ -3,7 +3,7 @@
 CI_DIR = $(BUILD)/ci
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dmu.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED = $(LAYOUT_DIR)/3_3_place_detail
 
 .PHONY: ci ci-function ci-place ci-place-fails ci-equiv ci-early ci-floorplan

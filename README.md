@@ -1,0 +1,76 @@
+# dmu: decimal multiply unit
+
+The decimal multiply unit multiplies a packed-decimal field of up to 31 digits by one of up to
+15 digits and returns the 47-digit packed product with its sign, zero and data-exception flags.
+Four lanes each build the nine multiples of their multiplicand into a table held in two 64x64
+two-port register files, then add one table word per multiplier digit into a carry-save decimal
+accumulator. A lane finishes a multiply every 16 cycles, so the unit takes a request every 4
+cycles. It is hardened in ASAP7 at 900 MHz as one flat macro, `dmu`, in a 4:1 strip between the
+load-store unit (north, requests) and the store queue (south, results).
+
+![Placed layout: four lanes with their register-file pairs flush with the north edge, the front end and collector in the centre column](doc/images/dmu_placed.png)
+
+The design is **not signed off yet**: the last whole sign-off run is listed below with what is
+still open.
+
+## Targets and results
+
+Figures come from the layout of run 5 (`runs/README.rst`) and the whole sign-off run on it
+(`runs/04_first_signoff.rst`), unless the row names another run.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock `clk` | 1,111 ps at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +79 ps | sign-off, func, SS |
+| Hold | met at SS and FF, 8 ps uncertainty | +8.7 ps at FF, +23.7 ps at SS | sign-off, func and shift |
+| `ring_clk` and scan shift | 10 ns, asynchronous to `clk` | met in both modes | sign-off slack |
+| Accumulate loop | one cycle, no multicycle path | worst lane +571.9 ps setup at SS | `make loop-report` (placed) |
+| Throughput | one multiply per 16 cycles per lane | 15.98 cycles | bench `test=workload` |
+| Latency | at most 32 cycles | 31 cycles | bench `test=latency` |
+| Size | about 48,000 cells, eight 64x64 SRAMs | 25,950 cells synthesized, 32,078 placed; eight SRAMs | synthesis, sign-off |
+| Vt mix | SLVT at most 25% of cells | 1.2% | `make check-vt`, flow report |
+| Outline | 4:1, 53% at RTL freeze | 217.08 x 54.27 um, 52.8% | `make check-floorplan` |
+| Layers | M1 to M7 signals, M8 and M9 power | as specified | sign-off routing |
+| Static IR drop | at most 2% per rail, SRAMs at 2.5 mW | 1.65% (11.5 mV) at 68.8 mW | sign-off ir (typical corner) |
+| DRC and LVS | no class beyond a stock block's | 0 router violations, LVS pass | sign-off drc, lvs |
+
+Paths through the register files rest on their typical-only timing view, and their power on
+the 2.5 mW that the specification gives, so those figures are estimates.
+
+## Running it
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the bench with coverage and mutants, synthesis and layout through placement stopped by
+the placed-design check, equivalence of the placed netlist with the RTL, the early sign-off run
+and the floorplan check, and closes with a line of passed and failed steps. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth` | synthesis to `build/synth/dmu.v` |
+| `make place`, `make route`, `make gds` | layout stages, each saved as a database and a DEF under `build/layout/` |
+| `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC under `build/views/` |
+| `make signoff` | clean rebuild to GDS and the views, the whole sign-off run and the project's own checks |
+| `make equiv` | equivalence of a netlist with the RTL |
+| `make scan-shift`, `make xcheck`, `make check-vt`, `make check-clock`, `make loop-report` | the project's own checks (each has a `-fails` target that plants a fault) |
+
+`build/` may be a link to a scratch folder. Each layout stage reruns only when its inputs change
+by content.
+
+## Tools
+
+The sign-off command `signoff` is the project's sign-off tool and must be installed. Synthesis,
+layout, simulation and equivalence run on the tools named in `tools/README.rst`, which also gives
+their versions and the step each one runs. OpenROAD draws the pictures and runs the floorplan
+checks, KLayout merges the GDS, and Verilator runs the bench inside the sign-off command. The
+process kit is ASAP7 as installed with the flow scripts (`$FLOW_HOME/platforms/asap7`).
+
+## Documents
+
+- `doc/specification.rst`: the specification, with floorplan, clocking and budgets
+- `doc/interface.rst`: ports, handshakes, ring registers and resets, as seen from outside
+- `doc/integration.rst`: what chip integration needs
+- `doc/design_review.rst`: the review findings and the test that covers each
+- `runs/`: the table of layout runs and a record of each run that decided something
+- `signoff/`: the sign-off configuration, the locked limits and the open items (`signoff/pending`)
