@@ -3,6 +3,10 @@
 TOP := dmu
 BUILD := build
 
+# Installed flow scripts, which hold the ASAP7 platform
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk

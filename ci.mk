@@ -34,11 +34,8 @@ ci-place-fails: $(PLACED).odb
 	done
 
 # The last netlist of the placement flow against the RTL
-$(PLACED).v: $(PLACED).odb scripts/write_netlist.tcl
-	NETLIST_DEF=$(PLACED).def NETLIST_OUT=$@ openroad -no_splash -exit scripts/write_netlist.tcl > $(CI_DIR)/write_netlist.log 2>&1 || (tail $(CI_DIR)/write_netlist.log; false)
-
-ci-equiv: $(PLACED).v
-	$(MAKE) equiv EQUIV_NETLIST=$(PLACED).v
+ci-equiv: $(CHECKS_DIR)/3_3_place_detail.v
+	$(MAKE) equiv EQUIV_NETLIST=$(CHECKS_DIR)/3_3_place_detail.v
 
 # Constraints and taps on the placed design
 ci-early: $(PLACED).odb
