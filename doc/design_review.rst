@@ -8,11 +8,11 @@ architecture, reviewed the same way. Each row gives the severity, the fix that
 the specification now carries and the test or run that covers it. Tests named
 ``test=...`` are runs of the top-level testbench.
 
-All eleven testbench runs pass on the current RTL. The floorplan check (``make
-check-floorplan``), the scan shift simulation (``make scan-shift``) and the
-early sign-off run pass on the placed design of run 5, the current layout. The
-sign-off timing groups passed on the routed layout of run 4 and have not yet
-run on run 5 (``runs/README.rst``).
+All eleven testbench runs pass on the current RTL. The whole sign-off run passed
+on the routed layout of run 5, the current layout, and so did the floorplan
+check (``make check-floorplan``), the scan shift simulation (``make
+scan-shift``) and the early sign-off run (``runs/04_first_signoff.rst`` and
+``runs/05_own_checks.rst``).
 
 Plan review
 -----------
@@ -127,8 +127,7 @@ Plan review
      - blocks a requirement
      - The flow's constraints leave ``scan_en`` free, and only sign-off's
        ``shift`` mode holds it at 1.
-     - Sign-off hold in ``shift`` at FF, +17 ps on run 4. Not yet run on run
-       5.
+     - Sign-off hold in ``shift`` at FF, +8.7 ps on run 5. Passes.
    * - F11
      - 207 pins on the middle 60 µm of the north edge reach 4 to 7 µm over the
        flush inner macros and their halos, so about 50 request bits cannot have

@@ -72,9 +72,11 @@ Supply
 The supply pins are ``VDD`` and ``VSS``, drawn as every M8 and M9 strap of the
 macro. M9 straps 1.6 µm wide run north to south every 10.8 µm for each rail,
 and two narrower straps of each rail cross every SRAM. M8 straps run east to
-west at the same pitch. The top connects its grid to the M9 straps. The macro
-draws about 30 mW, of which 20 mW are the eight SRAMs at 2.5 mW each and the
-rest is an estimate for the standard cells.
+west at the same pitch. The top connects its grid to the M9 straps. On the
+full-rate workload at the typical corner the macro draws 68.8 mW: 8.9 mW in the
+standard cells and 59.9 mW in the SRAMs. Sign-off adds the specification's 2.5
+mW for each SRAM to the power of their timing view, so the SRAM share is
+pessimistic.
 
 The static IR-drop limit is split between the levels. The macro keeps its own
 drop within 2% of the supply, measured from its M9 pins to its cells and SRAMs.
@@ -195,10 +197,11 @@ not covered by scan, but their read registers are on the chains.
 Status
 ------
 
-* The views are built from the routed layout, but the macro has not passed
-  sign-off. ``runs/README.rst`` gives the state of each run.
-* The macro's power and IR drop have not been measured. The 30 mW above is an
-  estimate.
+* The views are built from the routed layout of run 5, which passed the whole
+  sign-off run (``runs/04_first_signoff.rst``).
+* Sign-off measured 68.8 mW on the workload at the typical corner and a static
+  drop of 1.65% (11.5 mV) on the worse rail. The top's own drop adds to this,
+  so the two levels must share the 2% between them.
 * The SRAM model has a typical view only, and the figures that rest on it are
   estimates.
 * The SRAMs have no memory test.

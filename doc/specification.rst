@@ -417,6 +417,11 @@ fills to 52.8%. The die equals the core. This outline replaced the first
 estimate and was fixed at RTL freeze. It is lower than the first estimate, so
 the block stays within the strip.
 
+The RTL is frozen as of commit 946f443, its last change. After the scan swap
+the standard cells take 4,353 µm² and the eight register files 1,873 µm².
+A later RTL change needs a reason from a report, a review or a failing test,
+and the outline stays as it is.
+
 Columns and lane width
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -636,8 +641,10 @@ block's supply pins:
 
 The block is fed over its M9 pins, so the drop inside the block lies in the
 followpins and the via stacks. The budget is taken at the slow-corner supply,
-2% of 0.63 V, which is 12.6 mV. Static IR drop has not been measured yet, so
-the figures below are estimates.
+2% of 0.63 V, which is 12.6 mV. The figures below are the estimate that set
+the strap pitch. Sign-off then measured 1.65% (11.5 mV) on the worse rail, at
+68.8 mW of workload power at the typical corner, with each SRAM taken as 2.5
+mW (``runs/04_first_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
