@@ -29,6 +29,7 @@ module dmu_tb;
 
   // Margins of the bench
   localparam int STALL_LIMIT_CYCLES = 2000;
+  localparam real RESET_START_NS = 0.1;
   localparam int ERROR_LIMIT = 10;
 
   localparam string CASES_FILE = "tests/cases/dmu_products.memh";
@@ -61,9 +62,9 @@ module dmu_tb;
 
   // Design ports
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         ring_clk = 1'b0;
-  logic         ring_rst_n = 1'b0;
+  logic         ring_rst_n = 1'b1;
   logic         req_valid = 1'b0;
   logic         req_ready;
   logic [127:0] req_multiplicand = '0;
@@ -166,7 +167,7 @@ module dmu_tb;
     return request;
   endfunction
 
-  // Random stream and operand generator. Its own stream lets every simulator replay one stimulus.
+  // Random stream and operand generator, on a stream of its own so that every run repeats exactly
   class request_source;
 
     logic [63:0] state;
@@ -335,6 +336,14 @@ module dmu_tb;
     end
   endtask
 
+  // Both resets fall before the first clock edge. From a random start only a falling edge clears
+  // the synchronizers in time, and the design's assertions rely on that.
+  initial begin
+    #(RESET_START_NS);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
+
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", clock_period_ns));
@@ -386,6 +395,7 @@ module dmu_tb;
   int reset_edges = 0;
   bit armed = 1'b0;
   bit reset_seen = 1'b0;
+  bit flags_cleared = 1'b0;
   int empty_samples = 0;
   bit request_fired = 1'b0;
   bit previous_valid = 1'b0;
@@ -604,6 +614,16 @@ module dmu_tb;
       fail("req_ready or res_valid unknown");
     end
 
+    // Flags cleared from the first reset edge until the first result
+    if (flags_cleared) begin
+      if (res_valid === 1'b1) begin
+        flags_cleared = 1'b0;
+      end else if (res_zero !== 1'b0 || res_exception !== 1'b0) begin
+        fail($sformatf("res_zero %b and res_exception %b after rst_n, before the first result",
+                       res_zero, res_exception));
+      end
+    end
+
     // Core reset: no transfer, jobs dropped
     if (!rst_n) begin
       if (req_ready !== 1'b0 || res_valid !== 1'b0) begin
@@ -735,6 +755,7 @@ module dmu_tb;
         if (reset_edges >= 3) begin
           armed = 1'b1;
         end
+        flags_cleared = armed;
       end
       @(negedge clk);
       drive_clock_domain();
@@ -1531,6 +1552,40 @@ module dmu_tb;
     end
     stop_traffic();
     drain(3000);
+
+    // Flags of the last result high, then the reset
+    ready_mode = READY_ALWAYS;
+    reset_after_flags(source.corrupt(source.make(15, 7, STYLE_UNIFORM)), 1'b1);
+    reset_after_flags(source.make(source.below(16), source.below(8), STYLE_ZERO), 1'b1);
+    reset_after_flags(source.corrupt(source.make(source.below(16), source.below(8), STYLE_MIXED)), 1'b0);
+    reset_after_flags(source.make(15, 7, STYLE_ZERO), 1'b0);
+  endtask
+
+  // One request whose result raises a flag, taken or left waiting in the output register, then
+  // rst_n and an idle stretch in which both flags must read 0
+  task automatic reset_after_flags(request_t request, bit taken);
+    result_t expected;
+    int waited;
+
+    expected = compute(request);
+    if (!expected.zero && !expected.exception) begin
+      fail($sformatf("testbench request raises no flag: %s", describe(request)));
+    end
+    ready_mode = taken ? READY_ALWAYS : READY_NEVER;
+    send(request, 0);
+    stop_traffic();
+    waited = 0;
+    while ((taken ? pending.size() != 0 : res_valid !== 1'b1) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail("no result before the flag reset");
+    end
+    cycles(3);
+    pulse_core_reset(8);
+    ready_mode = READY_ALWAYS;
+    cycles(60);
   endtask
 
   // F7: ring reset alone in mid-traffic, update and capture just after the release.
@@ -1661,7 +1716,7 @@ module dmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     source = new(seed);
-    core_assert_time[0] = 0.0;
+    core_assert_time[0] = RESET_START_NS;
     core_release_time[0] = -1.0;
     core_resets = 1;
 
