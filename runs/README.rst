@@ -57,13 +57,22 @@ typical-only timing view, so those paths are estimates.
      - 35,941, 5,199.4 um2
      - `03_estimates_and_hold.rst`
    * - 5
-     - GDS, current RTL, 10 ps hold margin
-     - +54.5 / see `04_first_signoff.rst`
+     - GDS and whole sign-off, current RTL, 10 ps hold margin
+     - +54.5 / +79.3
      - 0
-     - +8.7 / see `04_first_signoff.rst`
+     - +8.7 / +8.7
      - 3 tracks after repair, none left in detailed routing
      - 0
      - 32,078, 4,903.9 um2
-     - `04_first_signoff.rst`
+     - `04_first_signoff.rst`, `05_own_checks.rst`
+   * - 5, rebuilt
+     - ``make signoff`` from a clean checkout of 877e5a1
+     - +54.5 / +79.3
+     - 0
+     - +8.7 / +8.7
+     - as run 5
+     - 0
+     - 32,078, 4,903.9 um2
+     - `06_clean_signoff.rst`
 
 Sign-off figures that the command records itself are in ``runs/signoff.csv``.

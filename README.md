@@ -10,20 +10,24 @@ load-store unit (north, requests) and the store queue (south, results).
 
 ![Placed layout: four lanes with their register-file pairs flush with the north edge, the front end and collector in the centre column](doc/images/dmu_placed.png)
 
-The design is **not signed off yet**: the last whole sign-off run is listed below with what is
-still open.
+**Status.** The RTL is frozen as of commit 946f443, with the outline fixed at 217.08 x 54.27 um.
+`make signoff` on a clean checkout of commit 877e5a1 gave **SIGNOFF PASS** (29 checks passed, 5
+not applicable) and all six of the project's own checks passed (`runs/06_clean_signoff.rst`).
+Two project items stay open in `signoff/pending`: the four-state check in a reset order outside
+the power-up rule, and the locked cell count, which differs from the requirements' estimate.
 
 ## Targets and results
 
 Figures come from the layout of run 5 (`runs/README.rst`) and the whole sign-off run on it
-(`runs/04_first_signoff.rst`), unless the row names another run.
+(`runs/04_first_signoff.rst`, repeated from a clean checkout in `runs/06_clean_signoff.rst`),
+unless the row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock `clk` | 1,111 ps at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +79 ps | sign-off, func, SS |
 | Hold | met at SS and FF, 8 ps uncertainty | +8.7 ps at FF, +23.7 ps at SS | sign-off, func and shift |
 | `ring_clk` and scan shift | 10 ns, asynchronous to `clk` | met in both modes | sign-off slack |
-| Accumulate loop | one cycle, no multicycle path | worst lane +571.9 ps setup at SS | `make loop-report` (placed) |
+| Accumulate loop | one cycle, no multicycle path | worst lane +557.8 ps setup at SS, +17.9 ps hold at FF | `make loop-report` (`runs/05_own_checks.rst`) |
 | Throughput | one multiply per 16 cycles per lane | 15.98 cycles | bench `test=workload` |
 | Latency | at most 32 cycles | 31 cycles | bench `test=latency` |
 | Size | about 48,000 cells, eight 64x64 SRAMs | 25,950 cells synthesized, 32,078 placed; eight SRAMs | synthesis, sign-off |
