@@ -514,6 +514,14 @@ together at some rising ``clk`` edge in this window:
    * - up to T after the release of ``ring_rst_n``
      - from T before the assertion of ``ring_rst_n`` to t, or both counts zero
 
+After ``rst_n`` the ``clk`` side does not load its holding register for 64
+``clk`` cycles from the synchronized release (the second rising ``clk`` edge
+after the pin rises), and the request then crosses two ``ring_clk`` flops
+before the snapshot copies it. A capture at or before 64 ``clk`` periods plus
+2 ``ring_clk`` periods after the synchronized release therefore still reads the
+snapshot from before the reset. The ``test=reset_f5`` run captures inside that
+time after six ``rst_n`` pulses and expects the pre-reset counts.
+
 Resets
 ------
 

@@ -26,9 +26,12 @@ module dmu_tb;
   localparam int RING_ACTING_EDGE = 3;
   localparam real SNAPSHOT_WINDOW_NS = 16 * RING_PERIOD_NS;
   localparam real CORE_RESET_SNAPSHOT_NS = 24 * RING_PERIOD_NS;
+  localparam int HANDSHAKE_RESTART_CYCLES = 64;
+  localparam int SNAPSHOT_COPY_PERIODS = 2;
 
   // Margins of the bench
   localparam int STALL_LIMIT_CYCLES = 2000;
+  localparam real SNAPSHOT_KEPT_MARGIN_NS = 5.0;
   localparam real RESET_START_NS = 0.1;
   localparam int ERROR_LIMIT = 10;
 
@@ -409,6 +412,7 @@ module dmu_tb;
   bit record_edges = 1'b0;
   bit check_uncontended = 1'b0;
   int reset_events = 0;
+  real core_sync_release_time = 0.0;
   int accepted_count = 0;
   int delivered_count = 0;
   int exceptions_delivered = 0;
@@ -749,6 +753,9 @@ module dmu_tb;
       edge_count++;
       if (rst_n) begin
         release_edges++;
+        if (release_edges == READY_AFTER_RESET_EDGES) begin
+          core_sync_release_time = $realtime;
+        end
       end else begin
         release_edges = 0;
         reset_edges++;
@@ -795,6 +802,11 @@ module dmu_tb;
   real capture_from = 0.0;
   bit capture_exact = 1'b0;
   bit capture_exact_request = 1'b0;
+  bit capture_kept = 1'b0;
+  bit capture_kept_request = 1'b0;
+  logic [31:0] kept_jobs = '0;
+  logic [31:0] kept_exceptions = '0;
+  real kept_limit = 0.0;
   real capture_time = 0.0;
   int capture_reset_events = 0;
   logic [71:0] captured_bits = '0;
@@ -824,6 +836,16 @@ module dmu_tb;
                        jobs, exceptions, jobs_count, exceptions_count));
       end
     end
+    if (capture_kept) begin
+      if (capture_time > kept_limit) begin
+        fail($sformatf("testbench captured at %0.1f ns, after the limit of %0.1f ns",
+                       capture_time, kept_limit));
+      end
+      if (jobs !== kept_jobs || exceptions !== kept_exceptions) begin
+        fail($sformatf("ring reads %0d/%0d %0.1f ns after the release of rst_n, expected %0d/%0d from before it",
+                       jobs, exceptions, capture_time - core_sync_release_time, kept_jobs, kept_exceptions));
+      end
+    end
     if (!(capture_allow_zero && jobs == 0 && exceptions == 0)
         && !counters_held(jobs, exceptions, capture_from, capture_time)) begin
       fail($sformatf("ring reads jobs %0d exceptions %0d, a pair the counters did not hold from %0.1f to %0.1f ns",
@@ -834,7 +856,7 @@ module dmu_tb;
       fail($sformatf("ring counters went back from %0d/%0d to %0d/%0d",
                      previous_jobs, previous_exceptions, jobs, exceptions));
     end
-    previous_capture_valid = 1'b1;
+    previous_capture_valid = !capture_kept;
     previous_capture_reset_events = capture_reset_events;
     previous_jobs = jobs;
     previous_exceptions = exceptions;
@@ -896,6 +918,8 @@ module dmu_tb;
     capture_time = at_time;
     capture_exact = capture_exact_request;
     capture_exact_request = 1'b0;
+    capture_kept = capture_kept_request;
+    capture_kept_request = 1'b0;
     capture_reset_events = reset_events;
     captured_seen = '0;
   endtask
@@ -1553,12 +1577,61 @@ module dmu_tb;
     stop_traffic();
     drain(3000);
 
+    // Snapshot kept over rst_n
+    for (int round = 0; round < 6; round++) begin
+      snapshot_over_core_reset(round);
+    end
+
     // Flags of the last result high, then the reset
     ready_mode = READY_ALWAYS;
     reset_after_flags(source.corrupt(source.make(15, 7, STYLE_UNIFORM)), 1'b1);
     reset_after_flags(source.make(source.below(16), source.below(8), STYLE_ZERO), 1'b1);
     reset_after_flags(source.corrupt(source.make(source.below(16), source.below(8), STYLE_MIXED)), 1'b0);
     reset_after_flags(source.make(15, 7, STYLE_ZERO), 1'b0);
+  endtask
+
+  // Traffic, an exact read, then rst_n alone and a capture before the counter handshake restarts.
+  // The clk side loads the holding register no sooner than 64 cycles after the synchronized release
+  // and the ring copies it at the third ring_clk edge after that, so a capture up to two ring
+  // periods past the load must still read the counts from before the reset.
+  task automatic snapshot_over_core_reset(int round);
+    real limit;
+
+    auto_traffic = 1'b1;
+    ready_mode = READY_RANDOM;
+    cycles(150 + 20 * round);
+    stop_traffic();
+    drain(3000);
+    repeat (40) @(negedge ring_clk);
+    ring_read(1'b1);
+    if (jobs_count == 0) begin
+      fail("testbench delivered no result before the reset");
+    end
+    kept_jobs = jobs_count;
+    kept_exceptions = exceptions_count;
+
+    @(negedge ring_clk);
+    cycles((round * 4) % 9);
+    pulse_core_reset(8 + round % 4);
+    while (release_edges <= READY_AFTER_RESET_EDGES) begin
+      @(posedge clk);
+    end
+    kept_limit = core_sync_release_time + HANDSHAKE_RESTART_CYCLES * clock_period_ns
+                 + SNAPSHOT_COPY_PERIODS * RING_PERIOD_NS;
+    limit = kept_limit - SNAPSHOT_KEPT_MARGIN_NS - (round % 3) * RING_PERIOD_NS;
+
+    // Capture at the last ring_clk edge before the limit, queued one edge ahead
+    @(posedge ring_clk);
+    while ($realtime + 2 * RING_PERIOD_NS <= limit) begin
+      @(posedge ring_clk);
+    end
+    capture_kept_request = 1'b1;
+    ring_push(1'b0, 1'b1, 1'b0, source.word() & 1);
+    ring_write(source.ring_value(ring_enables | (~LANE_MASK & 8'(source.word()))));
+    ring_wait();
+    if (capture_active) begin
+      fail("capture read-out did not complete");
+    end
   endtask
 
   // One request whose result raises a flag, taken or left waiting in the output register, then
