@@ -15,6 +15,16 @@ The rebuilt layout gave the same figures as run 5 to the last digit (setup +79.2
 hold +8.669 ps at FF, 32,078 placed cells, 68.767 mW), so the flow repeats exactly at 8 threads
 and the record check passed against ``runs/signoff.csv``.
 
-Not covered by this run: the bench change that checks the output flags after each reset
-(dcf297f) came after it, and the four-state check in the order outside the power-up rule, which
+The bench then gained two checks, the output flags after each reset (dcf297f) and the
+snapshot's age after ``rst_n`` (bca0ae8). ``make signoff`` ran again on a fresh clone of bca0ae8,
+in 25 min 5 s, and gave the same verdict and figures::
+
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS dmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ci: 6 passed, 0 failed
+    verdict: PASS
+
+Not covered by these runs: the four-state check in the order outside the power-up rule, which
 stays open in ``signoff/pending``.

@@ -66,7 +66,7 @@ typical-only timing view, so those paths are estimates.
      - 32,078, 4,903.9 um2
      - `04_first_signoff.rst`, `05_own_checks.rst`
    * - 5, rebuilt
-     - ``make signoff`` from a clean checkout of 877e5a1
+     - ``make signoff`` from clean checkouts of 877e5a1 and bca0ae8
      - +54.5 / +79.3
      - 0
      - +8.7 / +8.7

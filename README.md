@@ -11,7 +11,7 @@ load-store unit (north, requests) and the store queue (south, results).
 ![Placed layout: four lanes with their register-file pairs flush with the north edge, the front end and collector in the centre column](doc/images/dmu_placed.png)
 
 **Status.** The RTL is frozen as of commit 946f443, with the outline fixed at 217.08 x 54.27 um.
-`make signoff` on a clean checkout of commit 877e5a1 gave **SIGNOFF PASS** (29 checks passed, 5
+`make signoff` on a clean checkout of commit bca0ae8 gave **SIGNOFF PASS** (29 checks passed, 5
 not applicable) and all six of the project's own checks passed (`runs/06_clean_signoff.rst`).
 Two project items stay open in `signoff/pending`: the four-state check in a reset order outside
 the power-up rule, and the locked cell count, which differs from the requirements' estimate.
