@@ -17,11 +17,11 @@ The repair now runs in a session of its own that reads the constraints once, wit
 Sign-off's electrical group then failed on ``port_buffers`` for eight ports that had no buffer
 of their own. Every signal port now gets one (``buffer_ports``) and repair keeps it.
 
-=======================  ==================  ==================
-Figure                   Run 2               Run 3
-=======================  ==================  ==================
-Setup, flow / sign-off   +97.0 / +108.4 ps   +92.3 / +115.7 ps
-Hold FF, flow / sign-off +17.1 / +15.9 ps    +16.8 / +16.3 ps
-electrical               FAIL port_buffers   PASS 13 of 13
-Cells                    36,336              37,590
-=======================  ==================  ==================
+=========================  ==================  ==================
+Figure                     Run 2               Run 3
+=========================  ==================  ==================
+Setup, flow / sign-off     +97.0 / +108.4 ps   +92.3 / +115.7 ps
+Hold FF, flow / sign-off   +17.1 / +15.9 ps    +16.8 / +16.3 ps
+electrical                 FAIL port_buffers   PASS 13 of 13
+Cells                      36,336              37,590
+=========================  ==================  ==================
