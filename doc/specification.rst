@@ -96,7 +96,12 @@ The ready register and the lane pick are computed for both outcomes of the
 coming edge, a request accepted or not, and ``req_valid`` selects between the
 two. Without a request the picked lane stays while it is eligible, and
 otherwise moves to the next eligible lane. After an acceptance the search starts
-past the accepted lane, so the lanes take requests in round-robin order. An
+past the accepted lane, so the lanes take requests in round-robin order. The
+lane that accepts at the coming edge is never eligible in the accepted outcome,
+because its slot and builder are not charged until the edge after. With one lane
+enabled, ``req_ready`` is therefore low on the edge after an acceptance, and the
+next request is taken 9 edges after the previous one, or 3 edges after it when
+the previous one was a data exception. An
 idle unit with a lane enabled therefore holds ``req_ready`` high. The picked
 lane number travels with the request through unpack and dispatch, so a change
 of the lane enables steers only later requests.
@@ -107,6 +112,15 @@ Lane
 Each lane has four job slots. A slot holds the multiplier digits, the product
 sign and the tag in registers, and owns 16 words of the table at word address
 ``slot * 16 + multiple``. Words 1 to 9 of each slot are used.
+
+A slot is free again once its job's last table read has been issued. The lane
+sends ``slot_release`` then, and the credit logic may dispatch a new job into it
+while the old one still waits to resolve. The old job's sign and tag must
+therefore leave the slot with that last read. They move into a job register of
+the lane, which keeps them until the result register loads. The next job's
+reads start only at this job's resolution, so its own last read, and with it
+the next load of the job register, comes at least 14 edges after the result
+register has taken the sign and tag.
 
 The multiples come from the registered multiplicand (1x), which is 32 digits
 wide with digit 31 always zero. Doubling and quintupling are digit-local:
@@ -223,7 +237,11 @@ and frees the entry. ``res_tag`` comes from the order-queue entry.
 
 A job enters resolution only when its lane's result register is already empty.
 Until then the accumulator and the low product register hold on their
-clock-gate enable, and the next job's reads wait. The accumulate loop therefore
+clock-gate enable, and the next job's reads wait. The 15th step itself waits
+too, so the 15th table word must stay in the read register. That register
+loads only on the edge after a read has been issued or a zero digit has been
+stepped, and no read is issued between a job's last read and its resolution,
+so the word is kept for as long as the stall lasts. The accumulate loop therefore
 has no stall multiplexer, and a stall always falls at the end of a job. A
 register that is emptied at the same edge does not count, because the take
 comes from ``res_ready`` late in the cycle and would reach the stall and, through
@@ -297,7 +315,11 @@ holding register is stable whenever it is copied. After ``rst_n`` the ``clk``
 side waits 64 ``clk`` cycles, which is more than six ``ring_clk`` periods, and
 then until its synchronized acknowledge is low, before it loads the holding
 register again. A copy that the ring side had already started therefore still
-sees a stable holding register, which has no reset.
+sees a stable holding register, which has no reset. Its clock gate is not one
+of those that ``rst_n`` forces open. The gate opens only with the request and
+the synchronized acknowledge low and the wait complete, and the wait restarts at
+the first edge in reset, so the register never loads while a copy may be under
+way.
 
 Resets
 ------
@@ -417,7 +439,9 @@ fills to 52.8%. The die equals the core. This outline replaced the first
 estimate and was fixed at RTL freeze. It is lower than the first estimate, so
 the block stays within the strip.
 
-The RTL is frozen as of commit 946f443, its last change. After the scan swap
+The RTL is frozen as of commit 946f443, its last change of logic. Since then
+only an assertion has been added, in the ring module, and synthesis writes a
+netlist identical to the frozen one byte for byte. After the scan swap
 the standard cells take 4,353 µm² and the eight register files 1,873 µm².
 A later RTL change needs a reason from a report, a review or a failing test,
 and the outline stays as it is.

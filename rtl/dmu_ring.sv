@@ -99,4 +99,10 @@ module dmu_ring
     end
   end
 
+  // Checks
+  // The holding registers stay still from the request's arrival until the synchronized request falls.
+  // Simulation has no delays, so a load in that window shows here rather than as a torn copy.
+  hold_stable_check : assert property (@(posedge ring_clk) disable iff (!ring_rst_sync_n) request_sync |-> $stable({held_jobs, held_exceptions}))
+    else $error("counter holding register changed while the ring side may copy it");
+
 endmodule
