@@ -67,7 +67,8 @@
       "+test=reset_f5 +seed=8",
       "+test=ring_reset_f7 +seed=9",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=review_r +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

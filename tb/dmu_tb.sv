@@ -17,6 +17,8 @@ module dmu_tb;
   localparam int PRODUCT_LATENCY = 31;
   localparam real LANE_INTERVAL_LIMIT = 16.0;
   localparam int LANE_FRAME_CYCLES = 16;
+  localparam int LANE_SLOTS = 4;
+  localparam int LAST_STEP_EDGE = 28;
 
   // Timing rules of the interface
   localparam int MAX_OUTSTANDING = QUEUE_DEPTH + 1;
@@ -28,6 +30,14 @@ module dmu_tb;
   localparam real CORE_RESET_SNAPSHOT_NS = 24 * RING_PERIOD_NS;
   localparam int HANDSHAKE_RESTART_CYCLES = 64;
   localparam int SNAPSHOT_COPY_PERIODS = 2;
+
+  // An exception is found in unpack, registered at the first edge after its acceptance, and the
+  // ready register computed in the next cycle gives its lane back
+  localparam int EXCEPTION_RETURN_EDGES = 3;
+
+  // One lane under a result stall: the output register, the lane's result register, the job
+  // waiting to resolve and one job a slot
+  localparam int STALL_ACCEPTED = LANE_SLOTS + 3;
 
   // Margins of the bench
   localparam int STALL_LIMIT_CYCLES = 2000;
@@ -1590,13 +1600,8 @@ module dmu_tb;
     reset_after_flags(source.make(15, 7, STYLE_ZERO), 1'b0);
   endtask
 
-  // Traffic, an exact read, then rst_n alone and a capture before the counter handshake restarts.
-  // The clk side loads the holding register no sooner than 64 cycles after the synchronized release
-  // and the ring copies it at the third ring_clk edge after that, so a capture up to two ring
-  // periods past the load must still read the counts from before the reset.
+  // Traffic, an exact read, then rst_n alone and a capture before the counter handshake restarts
   task automatic snapshot_over_core_reset(int round);
-    real limit;
-
     auto_traffic = 1'b1;
     ready_mode = READY_RANDOM;
     cycles(150 + 20 * round);
@@ -1613,12 +1618,21 @@ module dmu_tb;
     @(negedge ring_clk);
     cycles((round * 4) % 9);
     pulse_core_reset(8 + round % 4);
+    capture_kept_counts(round % 3);
+  endtask
+
+  // The clk side loads the holding register no sooner than 64 cycles after the synchronized release
+  // and the ring copies it at the third ring_clk edge after that, so a capture up to two ring
+  // periods past the load must still read kept_jobs and kept_exceptions from before the reset.
+  task automatic capture_kept_counts(int early_periods);
+    real limit;
+
     while (release_edges <= READY_AFTER_RESET_EDGES) begin
       @(posedge clk);
     end
     kept_limit = core_sync_release_time + HANDSHAKE_RESTART_CYCLES * clock_period_ns
                  + SNAPSHOT_COPY_PERIODS * RING_PERIOD_NS;
-    limit = kept_limit - SNAPSHOT_KEPT_MARGIN_NS - (round % 3) * RING_PERIOD_NS;
+    limit = kept_limit - SNAPSHOT_KEPT_MARGIN_NS - early_periods * RING_PERIOD_NS;
 
     // Capture at the last ring_clk edge before the limit, queued one edge ahead
     @(posedge ring_clk);
@@ -1660,6 +1674,10 @@ module dmu_tb;
     ready_mode = READY_ALWAYS;
     cycles(60);
   endtask
+
+  // Result stalls on lane 0
+  localparam int R1_STALL_CYCLES [3] = '{100, 200, 450};
+  localparam int R2_RELEASE_OFFSETS [12] = '{-2, -1, 0, 1, 2, 3, 4, 6, 9, 17, 60, 250};
 
   // F7: ring reset alone in mid-traffic, update and capture just after the release.
   // Operations on the first four edges after the release, of which the first two are ignored.
@@ -1757,6 +1775,227 @@ module dmu_tb;
     drain(3000);
   endtask
 
+  // Requests for the lane 0 stalls: full length, a top multiplier digit that is read, the product
+  // sign given and a tag of its own
+  function automatic request_t stall_request(bit minus, int tag);
+    request_t request;
+    request = source.make(15, 7, STYLE_UNIFORM);
+    request = set_nibble(request, 1'b1, 0, 4'(1 + source.below(9)));
+    request = set_nibble(request, 1'b0, 31, 4'hC);
+    request = set_nibble(request, 1'b1, 15, minus ? 4'hD : 4'hC);
+    request.tag = 6'(tag);
+    return request;
+  endfunction
+
+  // R1: lane 0 alone with res_ready low. The output register, the lane's result register and the
+  // third job, which waits to resolve after its last read, hold one job each, and the four slots
+  // the rest, the seventh job in the third one's slot.
+  task automatic test_stall_slot_r1();
+    int accepted_at_start;
+    int accepted;
+    bit minus;
+
+    set_enables(8'b0001);
+    cycles(40);
+    for (int round = 0; round < 2 * $size(R1_STALL_CYCLES); round++) begin
+      ready_mode = READY_NEVER;
+      cycles(2);
+      accepted_at_start = accepted_count;
+      for (int job = 1; job <= 10; job++) begin
+        // The third and seventh jobs share a slot, with opposite signs in both orders
+        if (job == 3 || job == 7) begin
+          minus = (job == 3) ^ (round % 2 == 0);
+        end else begin
+          minus = source.percent(50);
+        end
+        send(stall_request(minus, 10 * round + job), 0);
+      end
+
+      cycles(R1_STALL_CYCLES[round / 2]);
+      accepted = accepted_count - accepted_at_start;
+      $display("stall_slot_r1: %0d requests accepted with res_ready low for %0d cycles",
+               accepted, R1_STALL_CYCLES[round / 2]);
+      if (accepted != STALL_ACCEPTED) begin
+        fail($sformatf("%0d requests accepted on lane 0 with res_ready low, expected %0d", accepted, STALL_ACCEPTED));
+      end
+      if (!presenting) begin
+        fail("no request left waiting at the end of the stall");
+      end
+      ready_mode = READY_ALWAYS;
+      drain(1000);
+      cycles(40);
+    end
+    set_enables(8'hFF);
+  endtask
+
+  // R2: the third job on lane 0 stalls at its 15th step with its last word in the read register.
+  // Its multiplier is zero below the top digit but for at most one digit. At the release edge the
+  // first job leaves and the output register takes the second from the lane's result register, so
+  // the third job's last step comes one edge later and its result 3 edges after that.
+  task automatic test_stall_word_r2();
+    request_t request;
+    int stall_edge;
+    int release_edge;
+    int expected_latency;
+    int stalled;
+
+    set_enables(8'b0001);
+    cycles(40);
+    stalled = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (R2_RELEASE_OFFSETS[i]) begin
+        ready_mode = READY_NEVER;
+        cycles(2);
+        accept_edges.delete();
+        latencies.delete();
+        record_edges = 1'b1;
+        for (int job = 1; job <= 8; job++) begin
+          request = stall_request(source.percent(50), 8 * i + job);
+          if (job == 3) begin
+            request.multiplier[59:4] = '0;
+            case (kind)
+              0: begin
+                request.multiplicand = {4'h1, 4'hC, 120'h0};
+                request.multiplicand_len = 4'd0;
+                request.multiplier[63:60] = 4'h1;
+              end
+              1: request.multiplier[63:60] = 4'h9;
+              default: request = set_nibble(request, 1'b1, 1 + source.below(14), 4'(1 + source.below(9)));
+            endcase
+          end
+          send(request, 0);
+        end
+
+        while (accept_edges.size() == 0) begin
+          @(posedge clk);
+        end
+        stall_edge = accept_edges[0] + LAST_STEP_EDGE + 2 * LANE_FRAME_CYCLES;
+        release_edge = stall_edge + R2_RELEASE_OFFSETS[i];
+        while (edge_count < release_edge - 1) begin
+          @(posedge clk);
+          #(clock_period_ns / 8.0);
+        end
+        ready_mode = READY_ALWAYS;
+        drain(1000);
+        record_edges = 1'b0;
+
+        if (release_edge >= stall_edge) begin
+          stalled++;
+        end
+        expected_latency = (release_edge >= stall_edge ? release_edge + 1 : stall_edge)
+                           + PRODUCT_LATENCY - LAST_STEP_EDGE - accept_edges[2];
+        if (latencies.size() < 3) begin
+          fail("stalled job gave no result");
+        end else if (latencies[2] != expected_latency) begin
+          fail($sformatf("job stalled %0d cycles took %0d edges, expected %0d",
+                         release_edge - stall_edge + 1, latencies[2], expected_latency));
+        end
+        cycles(40);
+      end
+    end
+    $display("stall_word_r2: %0d releases after the stall began", stalled);
+    set_enables(8'hFF);
+  endtask
+
+  // R3: requests back to back on idle lanes, with the accept edges given from the first
+  task automatic back_to_back(logic [7:0] lanes, bit exception_first, int expected [$]);
+    request_t request;
+
+    set_enables(lanes);
+    cycles(40);
+    for (int round = 0; round < 3; round++) begin
+      accept_edges.delete();
+      record_edges = 1'b1;
+      foreach (expected[i]) begin
+        request = source.make(round == 0 ? 15 : source.below(16), round == 0 ? 7 : source.below(8), STYLE_MIXED);
+        if (i == 0 && exception_first) begin
+          request = source.corrupt(request);
+        end
+        send(request, 0);
+      end
+      drain(1000);
+      record_edges = 1'b0;
+
+      if (accept_edges.size() != expected.size()) begin
+        fail($sformatf("lanes %b: %0d of %0d requests accepted", lanes, accept_edges.size(), expected.size()));
+        continue;
+      end
+      $display("back_to_back_r3: lanes %b, %s first, accepted at +%0d, +%0d", lanes,
+               exception_first ? "exception" : "product", accept_edges[1] - accept_edges[0],
+               accept_edges[accept_edges.size() - 1] - accept_edges[0]);
+      foreach (expected[i]) begin
+        if (accept_edges[i] - accept_edges[0] != expected[i]) begin
+          fail($sformatf("lanes %b: request %0d accepted %0d edges after the first, expected %0d",
+                         lanes, i, accept_edges[i] - accept_edges[0], expected[i]));
+        end
+      end
+      cycles(40);
+    end
+  endtask
+
+  task automatic test_back_to_back_r3();
+    back_to_back(8'b0001, 1'b0, '{0, DISPATCH_SPACING});
+    back_to_back(8'b0010, 1'b0, '{0, DISPATCH_SPACING});
+    back_to_back(8'b1000, 1'b0, '{0, DISPATCH_SPACING});
+    back_to_back(8'b0101, 1'b0, '{0, 1, DISPATCH_SPACING, DISPATCH_SPACING + 1});
+    back_to_back(8'b0001, 1'b1, '{0, EXCEPTION_RETURN_EDGES, EXCEPTION_RETURN_EDGES + DISPATCH_SPACING});
+    back_to_back(8'b1000, 1'b1, '{0, EXCEPTION_RETURN_EDGES, EXCEPTION_RETURN_EDGES + DISPATCH_SPACING});
+    set_enables(8'hFF);
+  endtask
+
+  // R4: rst_n swept over one period of the counter handshake
+  localparam int R4_ROUNDS = 20;
+  localparam int R4_STEP_CYCLES = 3;
+  localparam int R4_COUNT = 31;
+
+  // Exceptions only, so that all are delivered long before the handshake restarts
+  task automatic send_exceptions(int count);
+    repeat (count) begin
+      send(source.corrupt(source.make(source.below(16), source.below(8), STYLE_MIXED)), 0);
+    end
+  endtask
+
+  // After each rst_n the counts come back to the same value before the clk side reloads the
+  // holding register, so the snapshot reads that value throughout. The sweep places the second
+  // reset of each round from the reload edge to 57 cycles after it, which covers the request before
+  // and after its acknowledge, the return phase and the idle gap. The ring module asserts that the
+  // holding register never changes while the ring side may copy it.
+  task automatic test_hold_reset_r4();
+    ready_mode = READY_ALWAYS;
+    pulse_core_reset(8);
+    send_exceptions(R4_COUNT);
+    drain(1000);
+    repeat (12) @(negedge ring_clk);
+    ring_read(1'b1);
+
+    for (int round = 0; round < R4_ROUNDS; round++) begin
+      pulse_core_reset(8 + round % 5);
+      send_exceptions(R4_COUNT);
+      drain(1000);
+      kept_jobs = jobs_count;
+      kept_exceptions = exceptions_count;
+      while (release_edges < READY_AFTER_RESET_EDGES + HANDSHAKE_RESTART_CYCLES + R4_STEP_CYCLES * round) begin
+        @(posedge clk);
+      end
+
+      // The counts come back while the capture reads the kept ones
+      pulse_core_reset(8 + (round + 2) % 5);
+      send_exceptions(R4_COUNT);
+      capture_kept_counts(round % 3);
+      drain(1000);
+      repeat (12) @(negedge ring_clk);
+    end
+    ring_read(1'b1);
+  endtask
+
+  // Second review: the four directed runs in one
+  task automatic test_review_r();
+    test_stall_slot_r1();
+    test_stall_word_r2();
+    test_back_to_back_r3();
+    test_hold_reset_r4();
+  endtask
+
   // Common end: idle port, exact counters
   task automatic finish_test();
     auto_traffic = 1'b0;
@@ -1812,6 +2051,11 @@ module dmu_tb;
       "reset_f5": test_reset_f5();
       "ring_reset_f7": test_ring_reset_f7();
       "random": test_random();
+      "stall_slot_r1": test_stall_slot_r1();
+      "stall_word_r2": test_stall_word_r2();
+      "back_to_back_r3": test_back_to_back_r3();
+      "hold_reset_r4": test_hold_reset_r4();
+      "review_r": test_review_r();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
