@@ -192,3 +192,51 @@ loop-report-fails:
 	  echo "loop-report passed a design without lane 3's accumulator"; false; \
 	fi
 	grep '^FAIL lane 3' $(LOOP_DIR)/fails.out
+
+# Testbench in the simulator
+# Every run of design.json, or the runs of the tests in BENCH_TESTS. A run passes on exit 0
+# with its pass line.
+BENCH_DIR = $(CHECKS_DIR)/bench
+BENCH_FILES = tb/dmu_model_pkg.sv tb/dmu_tb.sv
+BENCH_FAULTS = tests/bench/review_faults.json
+BENCH_TESTS ?=
+
+# Runs plusargs $(2) on RTL files $(1), logging to $(3)
+bench_sim = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top dmu_tb \
+  $(1) $(CHECK_OWN_MODELS) $(BENCH_FILES) $(2) > $(3) 2>&1
+
+.PHONY: bench bench-fails
+bench:
+	@mkdir -p $(BENCH_DIR)
+	$(PYTHON) scripts/bench_runs.py design.json $(BENCH_TESTS) > $(BENCH_DIR)/runs.txt
+	@failed=0; while read -r test seed plusargs; do \
+	  log=$(BENCH_DIR)/$$test.$$seed.log; \
+	  if $(call bench_sim,$(CHECK_RTL),$$plusargs,$$log) && grep -q '^BENCH PASS' $$log; then \
+	    echo "PASS $$test seed $$seed"; \
+	  else \
+	    echo "FAIL $$test seed $$seed ($$log)"; failed=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; test $$failed -eq 0
+
+# Each review case's test must fail on a copy of the RTL with that case's fault
+BENCH_FAULT_RUNS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(test + ":" + str(fault["seed"]) for test, fault in json.load(open(sys.argv[1])).items()))' $(BENCH_FAULTS))
+
+bench-fails:
+	@mkdir -p $(BENCH_DIR)/faults
+	@test -n "$(BENCH_FAULT_RUNS)" || { echo "FAIL no faults in $(BENCH_FAULTS)"; false; }
+	@failed=0; for run in $(BENCH_FAULT_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; \
+	  planted=$$($(PYTHON) scripts/plant_fault.py --faults $(BENCH_FAULTS) --run $$test --out $(BENCH_DIR)/faults/$$test) || { echo "$$planted"; failed=1; continue; }; \
+	  rtl=$$(echo " $(CHECK_RTL) " | sed "s| $${planted% *} | $${planted#* } |"); \
+	  log=$(BENCH_DIR)/faults/$$test.$$seed.log; \
+	  $(call bench_sim,$$rtl,+test=$$test +seed=$$seed,$$log); status=$$?; \
+	  if [ $$status -eq 124 ]; then \
+	    echo "FAIL $$test timed out on its fault"; failed=1; \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "FAIL $$test passed with its fault planted"; failed=1; \
+	  elif grep -q 'BENCH FAIL' $$log; then \
+	    echo "caught $$test: $$(grep -m1 -i 'error' $$log)"; \
+	  else \
+	    echo "FAIL $$test ended with status $$status and no failure line ($$log)"; failed=1; \
+	  fi; \
+	done; test $$failed -eq 0
