@@ -1,4 +1,4 @@
-# Continuous integration: bench, layout to placement, equivalence, early sign-off, floorplan
+# Continuous integration: bench, review faults, layout to placement, equivalence, early sign-off, floorplan
 
 CI_DIR = $(BUILD)/ci
 SIGNOFF ?= signoff
@@ -6,14 +6,17 @@ SIGNOFF_CONFIG := signoff/dmu.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED = $(LAYOUT_DIR)/3_3_place_detail
 
-.PHONY: ci ci-function ci-place ci-place-fails ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan
 
 ci:
-	@bash scripts/ci_steps.sh ci-function ci-place ci-place-fails ci-equiv ci-early ci-floorplan
+	@bash scripts/ci_steps.sh ci-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan
 
 # Bench and mutants on the RTL
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j 8
+
+# The bench in the simulator, and each review case's test on its planted fault
+ci-bench: bench bench-fails
 
 # Layout through placement, stopped by the placed-design check
 CHECK_PLACED_RUN = openroad -no_splash -exit scripts/check_placed.tcl

@@ -8,7 +8,7 @@ architecture, reviewed the same way. Each row gives the severity, the fix that
 the specification now carries and the test or run that covers it. Tests named
 ``test=...`` are runs of the top-level testbench.
 
-All eleven testbench runs pass on the current RTL. The whole sign-off run passed
+All twelve testbench runs pass on the current RTL. The whole sign-off run passed
 on the routed layout of run 5, the current layout, and so did the floorplan
 check (``make check-floorplan``), the scan shift simulation (``make
 scan-shift``) and the early sign-off run (``runs/04_first_signoff.rst`` and
@@ -215,3 +215,83 @@ Later changes
        they stay low until the first result loads the output register.
      - The four-state check with the ring reset first, on the RTL and the
        netlist. Passes.
+
+Second plan review
+------------------
+
+Rows R1 to R4 are cases found in a second reading of the plan. Each holds for
+the plan as written, which left the behaviour open, and none holds for the RTL,
+which already resolved it the safe way, so the RTL logic is unchanged. The
+specification now states each rule. Every row has a directed test, which passes
+on the RTL, and a copy of the RTL with the plan's fault planted, on which that
+test fails (``make bench-fails``, faults listed in
+``tests/bench/review_faults.json``). The four tests run one after another as
+``test=review_r`` in the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slot is free once its job's last read is issued, but the plan keeps
+       the job's sign and tag in the slot until the result register loads.
+       With ``res_ready`` low and one lane, the job waiting to resolve has its
+       slot refilled by a later request, and leaves with that request's sign
+       and tag.
+     - breaks function
+     - The sign and tag move into the lane's job register with the last read.
+       The next job's reads start only at this job's resolution, so the
+       register cannot be reloaded before the result register takes them.
+     - ``test=stall_slot_r1``. Seven requests are accepted while
+       ``res_ready`` is low, the seventh into the stalled job's slot, and every
+       sign and tag is right for stalls of 100, 200 and 450 cycles. Passes.
+       With the fault, the sign of the stalled job is wrong and the
+       collector's tag assertion fires.
+   * - R2
+     - The 15th step waits for an empty result register, but the plan holds
+       only the accumulator and the low product register. The read register
+       would take a zero word at the next edge, and 10^14 x 1 would return 0.
+     - breaks function
+     - The read register loads only on the edge after a read or a zero digit
+       is issued, and nothing is issued between a job's last read and its
+       resolution, so it holds the 15th word through the stall.
+     - ``test=stall_word_r2``. Multipliers 10^14 and 9 x 10^14 and
+       ones with a single lower digit, released from 2 cycles before the
+       stall to 250 cycles into it, with the latency checked to the edge.
+       Passes. With the fault, 10^14 x 1 returns 0.
+   * - R3
+     - The plan registers ``req_ready`` and the lane pick from state that does
+       not include the request accepted at the same edge. With one idle lane,
+       two back-to-back requests would both be accepted and dispatched one
+       cycle apart, and the second would replace the first's multiplicand.
+     - breaks function
+     - Ready and pick are computed for both outcomes of the coming edge
+       (A3), and in the accepted outcome the accepting lane is not eligible.
+     - ``test=back_to_back_r3``, and the front end's assertion on the
+       dispatch spacing. With lane 0, 1 or 3 alone the second
+       request is taken 9 edges after the first, 3 edges after an exception,
+       and with lanes 0 and 2 at +1, +9 and +10. Passes. With the fault, two
+       requests are taken in 9 cycles.
+   * - R4
+     - The plan forces every clock-gate enable on during reset. The holding
+       register, which has no reset, would load the counts and then zero
+       while the ring side copies it, and the snapshot could take a mix of
+       both.
+     - breaks function
+     - The holding register's clock gate is not forced by ``rst_n``. It opens
+       only with the request and synchronized acknowledge low and the
+       64-cycle wait complete, and the wait restarts in reset.
+     - ``test=hold_reset_r4``, and the ring module's assertion, active in
+       every run, that the holding register does not change while the ring
+       side's synchronized request is high. The test sweeps ``rst_n`` from the reload
+       edge to 57 cycles after it in 3-cycle steps. A scratch copy of the test
+       that printed the handshake state at each reset saw the request before
+       the ring side took it, the ring side's synchronizer high, the return
+       phase and the idle gap. Passes. With the fault, the assertion fires and
+       captures read 0/0 for 31/31.
+

@@ -46,9 +46,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench with coverage and mutants, synthesis and layout through placement stopped by
-the placed-design check, equivalence of the placed netlist with the RTL, the early sign-off run
-and the floorplan check, and closes with a line of passed and failed steps. Other targets:
+It runs the bench with coverage and mutants, the bench again in the simulator with each review
+case's test on a copy of the RTL with that case's fault, synthesis and layout through placement
+stopped by the placed-design check, equivalence of the placed netlist with the RTL, the early
+sign-off run and the floorplan check, and closes with a line of passed and failed steps. Other
+targets:
 
 | Target | What it does |
 |---|---|
@@ -57,6 +59,7 @@ and the floorplan check, and closes with a line of passed and failed steps. Othe
 | `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC under `build/views/` |
 | `make signoff` | clean rebuild to GDS and the views, the whole sign-off run and the project's own checks |
 | `make equiv` | equivalence of a netlist with the RTL |
+| `make bench`, `make bench-fails` | every bench run in the simulator (`BENCH_TESTS=...` for some), and each review case's test on its planted fault |
 | `make scan-shift`, `make xcheck`, `make check-vt`, `make check-clock`, `make loop-report` | the project's own checks (each has a `-fails` target that plants a fault) |
 
 `build/` may be a link to a scratch folder. Each layout stage reruns only when its inputs change
