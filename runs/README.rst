@@ -74,5 +74,14 @@ typical-only timing view, so those paths are estimates.
      - 0
      - 32,078, 4,903.9 um2
      - `06_clean_signoff.rst`
+   * - 5, rebuilt
+     - ``make signoff`` from a clean checkout of eb662c3, after the second plan review
+     - +54.5 / +79.3
+     - 0
+     - +8.7 / +8.7
+     - as run 5
+     - 0
+     - 32,078, 4,903.9 um2
+     - `07_review_signoff.rst`
 
 Sign-off figures that the command records itself are in ``runs/signoff.csv``.

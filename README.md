@@ -10,16 +10,20 @@ load-store unit (north, requests) and the store queue (south, results).
 
 ![Placed layout: four lanes with their register-file pairs flush with the north edge, the front end and collector in the centre column](doc/images/dmu_placed.png)
 
-**Status.** The RTL is frozen as of commit 946f443, with the outline fixed at 217.08 x 54.27 um.
-`make signoff` on a clean checkout of commit bca0ae8 gave **SIGNOFF PASS** (29 checks passed, 5
-not applicable) and all six of the project's own checks passed (`runs/06_clean_signoff.rst`).
+**Status.** The RTL logic is frozen as of commit 946f443, with the outline fixed at 217.08 x
+54.27 um. Later RTL changes add assertions only, and synthesis writes the same netlist.
+`make signoff` on a clean checkout of commit eb662c3 gave **SIGNOFF PASS** (28 checks passed, 6
+not applicable, the lock among them because the clone lay outside the project's folder) and all
+six of the project's own checks passed (`runs/07_review_signoff.rst`). The lock check passed in
+the bench-only sign-off run of the same commit.
 Two project items stay open in `signoff/pending`: the four-state check in a reset order outside
 the power-up rule, and the locked cell count, which differs from the requirements' estimate.
 
 ## Targets and results
 
 Figures come from the layout of run 5 (`runs/README.rst`) and the whole sign-off run on it
-(`runs/04_first_signoff.rst`, repeated from a clean checkout in `runs/06_clean_signoff.rst`),
+(`runs/04_first_signoff.rst`, repeated from clean checkouts in `runs/06_clean_signoff.rst` and
+`runs/07_review_signoff.rst`),
 unless the row names another run.
 
 | Target | Specification | Measured | Source |
