@@ -257,8 +257,8 @@ test fails (``make bench-fails``, faults listed in
        only the accumulator and the low product register. The read register
        would take a zero word at the next edge, and 10^14 x 1 would return 0.
      - breaks function
-     - The read register loads only on the edge after a read or a zero digit
-       is issued, and nothing is issued between a job's last read and its
+     - The read register loads only on the edge after a multiplier digit is
+       issued, and no digit is issued between a job's last read and its
        resolution, so it holds the 15th word through the stall.
      - ``test=stall_word_r2``. Multipliers 10^14 and 9 x 10^14 and
        ones with a single lower digit, released from 2 cycles before the

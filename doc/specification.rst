@@ -239,9 +239,9 @@ A job enters resolution only when its lane's result register is already empty.
 Until then the accumulator and the low product register hold on their
 clock-gate enable, and the next job's reads wait. The 15th step itself waits
 too, so the 15th table word must stay in the read register. That register
-loads only on the edge after a read has been issued or a zero digit has been
-stepped, and no read is issued between a job's last read and its resolution,
-so the word is kept for as long as the stall lasts. The accumulate loop therefore
+loads only on the edge after a multiplier digit is issued (a zero digit loads a
+zero word without a read), and no digit is issued between a job's last read and
+its resolution, so the word is kept for as long as the stall lasts. The accumulate loop therefore
 has no stall multiplexer, and a stall always falls at the end of a job. A
 register that is emptied at the same edge does not count, because the take
 comes from ``res_ready`` late in the cycle and would reach the stall and, through
