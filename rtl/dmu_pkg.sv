@@ -12,7 +12,7 @@ package dmu_pkg;
   endfunction
 
   // Lanes
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int LANE_BITS = index_bits(LANES);
   localparam int SLOTS = 4;
   localparam int SLOT_COUNT_BITS = index_bits(SLOTS + 1);

@@ -72,6 +72,11 @@ output_ns = [0.0, 4.0]
 figure = "bench_lane_interval_cycles"
 max = 16.0
 
+# Five lanes: one result per 3.2 cycles at the block, sustained
+[[goal]]
+figure = "bench_block_interval_cycles"
+max = 3.2
+
 # At most 32 cycles from acceptance to result, without contention
 [[goal]]
 figure = "bench_max_latency_cycles"
