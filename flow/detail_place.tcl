@@ -10,6 +10,16 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 # Starts from the first placement, which the chains were stitched to.
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# The lanes' datapath anchors go to the legalizer and to repair like any other cell
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "$released anchored flops released"
+
 # Tie cells
 # The register files' write masks are tied high, 64 pins a macro. Each load gets a tie cell
 # of its own beside it, so no tie net crosses the die and repair puts no buffers behind one.

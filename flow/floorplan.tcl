@@ -12,13 +12,11 @@ set core_width [expr {double([$core dx]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
 # Lane columns
-# West to east: lane 0, lane 1, the centre column, lane 2, lane 3.
-set centre_width [expr {$core_width - 4 * $lane_width}]
-puts [format "lanes %.3f um, centre column %.3f um" $lane_width $centre_width]
+# West to east: lanes 0 to lanes_west - 1, the centre column, then the other lanes.
 proc lane_left {lane} {
-  global core_left lane_width centre_width
+  global core_left lane_width centre_width lanes_west
   set left [expr {$core_left + $lane * $lane_width}]
-  if {$lane >= 2} {
+  if {$lane >= $lanes_west} {
     set left [expr {$left + $centre_width}]
   }
   return $left
@@ -53,9 +51,14 @@ foreach inst [$block getInsts] {
   set macro_width [expr {double([$master getWidth]) / $dbu}]
   set macro_height [expr {double([$master getHeight]) / $dbu}]
 }
-if {[dict size $lane_macros] != 4} {
-  error "expected macros in 4 lanes, found [dict size $lane_macros]"
+set lanes [dict size $lane_macros]
+foreach lane [dict keys $lane_macros] {
+  if {$lane >= $lanes || [dict size [dict get $lane_macros $lane]] != 2} {
+    error "lane $lane of $lanes lacks a macro pair"
+  }
 }
+set centre_width [expr {$core_width - $lanes * $lane_width}]
+puts [format "%d lanes of %.3f um, centre column %.3f um" $lanes $lane_width $centre_width]
 
 # The macro pins are on M4 at a 0.096 um pitch from the macro's edge, so the macro's bottom
 # edge goes on a multiple of the M4 track pitch, the nearest one below the north edge.
@@ -88,16 +91,18 @@ set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vert
 set pin_inset [expr {double([lindex [$pin_grid getGridX] 1] - [lindex [$pin_grid getGridX] 0]) / $dbu}]
 
 # Request pins
-# North edge between the halos of the two inner macros, above the centre column
-set request_left [expr {[[[dict get $lane_macros 1 high] getBBox] xMax] / double($dbu) + $macro_halo_pin_side + $pin_inset}]
-set request_right [expr {[[[dict get $lane_macros 2 low] getBBox] xMin] / double($dbu) - $macro_halo_pin_side - $pin_inset}]
+# North edge between the halos of the two macros that face the centre column
+set west_inner [dict get $lane_macros [expr {$lanes_west - 1}] high]
+set east_inner [dict get $lane_macros $lanes_west low]
+set request_left [expr {[[$west_inner getBBox] xMax] / double($dbu) + $macro_halo_pin_side + $pin_inset}]
+set request_right [expr {[[$east_inner getBBox] xMin] / double($dbu) - $macro_halo_pin_side - $pin_inset}]
 set_io_pin_constraint -pin_names {req_*} -region top:$request_left-$request_right
 
 # Result pins
-# Middle of the south edge
-set core_middle [expr {$core_left + $core_width / 2.0}]
-set result_left [expr {$core_middle - $result_pin_span / 2.0 + $pin_inset}]
-set result_right [expr {$core_middle + $result_pin_span / 2.0 - $pin_inset}]
+# South edge, centred under the centre column, where the collector sits
+set result_middle [expr {[lane_left $lanes_west] - $centre_width / 2.0}]
+set result_left [expr {$result_middle - $result_pin_span / 2.0 + $pin_inset}]
+set result_right [expr {$result_middle + $result_pin_span / 2.0 - $pin_inset}]
 set_io_pin_constraint -pin_names {res_*} -region bottom:$result_left-$result_right
 
 # Clocks, resets, ring and scan

@@ -44,8 +44,67 @@ pdngen -dont_add_pins
 pdngen -reset
 
 # M8 straps
-# Each lies midway between two rails, narrow enough to clear the rail stacks on both sides.
-# The gap between the ground and the power strap is an odd number of rows for the same reason.
+# Each lies on a rail of its own net: ground straps on even row boundaries, power straps on
+# odd ones. Over a macro a strap must also clear the stacked vias on the macro's M4 supply
+# pins of the other net, so each net's row within one pitch is the one whose straps keep the
+# largest distance to those pins.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set pitch_rows [expr {round($strap_pitch / $row_height)}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+
+set pin_centres [dict create VDD {} VSS {}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $macro_master} {
+    continue
+  }
+  foreach net_name {VDD VSS} {
+    foreach mpin [[$master findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {[$inst getOrient] in {MX R180}} {
+          set y [expr {[$master getHeight] - $y}]
+        }
+        dict lappend pin_centres $net_name [expr {([lindex [$inst getLocation] 1] + $y) / $dbu}]
+      }
+    }
+  }
+}
+
+# Row of the first strap of a net, and its distance to the nearest pin of the other net
+proc best_strap_row {first_row other_pins} {
+  global pitch_rows row_height core_bottom core_top
+  set best_row -1
+  set best_clearance -1
+  for {set row $first_row} {$row < $pitch_rows} {incr row 2} {
+    set clearance 1e9
+    for {set y [expr {$core_bottom + $row * $row_height}]} {$y < $core_top} {set y [expr {$y + $pitch_rows * $row_height}]} {
+      foreach centre $other_pins {
+        set clearance [expr {min($clearance, abs($centre - $y))}]
+      }
+    }
+    if {$clearance > $best_clearance + 1e-6} {
+      set best_clearance $clearance
+      set best_row $row
+    }
+  }
+  return [list $best_row $best_clearance]
+}
+
+lassign [best_strap_row 0 [dict get $pin_centres VDD]] ground_row ground_clearance
+lassign [best_strap_row 1 [dict get $pin_centres VSS]] power_row power_clearance
+set m8_offset [expr {$ground_row * $row_height}]
+set m8_spacing [expr {(($power_row - $ground_row + $pitch_rows) % $pitch_rows) * $row_height - $m8_width}]
+puts [format "M8 straps: ground from row %d, %.3f um from the macros' VDD pins; power from row %d, %.3f um from their VSS pins" \
+  $ground_row $ground_clearance $power_row $power_clearance]
+if {min($ground_clearance, $power_clearance) < $m8_min_via_clearance} {
+  error [format "no M8 strap row keeps %.2f um from the macro supply pins" $m8_min_via_clearance]
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing
 define_pdn_grid -name top -voltage_domains CORE

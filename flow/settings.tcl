@@ -7,15 +7,14 @@ set tap_master TAPCELL_ASAP7_75t_L
 set macro_master fakeregfile_64x64
 
 # Floorplan
-# The outline is 4:1 and holds the scan netlist at 53% utilization. Each lane is 942 sites
-# wide, so the rows beside its macro pair keep 14 um after the halo and the snapping to
-# sites; the centre column takes the rest.
-set core_rows 201
-set core_sites 4020
-set lane_width 50.868
+# The outline is 4:1 and holds the scan netlist at 53% utilization. Lanes 0 and 1 lie west
+# of the centre column and lanes 2 to 4 east of it.
+set core_rows 222
+set core_sites 4440
+set lane_width 44.01
+set lanes_west 2
 set macro_halo_pin_side 3.0
 set macro_halo_south 1.08
-set min_row_beside_macros 14.0
 set result_pin_span 60.0
 
 # Pin layers
@@ -28,17 +27,16 @@ set tap_distance 25
 # Power grid
 # M9 straps every 10.8 um per rail feed the rails; two more of each rail cross every macro.
 # Each M8 strap is centred on a rail of its own net, so that it merges with that rail's via
-# stacks and clears those of the other rail, and the ground and power straps are 19 rows
-# apart. Where they cross a macro they then pass at least 0.5 um from the stacked vias on
-# the macro's supply pins of the other net, which alternate every 0.768 um from the macro's
-# bottom edge at 26.256 um.
+# stacks and clears those of the other rail. Over a macro an M8 strap must also keep clear of
+# the stacked vias on the macro's M4 supply pins of the other net, which alternate every
+# 0.768 um, so the grid script picks each net's row within one pitch that leaves the most
+# room to those vias.
 set rail_width 0.018
 set strap_pitch 10.8
 set strap_width 1.6
 set m9_offset 2.7
 set m8_width 0.144
-set m8_offset [expr {12 * 0.27}]
-set m8_spacing [expr {19 * 0.27 - $m8_width}]
+set m8_min_via_clearance 0.5
 set macro_strap_width 0.96
 set macro_strap_pitch 4.0
 set macro_strap_offset 1.0
@@ -62,6 +60,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # Placement
 set place_density 0.62
+set anchor_edge_margin 1.0
 set tie_high_port TIEHIx1_ASAP7_75t_L/H
 set tie_low_port TIELOx1_ASAP7_75t_L/L
 set tie_separation 0.5
