@@ -165,7 +165,7 @@ check-clock-fails:
 # Accumulate loop report
 LOOP_DEF ?= $(BUILD)/layout/3_3_place_detail.def
 LOOP_SPEF ?=
-LOOP_LANES ?= 4
+LOOP_LANES ?= 5
 LOOP_REPORT ?= $(BUILD)/reports/loop_report.txt
 LOOP_DIR = $(CHECKS_DIR)/loop
 
@@ -183,15 +183,15 @@ loop-report:
 loop-corner:
 	$(call timing_run,scripts/loop_report.tcl,$(LOOP_DEF),$(LOOP_SPEF),$(LOOP_CORNER),$(LOOP_DIR)/$(LOOP_CORNER).log,LOOP_LANES=$(LOOP_LANES) LOOP_ROWS=$(LOOP_DIR)/$(LOOP_CORNER).txt)
 
-# Must fail on a copy in which lane 3 has no accumulator registers
+# Must fail on a copy in which lane 4 has no accumulator registers
 loop-report-fails:
 	@mkdir -p $(LOOP_DIR)
-	sed 's/g_lane\\\[3\\\]\.u_lane\.u_accumulator\./g_lane\\[3\\].u_lane.lost_accumulator./g' $(LOOP_DEF) > $(LOOP_DIR)/lane3_lost.def
-	@if $(CHECK_MAKE) loop-corner LOOP_CORNER=SS LOOP_DEF=$(LOOP_DIR)/lane3_lost.def LOOP_SPEF= \
+	sed 's/g_lane\\\[4\\\]\.u_lane\.u_accumulator\./g_lane\\[4\\].u_lane.lost_accumulator./g' $(LOOP_DEF) > $(LOOP_DIR)/lane4_lost.def
+	@if $(CHECK_MAKE) loop-corner LOOP_CORNER=SS LOOP_DEF=$(LOOP_DIR)/lane4_lost.def LOOP_SPEF= \
 	  > $(LOOP_DIR)/fails.out 2>&1; then \
-	  echo "loop-report passed a design without lane 3's accumulator"; false; \
+	  echo "loop-report passed a design without lane 4's accumulator"; false; \
 	fi
-	grep '^FAIL lane 3' $(LOOP_DIR)/fails.out
+	grep '^FAIL lane 4' $(LOOP_DIR)/fails.out
 
 # Testbench in the simulator
 # Every run of design.json, or the runs of the tests in BENCH_TESTS. A run passes on exit 0
