@@ -81,7 +81,7 @@ $(LAYOUT_DIR)/2_3_scan_swap.odb: $(call hashes,flow/scan_swap.tcl $(LAYOUT_DIR)/
 $(LAYOUT_DIR)/3_1_place_global.odb: $(call hashes,flow/global_place.tcl $(LAYOUT_DIR)/2_3_scan_swap.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/global_place.tcl,3_1_place_global)
 
-$(LAYOUT_DIR)/3_2_scan_stitch.odb: $(call hashes,flow/scan_stitch.tcl $(LAYOUT_DIR)/3_1_place_global.odb) $(STAGE_INPUTS)
+$(LAYOUT_DIR)/3_2_scan_stitch.odb: $(call hashes,flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_DIR)/3_1_place_global.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/scan_stitch.tcl,3_2_scan_stitch)
 
 $(LAYOUT_DIR)/3_3_place_detail.odb: $(call hashes,flow/detail_place.tcl flow/reports.tcl $(LAYOUT_DIR)/3_2_scan_stitch.odb) $(STAGE_INPUTS)
@@ -90,10 +90,13 @@ $(LAYOUT_DIR)/3_3_place_detail.odb: $(call hashes,flow/detail_place.tcl flow/rep
 $(LAYOUT_DIR)/4_1_cts.odb: $(call hashes,flow/clock_tree.tcl flow/reports.tcl $(LAYOUT_DIR)/3_3_place_detail.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/clock_tree.tcl,4_1_cts)
 
-$(LAYOUT_DIR)/4_2_cts_repair.odb: $(call hashes,flow/cts_repair.tcl flow/reports.tcl $(LAYOUT_DIR)/4_1_cts.odb) $(STAGE_INPUTS)
-	$(call run_stage,flow/cts_repair.tcl,4_2_cts_repair)
+$(LAYOUT_DIR)/4_2_scan_order.odb: $(call hashes,flow/scan_order.tcl flow/scan_procs.tcl $(LAYOUT_DIR)/4_1_cts.odb) $(STAGE_INPUTS)
+	$(call run_stage,flow/scan_order.tcl,4_2_scan_order)
 
-$(LAYOUT_DIR)/5_1_grt.odb: $(call hashes,flow/global_route.tcl flow/reports.tcl $(LAYOUT_DIR)/4_2_cts_repair.odb) $(STAGE_INPUTS)
+$(LAYOUT_DIR)/4_3_cts_repair.odb: $(call hashes,flow/cts_repair.tcl flow/reports.tcl $(LAYOUT_DIR)/4_2_scan_order.odb) $(STAGE_INPUTS)
+	$(call run_stage,flow/cts_repair.tcl,4_3_cts_repair)
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(call hashes,flow/global_route.tcl flow/reports.tcl $(LAYOUT_DIR)/4_3_cts_repair.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/global_route.tcl,5_1_grt)
 
 $(LAYOUT_DIR)/5_2_route.odb: $(call hashes,flow/detail_route.tcl flow/reports.tcl $(LAYOUT_DIR)/5_1_grt.odb) $(STAGE_INPUTS)
@@ -102,14 +105,15 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call hashes,flow/detail_route.tcl flow/reports.tc
 $(LAYOUT_DIR)/6_final.odb: $(call hashes,flow/final.tcl flow/reports.tcl $(LAYOUT_DIR)/5_2_route.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/final.tcl,6_final)
 
-.PHONY: floorplan grid scan_swap place_global scan_stitch place cts grt route final
+.PHONY: floorplan grid scan_swap place_global scan_stitch place cts scan_order grt route final
 floorplan: $(LAYOUT_DIR)/2_1_floorplan.odb
 grid: $(LAYOUT_DIR)/2_2_grid.odb
 scan_swap: $(LAYOUT_DIR)/2_3_scan_swap.odb
 place_global: $(LAYOUT_DIR)/3_1_place_global.odb
 scan_stitch: $(LAYOUT_DIR)/3_2_scan_stitch.odb
 place: $(LAYOUT_DIR)/3_3_place_detail.odb
-cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
+cts: $(LAYOUT_DIR)/4_3_cts_repair.odb
+scan_order: $(LAYOUT_DIR)/4_2_scan_order.odb
 grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
 final: $(LAYOUT_DIR)/6_final.odb

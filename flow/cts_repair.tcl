@@ -1,7 +1,7 @@
 # Timing repair behind the clock tree, at the slow and the fast corner
 
 set ::clock_tree_built 1
-set ::env(STAGE_INPUT) 4_1_cts
+set ::env(STAGE_INPUT) 4_2_scan_order
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
@@ -15,6 +15,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_stage_timing 4_2_cts_repair
+report_stage_timing 4_3_cts_repair
 
-save_stage 4_2_cts_repair
+save_stage 4_3_cts_repair

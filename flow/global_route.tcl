@@ -1,7 +1,7 @@
 # Global route on M2 to M7 and timing repair on its parasitics
 
 set ::clock_tree_built 1
-set ::env(STAGE_INPUT) 4_2_cts_repair
+set ::env(STAGE_INPUT) 4_3_cts_repair
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
