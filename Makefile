@@ -130,17 +130,25 @@ check-floorplan: $(LAYOUT_DIR)/2_3_scan_swap.odb $(LAYOUT_DIR)/3_3_place_detail.
 	grep -h -v '^PASS\|^\[INFO' $(CHECK_DIR)/swap.log $(CHECK_DIR)/placed.log; \
 	test $$swap -eq 0 -a $$placed -eq 0
 
-# The check must fail on a placed design with one macro flipped
+# Writes bad case $(1), a copy of the placed design, and checks it. The check must fail on it
+# with a FAIL line that matches $(2).
+define floorplan_case
+	CASE_INPUT=$(LAYOUT_DIR)/3_3_place_detail.def CASE_OUTPUT=$(CHECK_DIR)/$(1).def \
+	  openroad -no_splash -exit tests/cases/$(1).tcl > $(CHECK_DIR)/$(1)_case.log 2>&1 || (tail -5 $(CHECK_DIR)/$(1)_case.log; false)
+	@if CHECK_STAGE=placed CHECK_DEF=$(CHECK_DIR)/$(1).def $(CHECK_RUN) > $(CHECK_DIR)/$(1).log 2>&1; then \
+	  echo "check-floorplan passed $(1)"; exit 1; \
+	fi; \
+	grep '^FAIL.*$(2)' $(CHECK_DIR)/$(1).log | sed 's/^/$(1): /'; \
+	echo "$(1): $$(tail -1 $(CHECK_DIR)/$(1).log)"; \
+	grep -q '^FAIL.*$(2)' $(CHECK_DIR)/$(1).log || { echo "$(1): no FAIL line on $(2)"; exit 1; }
+endef
+
+# A flipped macro, a row beside a macro with one tap left, and a pair moved into the centre column
 check-floorplan-fails: $(LAYOUT_DIR)/3_3_place_detail.odb
 	@mkdir -p $(CHECK_DIR)
-	CASE_INPUT=$(LAYOUT_DIR)/3_3_place_detail.def CASE_OUTPUT=$(CHECK_DIR)/flipped_macro.def \
-	  openroad -no_splash -exit tests/cases/flipped_macro.tcl > $(CHECK_DIR)/flipped_macro_case.log 2>&1
-	@if CHECK_STAGE=placed CHECK_DEF=$(CHECK_DIR)/flipped_macro.def $(CHECK_RUN) > $(CHECK_DIR)/flipped_macro.log 2>&1; then \
-	  echo "check-floorplan passed a flipped macro"; false; \
-	else \
-	  grep '^FAIL' $(CHECK_DIR)/flipped_macro.log; \
-	  grep -q '^FAIL.*orientation' $(CHECK_DIR)/flipped_macro.log; \
-	fi
+	$(call floorplan_case,flipped_macro,orientation MY)
+	$(call floorplan_case,untapped_row,every row within 30 um of a tap)
+	$(call floorplan_case,shifted_pair,lane 2 pair on the centre line)
 
 # Final GDS
 # The routed DEF merged with the kit's cell layouts. The register file has no layout in the
@@ -194,12 +202,13 @@ $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.odb
 	cp $(LAYOUT_DIR)/6_final.v $@
 
 # Layout pictures
-# The placed picture shows cells, macros and pins. The routed one shows the macros and the
-# two upper signal layers; at that width the cells are not drawn, and the lower layers would
-# take the file over 300 KB.
+# The placed picture shows cells, macros and pins. Cells are drawn only below about 0.26 um a
+# pixel, so it is 1,000 pixels wide and then reduced to 16 colours to stay under 300 KB. The
+# routed one shows the macros and the two upper signal layers.
 LAYOUT_IMAGE := doc/images/dmu_placed.png
 ROUTED_IMAGE := doc/images/dmu_layout.png
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/save_image.tcl
+IMAGE_COLOURS = convert - -colors 16 PNG8:-
 
 .PHONY: layout-image routed-image
 layout-image: $(LAYOUT_IMAGE)
@@ -207,8 +216,9 @@ routed-image: $(ROUTED_IMAGE)
 
 $(LAYOUT_IMAGE): $(LAYOUT_DIR)/3_3_place_detail.odb flow/save_image.tcl
 	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
-	IMAGE_DEF=$(LAYOUT_DIR)/3_3_place_detail.def IMAGE_FILE=$@ IMAGE_WIDTH=840 IMAGE_LAYERS= \
+	IMAGE_DEF=$(LAYOUT_DIR)/3_3_place_detail.def IMAGE_FILE=$(LAYOUT_DIR)/placed_full.png IMAGE_WIDTH=1000 IMAGE_LAYERS= \
 	  $(IMAGE_RUN) > $(LAYOUT_DIR)/logs/image.log 2>&1
+	$(IMAGE_COLOURS) < $(LAYOUT_DIR)/placed_full.png > $@
 	@test $$(stat -c %s $@) -lt 300000 || (echo "$@ is over 300 KB"; rm $@; false)
 
 $(ROUTED_IMAGE): $(LAYOUT_DIR)/6_final.odb flow/save_image.tcl

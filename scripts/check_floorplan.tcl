@@ -7,10 +7,26 @@ set utilization_target 53.0
 set utilization_tolerance 1.0
 set aspect_target 4.0
 set aspect_tolerance 0.01
+set lane_target 5
+set macros_per_lane 2
 set min_pin_side_halo 3.0
 set max_m9_pitch 20.0
-set macros_per_lane 2
-set lane_count 4
+set lane_tolerance 1.0
+set synchronizer_flops 4
+
+# Sign-off's well-tap distance for ASAP7, measured along the row
+set max_tap_reach 30.0
+
+# Room for the hold buffers of a macro's inputs in the rows beside its pins
+set min_row_beside_pins 5.0
+
+# The count and the first few entries of a list of faults, for a verdict line
+proc faults {list} {
+  if {[llength $list] == 0} {
+    return ""
+  }
+  return " ([llength $list]: [join [lrange $list 0 2] {, }])"
+}
 
 set failures 0
 proc verdict {ok what} {
@@ -37,15 +53,60 @@ proc um {value} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set core_width [um [$core dx]]
+set rows [$block getRows]
+set row_height [um [[[lindex $rows 0] getSite] getHeight]]
+set site_width [um [[[lindex $rows 0] getSite] getWidth]]
 
-# Cell classes
-proc physical_only {master} {
-  return [expr {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}}]
+# Register file macros and lanes
+# The lane index and half come from the instance name (g_lane[2].u_lane.u_table.u_low).
+set macros {}
+set lane_macros [dict create]
+set name_errors {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  lappend macros $inst
+  set name [$inst getName]
+  if {![regexp {lane\D*(\d+)} $name -> lane]} {
+    lappend name_errors "no lane in $name"
+    continue
+  }
+  if {[regexp -nocase {high} $name]} {
+    set half high
+  } elseif {[regexp -nocase {low} $name]} {
+    set half low
+  } else {
+    lappend name_errors "no half in $name"
+    continue
+  }
+  if {[dict exists $lane_macros $lane $half]} {
+    lappend name_errors "two $half macros in lane $lane"
+    continue
+  }
+  dict set lane_macros $lane $half $inst
+}
+set lane_list [lsort -integer [dict keys $lane_macros]]
+set lanes [llength $lane_list]
+
+set centre_width [expr {$core_width - $lanes * $lane_width}]
+proc lane_left {lane} {
+  global core lane_width centre_width lanes_west
+  set left [expr {[um [$core xMin]] + $lane * $lane_width}]
+  if {$lane >= $lanes_west} {
+    set left [expr {$left + $centre_width}]
+  }
+  return $left
 }
 
 # Utilization
 # Standard cells and macros over the core, on the netlist after the scan swap, before taps,
 # buffering and repair.
+proc physical_only {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}}]
+}
+
 if {$::env(CHECK_STAGE) eq "swap"} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
@@ -60,19 +121,20 @@ if {$::env(CHECK_STAGE) eq "swap"} {
     $utilization $cell_area $core_area]
   verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
     [format "utilization %.1f%% within %.1f of %.1f%%" $utilization $utilization_tolerance $utilization_target]
+  verdict [expr {$lanes > 0}] "register file macros found in $lanes lanes"
 
   # The 4:1 outline that this netlist would fill to the target
-  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-  set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
   set target_rows [expr {round(sqrt($cell_area / ($utilization_target / 100.0) / $aspect_target) / $row_height)}]
   set target_sites [expr {round($aspect_target * $target_rows * $row_height / $site_width)}]
   set target_width [expr {$target_sites * $site_width}]
-  set target_centre [expr {$target_width - 4 * $lane_width}]
-  puts [format "outline at %.0f%%: %d rows of %d sites (%.2f x %.2f um), centre column %.2f um beside lanes of %.2f um" \
+  set target_centre [expr {$target_width - $lanes * $lane_width}]
+  puts [format "outline at %.0f%%: %d rows of %d sites (%.2f x %.2f um), centre column %.2f um beside %d lanes of %.2f um" \
     $utilization_target $target_rows $target_sites $target_width [expr {$target_rows * $row_height}] \
-    $target_centre $lane_width]
+    $target_centre $lanes $lane_width]
   puts "$failures failed"
   exit [expr {$failures > 0}]
+} elseif {$::env(CHECK_STAGE) ne "placed"} {
+  error "unknown CHECK_STAGE $::env(CHECK_STAGE)"
 }
 
 # Outline
@@ -82,46 +144,26 @@ verdict [expr {[$die xMin] == [$core xMin] && [$die yMin] == [$core yMin] && [$d
   "core fills the die"
 verdict [expr {abs($width / $height - $aspect_target) <= $aspect_target * $aspect_tolerance}] \
   [format "outline %.3f x %.3f um is 4:1" $width $height]
-set rows [$block getRows]
-set row_height [um [[[lindex $rows 0] getSite] getHeight]]
 verdict [expr {abs($height - $core_rows * $row_height) < 1e-6}] "height of $core_rows rows"
+verdict [expr {abs($width - $core_sites * $site_width) < 1e-6}] "width of $core_sites sites"
 
-# Register file macros
-set core_width [um [$core dx]]
-set centre_width [expr {$core_width - 4 * $lane_width}]
-proc lane_centre {lane} {
-  global core lane_width centre_width
-  set left [expr {[um [$core xMin]] + $lane * $lane_width}]
-  if {$lane >= 2} {
-    set left [expr {$left + $centre_width}]
-  }
-  return [expr {$left + $lane_width / 2.0}]
+# Macro count and lanes
+verdict [expr {[llength $macros] == $lane_target * $macros_per_lane}] \
+  "[llength $macros] register file macros, $macros_per_lane in each of $lane_target lanes"
+set expected_lanes {}
+for {set lane 0} {$lane < $lane_target} {incr lane} {
+  lappend expected_lanes $lane
 }
+verdict [expr {$lane_list eq $expected_lanes && [llength $name_errors] == 0}] \
+  "macros in lanes $lane_list[faults $name_errors]"
+verdict [expr {$lanes_west > 0 && $lanes_west < $lanes}] "$lanes_west of $lanes lanes west of the centre column"
+puts [format "lanes of %.3f um, centre column %.3f um from x %.3f" $lane_width $centre_width [lane_left $lanes_west]]
 
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
-    lappend macros $inst
-  }
-}
-verdict [expr {[llength $macros] == $lane_count * $macros_per_lane}] "[llength $macros] register file macros"
-
-set lane_macros [dict create]
-foreach inst $macros {
-  set name [$inst getName]
-  if {![regexp {lane\D*(\d+)} $name -> lane]} {
-    verdict 0 "lane index in $name"
-    continue
-  }
-  set half [expr {[regexp -nocase {high} $name] ? "high" : "low"}]
-  dict set lane_macros $lane $half $inst
-}
-
+# Macro placement
 set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set m4_pitch [um [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]]
-set site_width [um [[[lindex $rows 0] getSite] getWidth]]
 
-foreach lane [lsort -integer [dict keys $lane_macros]] {
+foreach lane $lane_list {
   if {![dict exists $lane_macros $lane low] || ![dict exists $lane_macros $lane high]} {
     verdict 0 "lane $lane has a low and a high macro"
     continue
@@ -131,15 +173,14 @@ foreach lane [lsort -integer [dict keys $lane_macros]] {
   set low_box [$low getBBox]
   set high_box [$high getBBox]
 
-  # Orientation: low pins face west, high pins face east
   verdict [expr {[$low getOrient] eq "R0"}] "lane $lane low macro orientation R0 (is [$low getOrient])"
   verdict [expr {[$high getOrient] eq "MY"}] "lane $lane high macro orientation MY (is [$high getOrient])"
 
-  # Back to back on the lane's centre line, flush with the north edge
   verdict [expr {[$low_box xMax] == [$high_box xMin]}] "lane $lane macros back to back"
   set pair_centre [um [$low_box xMax]]
-  verdict [expr {abs($pair_centre - [lane_centre $lane]) <= $site_width}] \
-    [format "lane %d pair on the centre line (%.3f, line %.3f)" $lane $pair_centre [lane_centre $lane]]
+  set lane_centre [expr {[lane_left $lane] + $lane_width / 2.0}]
+  verdict [expr {abs($pair_centre - $lane_centre) <= $site_width}] \
+    [format "lane %d pair on the centre line (%.3f, line %.3f)" $lane $pair_centre $lane_centre]
   foreach inst [list $low $high] {
     set box [$inst getBBox]
     verdict [expr {[um [expr {[$core yMax] - [$box yMax]}]] < $m4_pitch && [$box yMax] <= [$core yMax]}] \
@@ -148,86 +189,148 @@ foreach lane [lsort -integer [dict keys $lane_macros]] {
   }
 }
 
-# Halos and rows beside the macros
-# No row may come closer than the halo to a macro's pin edge, and every row piece beside a
-# pair must stay long enough to get its own taps.
-set taps_by_row [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    set box [$inst getBBox]
-    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+# Keep-outs
+# A macro's keep-out is its own box and the halo on its pin side. Pins face west in R0 and
+# MX, east in MY and R180.
+set keepouts {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set halo [expr {round($min_pin_side_halo * $dbu)}]
+  set pins_west [expr {[$macro getOrient] in {R0 MX}}]
+  lappend keepouts [list $macro [expr {[$box xMin] - ($pins_west ? $halo : 0)}] [$box yMin] \
+    [expr {[$box xMax] + ($pins_west ? 0 : $halo)}] [$box yMax]]
+}
+proc in_keepout {box} {
+  global keepouts
+  foreach keepout $keepouts {
+    lassign $keepout macro xlo ylo xhi yhi
+    if {[$box xMax] > $xlo && [$box xMin] < $xhi && [$box yMax] > $ylo && [$box yMin] < $yhi} {
+      return $macro
+    }
+  }
+  return ""
+}
+
+set row_errors {}
+foreach row $rows {
+  set macro [in_keepout [$row getBBox]]
+  if {$macro ne ""} {
+    lappend row_errors "[$row getName] at [$macro getName]"
   }
 }
-foreach lane [lsort -integer [dict keys $lane_macros]] {
-  if {![dict exists $lane_macros $lane low] || ![dict exists $lane_macros $lane high]} {
+verdict [expr {[llength $row_errors] == 0}] \
+  "no row over a macro or in its $min_pin_side_halo um pin-side halo[faults $row_errors]"
+
+set cell_errors {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
   }
-  set west [[[dict get $lane_macros $lane low] getBBox] xMin]
-  set east [[[dict get $lane_macros $lane high] getBBox] xMax]
-  set bottom [[[dict get $lane_macros $lane low] getBBox] yMin]
-  set top [[[dict get $lane_macros $lane low] getBBox] yMax]
-  set gap_ok 1
-  set length_ok 1
-  set tap_ok 1
+  set macro [in_keepout [$inst getBBox]]
+  if {$macro ne ""} {
+    lappend cell_errors "[$inst getName] at [$macro getName]"
+  }
+}
+verdict [expr {[llength $cell_errors] == 0}] \
+  "no cell over a macro or in its pin-side halo[faults $cell_errors]"
+
+# Rows beside the macro pins
+# In every row slot across a macro's height, the nearest row on the pin side must end at the
+# halo, within one site, and be long enough for the hold buffers of the macro's inputs.
+set rows_by_y [dict create]
+foreach row $rows {
+  set box [$row getBBox]
+  dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_dbu [expr {round($row_height * $dbu)}]
+set shortest_beside 1e9
+set shortest_where ""
+foreach macro $macros {
+  set box [$macro getBBox]
+  set pins_west [expr {[$macro getOrient] in {R0 MX}}]
+  set edge [expr {$pins_west ? [$box xMin] : [$box xMax]}]
+  set slots 0
+  set errors {}
   set shortest 1e9
-  foreach row $rows {
-    set box [$row getBBox]
-    if {[$box yMax] <= $bottom || [$box yMin] >= $top} {
+  for {set y [$core yMin]} {$y < [$core yMax]} {incr y $row_dbu} {
+    if {$y + $row_dbu <= [$box yMin] || $y >= [$box yMax]} {
       continue
     }
-    if {[$box xMin] < $east && [$box xMax] > $west} {
-      set gap_ok 0
-    }
-    if {[$box xMax] <= $west && [$box xMax] > $west - $min_pin_side_halo * $dbu} {
-      set gap_ok 0
-    }
-    if {[$box xMin] >= $east && [$box xMin] < $east + $min_pin_side_halo * $dbu} {
-      set gap_ok 0
-    }
-    set near [expr {([$box xMax] <= $west && [$box xMax] > $west - $lane_width * $dbu) || ([$box xMin] >= $east && [$box xMin] < $east + $lane_width * $dbu)}]
-    if {!$near} {
-      continue
-    }
-    set length [um [$box dx]]
-    set shortest [expr {min($shortest, $length)}]
-    if {$length < $min_row_beside_macros} {
-      set length_ok 0
-    }
-    set tapped 0
-    if {[dict exists $taps_by_row [$box yMin]]} {
-      foreach tap [dict get $taps_by_row [$box yMin]] {
-        if {[lindex $tap 0] >= [$box xMin] && [lindex $tap 1] <= [$box xMax]} {
-          set tapped 1
+    incr slots
+    set gap ""
+    set length 0
+    if {[dict exists $rows_by_y $y]} {
+      foreach segment [dict get $rows_by_y $y] {
+        lassign $segment xlo xhi
+        set distance [um [expr {$pins_west ? $edge - $xhi : $xlo - $edge}]]
+        if {$distance >= 0 && ($gap eq "" || $distance < $gap)} {
+          set gap $distance
+          set length [um [expr {$xhi - $xlo}]]
         }
       }
     }
-    if {!$tapped} {
-      set tap_ok 0
+    set shortest [expr {min($shortest, $length)}]
+    if {$gap eq ""} {
+      lappend errors [format "no row at y %.2f" [um $y]]
+    } elseif {$gap < $min_pin_side_halo - 1e-6 || $gap > $min_pin_side_halo + $site_width + 1e-6} {
+      lappend errors [format "row at y %.2f starts %.3f um out" [um $y] $gap]
+    } elseif {$length < $min_row_beside_pins} {
+      lappend errors [format "row at y %.2f is %.2f um" [um $y] $length]
     }
   }
-  verdict $gap_ok "lane $lane rows keep $min_pin_side_halo um from the macro pin edges"
-  verdict $length_ok [format "lane %d rows beside the macros at least %.1f um (shortest %.2f)" $lane $min_row_beside_macros $shortest]
-  verdict $tap_ok "lane $lane rows beside the macros each have a tap"
+  if {$shortest < $shortest_beside} {
+    set shortest_beside $shortest
+    set shortest_where [$macro getName]
+  }
+  verdict [expr {$slots > 0 && [llength $errors] == 0}] \
+    [format "%s has rows from its halo over its %d row slots, at least %.1f um, shortest %.2f um%s" \
+      [$macro getName] $slots $min_row_beside_pins $shortest [faults $errors]]
 }
+puts [format "shortest row beside the macro pins %.2f um, at %s" $shortest_beside $shortest_where]
 
-set halo_ok 1
+# Well taps
+# Every row, not only those beside the macros, must have each point within the tap distance
+# of a tap in the same row. The endcaps are tap cells.
+set taps_by_y [dict create]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend taps_by_y [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set farthest 0
+set farthest_row ""
+set widest_gap 0
+set untapped {}
+foreach row $rows {
+  set box [$row getBBox]
+  set taps {}
+  if {[dict exists $taps_by_y [$box yMin]]} {
+    foreach tap [dict get $taps_by_y [$box yMin]] {
+      if {[lindex $tap 0] >= [$box xMin] && [lindex $tap 1] <= [$box xMax]} {
+        lappend taps $tap
+      }
+    }
+  }
+  if {[llength $taps] == 0} {
+    lappend untapped "[$row getName] has no tap"
     continue
   }
-  set box [$inst getBBox]
-  foreach macro $macros {
-    set macro_box [$macro getBBox]
-    set west [expr {[$macro getOrient] eq "R0"}]
-    set xlo [expr {[$macro_box xMin] - ($west ? $min_pin_side_halo * $dbu : 0)}]
-    set xhi [expr {[$macro_box xMax] + ($west ? 0 : $min_pin_side_halo * $dbu)}]
-    if {[$box xMax] > $xlo && [$box xMin] < $xhi && [$box yMax] > [$macro_box yMin] && [$box yMin] < [$macro_box yMax]} {
-      set halo_ok 0
-    }
+  set taps [lsort -integer -index 0 $taps]
+  set reach [expr {max([lindex $taps 0 0] - [$box xMin], [$box xMax] - [lindex $taps end 1])}]
+  for {set i 1} {$i < [llength $taps]} {incr i} {
+    set gap [expr {[lindex $taps $i 0] - [lindex $taps [expr {$i - 1}] 1]}]
+    set widest_gap [expr {max($widest_gap, $gap)}]
+    set reach [expr {max($reach, $gap / 2.0)}]
+  }
+  if {$reach > $farthest} {
+    set farthest $reach
+    set farthest_row [$row getName]
   }
 }
-verdict $halo_ok "no cell inside a macro or its pin-side halo"
+verdict [expr {[llength $untapped] == 0 && [um $farthest] <= $max_tap_reach}] \
+  [format "every row within %.0f um of a tap (farthest %.2f um, in %s, widest gap between taps %.2f um)%s" \
+    $max_tap_reach [um $farthest] $farthest_row [um $widest_gap] [faults $untapped]]
 
 # Pins
 proc pin_box {name} {
@@ -241,15 +344,20 @@ proc pin_box {name} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
 }
 
-if {![dict exists $lane_macros 1 high] || ![dict exists $lane_macros 2 low]} {
-  verdict 0 "inner macros found"
-  exit 1
+# Request pins lie between the halos of the two macros that face the centre column, result
+# pins within the span centred under it.
+set west_inner [expr {$lanes_west - 1}]
+if {[dict exists $lane_macros $west_inner high] && [dict exists $lane_macros $lanes_west low]} {
+  set inner_left [expr {[[[dict get $lane_macros $west_inner high] getBBox] xMax] + $macro_halo_pin_side * $dbu}]
+  set inner_right [expr {[[[dict get $lane_macros $lanes_west low] getBBox] xMin] - $macro_halo_pin_side * $dbu}]
+} else {
+  verdict 0 "macros facing the centre column (lane $west_inner high, lane $lanes_west low)"
+  set inner_left [$die xMax]
+  set inner_right [$die xMin]
 }
-set inner_left [expr {[[[dict get $lane_macros 1 high] getBBox] xMax] + $macro_halo_pin_side * $dbu}]
-set inner_right [expr {[[[dict get $lane_macros 2 low] getBBox] xMin] - $macro_halo_pin_side * $dbu}]
-set core_middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-set result_left [expr {$core_middle - $result_pin_span * $dbu / 2.0}]
-set result_right [expr {$core_middle + $result_pin_span * $dbu / 2.0}]
+set result_middle [expr {([lane_left $lanes_west] - $centre_width / 2.0) * $dbu}]
+set result_left [expr {$result_middle - $result_pin_span * $dbu / 2.0}]
+set result_right [expr {$result_middle + $result_pin_span * $dbu / 2.0}]
 
 set side_errors {}
 set layer_errors {}
@@ -279,17 +387,17 @@ foreach bterm [$block getBTerms] {
     set ok [expr {$yhi == [$die yMax] && $xlo >= $inner_left && $xhi <= $inner_right}]
   } elseif {[string match res_* $name]} {
     set ok [expr {$ylo == [$die yMin] && $xlo >= $result_left && $xhi <= $result_right}]
-  } elseif {$name in {clk rst_n} || [string match ring_* $name] || [string match scan_* $name]} {
-    set ok [expr {$xlo == [$die xMin]}]
   } else {
-    set ok 0
+    set ok [expr {$xlo == [$die xMin]}]
   }
   if {!$ok} {
     lappend side_errors $name
   }
 }
-verdict [expr {[llength $side_errors] == 0}] "pin sides ([llength $side_errors] off: [lrange $side_errors 0 4])"
-verdict [expr {[llength $layer_errors] == 0}] "signal pins on $signal_layer_max or below ([lrange $layer_errors 0 4])"
+verdict [expr {[llength $side_errors] == 0}] \
+  [format "pin sides: req_* north between x %.2f and %.2f, res_* south between x %.2f and %.2f, the rest west%s" \
+    [um $inner_left] [um $inner_right] [um $result_left] [um $result_right] [faults $side_errors]]
+verdict [expr {[llength $layer_errors] == 0}] "signal pins on $signal_layer_max or below[faults $layer_errors]"
 
 # Routing layers and power grid
 verdict [expr {$signal_layer_max eq "M7" && $clock_layer_max eq "M7"}] "flow routes signals and clocks up to M7"
@@ -297,6 +405,7 @@ verdict [expr {[lsearch -exact $signal_layers $signal_layer_min] >= 0 && [lsearc
   "flow's lowest routing layers are signal layers"
 
 set grid_errors {}
+set supply_pins 0
 set m9_straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -325,6 +434,7 @@ foreach net_name {VDD VSS} {
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
+        incr supply_pins
         if {[[$box getTechLayer] getName] ni {M8 M9}} {
           lappend grid_errors "$net_name pin on [[$box getTechLayer] getName]"
         }
@@ -332,7 +442,8 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-verdict [expr {[llength $grid_errors] == 0}] "rails on M1 and M2, straps and supply pins on M8 and M9 ([lrange [lsort -unique $grid_errors] 0 4])"
+verdict [expr {[llength $grid_errors] == 0 && $supply_pins > 0}] \
+  "rails on M1 and M2, straps and $supply_pins supply pin shapes on M8 and M9[faults [lsort -unique $grid_errors]]"
 
 # Strap pitch along a horizontal line below the macros, and the straps crossing each macro
 foreach net_name {VDD VSS} {
@@ -363,6 +474,73 @@ foreach net_name {VDD VSS} {
     }
     verdict [expr {$crossing >= 2}] "$crossing $net_name M9 straps cross [$macro getName]"
   }
+
+  # The core straps stop under the macros, so each row segment beside them needs a strap
+  # of its own to feed its rails.
+  set unfed {}
+  foreach row $rows {
+    set box [$row getBBox]
+    set beside 0
+    foreach macro $macros {
+      if {[$box yMin] < [[$macro getBBox] yMax] && [$box yMax] > [[$macro getBBox] yMin]} {
+        set beside 1
+      }
+    }
+    if {!$beside} {
+      continue
+    }
+    set fed 0
+    foreach strap [dict get $m9_straps $net_name] {
+      lassign $strap xlo ylo xhi yhi
+      if {$xlo < [$box xMax] && $xhi > [$box xMin] && $ylo < [$box yMax] && $yhi > [$box yMin]} {
+        set fed 1
+        break
+      }
+    }
+    if {!$fed} {
+      lappend unfed [format "%s x %.2f to %.2f" [$row getName] [um [$box xMin]] [um [$box xMax]]]
+    }
+  }
+  verdict [expr {[llength $unfed] == 0}] "every row segment beside the macros under a $net_name M9 strap[faults $unfed]"
+}
+
+# Lane locality
+# Each lane's read word fans out over that lane only, so the flops of its read register and
+# accumulator must lie in the lane's column.
+set lane_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_(table\.(low|high)_data|accumulator\.)} [$inst getName] -> lane unit]} {
+    continue
+  }
+  set group [expr {[string match table* $unit] ? "read register" : "accumulator"}]
+  dict lappend lane_flops [list $lane $group] $inst
+}
+set flop_lanes [lmap key [dict keys $lane_flops] {lindex $key 0}]
+foreach lane [lsort -integer -unique [concat $lane_list $flop_lanes]] {
+  set left [lane_left $lane]
+  set right [expr {$left + $lane_width}]
+  foreach group {"read register" accumulator} {
+    set flops {}
+    if {[dict exists $lane_flops [list $lane $group]]} {
+      set flops [dict get $lane_flops [list $lane $group]]
+    }
+    set outside 0
+    set farthest_out 0.0
+    foreach flop $flops {
+      set box [$flop getBBox]
+      set out [expr {max($left - [um [$box xMin]], [um [$box xMax]] - $right, 0.0)}]
+      if {$out > $lane_tolerance} {
+        incr outside
+      }
+      set farthest_out [expr {max($farthest_out, $out)}]
+    }
+    verdict [expr {[llength $flops] > 0 && $outside == 0 && $lane in $lane_list}] \
+      [format "lane %d %s flops inside the lane, x %.2f to %.2f within %.0f um (%d of %d outside, farthest %.2f um out)" \
+        $lane $group $left $right $lane_tolerance $outside [llength $flops] $farthest_out]
+  }
 }
 
 # Scan chains
@@ -378,7 +556,7 @@ proc net_driver {net} {
 }
 
 proc source_of {net} {
-  while {1} {
+  while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [list port [$bterm getName]]
@@ -398,14 +576,18 @@ proc source_of {net} {
       return [list inst $inst]
     }
   }
+  return [list none ""]
 }
 
-# The flop whose SI a net reaches, through buffers and inverters that repair may have put in
+# The flop whose SI a net reaches, through the hold, port and repair buffers of later stages
 proc next_scan_flop {net} {
   set nets [list $net]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
@@ -438,7 +620,8 @@ foreach inst [$block getInsts] {
     lappend other_registers [$inst getName]
   }
 }
-verdict [expr {[llength $unscanned] == 4}] "4 reset synchronizer flops off the chains ([llength $unscanned]: [lsort $unscanned])"
+verdict [expr {[llength $unscanned] == $synchronizer_flops}] \
+  "$synchronizer_flops reset synchronizer flops off the chains ([llength $unscanned]: [lsort $unscanned])"
 verdict [expr {[llength $other_registers] == 0}] "no other register without scan ([llength $other_registers])"
 
 set enable_errors 0
@@ -448,7 +631,8 @@ foreach name [dict keys $scan_flops] {
     incr enable_errors
   }
 }
-verdict [expr {$enable_errors == 0}] "every scan flop's SE on $scan_enable_port ($enable_errors not)"
+verdict [expr {[dict size $scan_flops] > 0 && $enable_errors == 0}] \
+  "every scan flop's SE on $scan_enable_port ($enable_errors of [dict size $scan_flops] not)"
 
 set chain_count [expr {$scan_core_chains + 1}]
 set core_lengths {}
@@ -498,10 +682,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     verdict [expr {!$first_stage}] "chain $chain does not end on a synchronizer's first stage"
   }
 }
-set shortest [tcl::mathfunc::min {*}$core_lengths]
-set longest [tcl::mathfunc::max {*}$core_lengths]
+if {[llength $core_lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+} else {
+  set shortest 0
+  set longest 0
+}
 verdict [expr {[llength $core_lengths] == $scan_core_chains && $longest - $shortest <= 1}] \
-  "$scan_core_chains clk chains balanced ($shortest to $longest flops)"
+  "$scan_core_chains $scan_core_clock chains balanced ($shortest to $longest flops)"
 
 set missing 0
 foreach name [dict keys $scan_flops] {

@@ -5,6 +5,7 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(CASE_INPUT)
 
+set flipped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [regexp {lane\D*2\D.*high} $name]} {
@@ -14,7 +15,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setLocation {*}$location
     $inst setPlacementStatus FIRM
     puts "flipped $name to R0"
+    incr flipped
   }
+}
+if {$flipped != 1} {
+  error "found $flipped high macros of lane 2"
 }
 
 write_def $::env(CASE_OUTPUT)
