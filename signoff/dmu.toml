@@ -1,10 +1,14 @@
 include = "signoff/dmu.limits.toml"
 design = "design.json"
 
+# The layout folder may point at a saved copy of a run (-D layout=...)
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/dmu.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
