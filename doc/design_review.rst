@@ -295,3 +295,99 @@ test fails (``make bench-fails``, faults listed in
        phase and the idle gap. Passes. With the fault, the assertion fires and
        captures read 0/0 for 31/31.
 
+
+Five-lane review
+----------------
+
+Rows L1 to L7 are the faults that a fresh review found in the plan for five
+lanes and its new floorplan, each with the case that shows it. The same review
+recomputed and found sound: the pin counts and pitches (207 request pins at
+0.198 µm, 202 result pins at 0.297 µm, 28 west pins at 2.14 µm), the outline
+(5 x 815 + 365 sites, 222 rows, 53.1%), the order queue (at most 30 jobs in the
+lanes and 2 in the front end, against 32 entries), the collector's longest path
+from lane 4 (about 172 µm, some 590 ps to spare), the five-lane pick of the
+credit logic (over 600 ps to spare), the accumulate loop at the narrower lane,
+throughput (16 / 5 = 3.2 cycles) and latency (31 edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan puts "two more M9 straps of each rail" over every macro beside
+       core straps of 1.6 µm every 10.8 µm. If the core straps ran over the
+       macros, at most three 0.96 µm straps would fit between them over an
+       8.36 µm macro. If they stop at the pairs, a 10.58 µm outer row segment
+       holds a strap of each net for only 35% of the possible offsets (with
+       power at 5.4 + 10.8k µm and ground at 10.8k µm, lane 0's 104 outer rows
+       get no ground strap).
+     - blocks sign-off
+     - The specification states that the core straps stop under the macros'
+       south halo and that each macro carries its own four 0.96 µm straps at a
+       2 µm pitch. At the 2.7 µm offset both outer segments hold a strap of
+       each net (ground at 2.70 µm and power at 8.10 µm beside lane 0, ground
+       at 229.50 µm and power at 234.90 µm beside lane 4), and the floorplan
+       check fails any row segment beside the macros without a strap of each
+       net.
+     - ``make check-floorplan``, and sign-off's grid and ir on run 9 (1.65%).
+       Passes.
+   * - L2
+     - The IR estimate took 1.8 µA/µm of followpin current, but a power
+       followpin carries both rows beside it, and the macros and halos remove
+       12,269 µm of rows. Corrected, the accumulator rows carry 13.9 µA/µm and
+       the estimate reaches 17.9 mV (2.8%) against 12.6 mV.
+     - blocks a requirement
+     - The estimate is only a guide to the strap pitch. The drop was measured
+       by sign-off on the first five-lane layouts before the RTL freeze, with
+       the pitch unchanged.
+     - Sign-off's ir on run 9: 1.65% (11.5 mV) at 85.7 mW. Passes.
+   * - L3
+     - The interface specification still said ``LANES`` = 4 and gave the
+       enable field's reset value as 8'h0F. A testbench written from it
+       expects 0x0F after ``ring_rst_n``, and the design returns 0x1F.
+     - breaks function
+     - The interface specification gives ``LANES`` = 5, 8'h1F, one result
+       every 3.2 cycles and the block interval figure.
+     - ``test=ring_reset_f7`` and ``test=enables_f2``, which read the enables
+       back after each reset. Passes.
+   * - L4
+     - The Test section still gave four-lane figures (6,532 flops, chains of
+       798 or 799, 88 clock gates), which the scan targets are checked
+       against.
+     - blocks a requirement
+     - The section gives 7,900 flops, eight chains of 969 and one of 144, and
+       100 clock gates.
+     - ``make check-floorplan`` (chains balanced, every scan flop on a chain)
+       and ``make scan-shift``. Pass.
+   * - L5
+     - The grid kept four lanes' M8 rows, ground on row 12 and power 19 rows
+       above. With the macros' bottom edges at 31.92 µm a strap then passes
+       0.12 µm from a supply via of the other net, and the first fix, the best
+       ground row with power 19 rows above, leaves 0.576 µm where picking each
+       net's row apart leaves 0.696 µm.
+     - costs margin
+     - The grid script picks each net's row from the macros' supply pins:
+       ground on row 4 and power on row 7, 0.696 µm and 0.702 µm from the
+       nearest via of the other net.
+     - The grid stage's log line, and sign-off's routing and drc on run 9.
+       Pass.
+   * - L6
+     - The plan said that no point of a row lies more than 12.5 µm from a tap.
+       At a tap distance of 25 µm the taps stand in a checkerboard, 50 µm apart
+       in each row, so a point can be 25 µm from its row's nearest tap.
+     - costs margin
+     - The specification gives 25 µm against sign-off's 30 µm.
+     - ``make check-floorplan`` measures 24.89 µm, and sign-off's tap rule
+       passes. Passes.
+   * - L7
+     - The bound from the hold-buffer rows, ``(L - 16.72) / 2 - 3 >= 5`` µm,
+       gives ``L >= 32.72`` µm, not 26.7 µm.
+     - costs margin
+     - Corrected. The 44.01 µm lane meets either figure.
+     - ``make check-floorplan`` (rows of at least 5 µm beside every macro
+       pin edge, shortest 10.58 µm). Passes.

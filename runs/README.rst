@@ -84,4 +84,42 @@ typical-only timing view, so those paths are estimates.
      - 32,078, 4,903.9 um2
      - `07_review_signoff.rst`
 
-Sign-off figures that the command records itself are in ``runs/signoff.csv``.
+   * - 6
+     - GDS, five lanes on the 239.76 x 59.94 um outline
+     - +146.5 / not read
+     - 0
+     - +7.9 / not read
+     - 0
+     - 0
+     - 39,844, 6,013.8 um2, 5,751 hold buffers; lanes left their columns
+     - `08_five_lanes.rst`
+   * - 7
+     - stopped in global placement: lane regions (GPL-0301)
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - `08_five_lanes.rst`
+   * - 8
+     - placement, lane datapath anchors
+     - +88.4 (placed, ideal clocks)
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 33,931, 5,474.0 um2; one flop of lane 2 1.24 um out
+     - `08_five_lanes.rst`
+   * - 9
+     - GDS, anchors 1 um inside the lanes, M8 rows by query, scan order along the clock tree
+     - +164.5 / +181.8
+     - 0
+     - +10.1 / +9.7
+     - 0
+     - 0
+     - 36,093, 5,717.2 um2, 1,883 hold buffers
+     - `08_five_lanes.rst`, `09_scan_order.rst`
+
+Runs 1 to 5 are the four-lane design, kept as history. Sign-off figures that the
+command records itself are in ``runs/signoff.csv``.
