@@ -5,7 +5,7 @@ Integrating the dmu macro
 ``dmu`` is a flat hard macro in ASAP7, one for each core and sixteen on the
 chip. It sits in the strip between the load-store unit to the north and the
 store queue to the south, takes requests on its north edge and returns results
-on its south edge. The macro is 217.08 µm by 54.27 µm, an outline fixed at RTL
+on its south edge. The macro is 239.76 µm by 59.94 µm, an outline fixed at RTL
 freeze. It is placed unrotated and unmirrored, because its pin sides follow the
 data flow of the strip.
 
@@ -48,12 +48,13 @@ Pins
      - ``req_valid``, ``req_ready``, ``req_multiplicand``,
        ``req_multiplicand_len``, ``req_multiplier``, ``req_multiplier_len``,
        ``req_tag`` (207 pins on M5)
-     - a 41.76 µm span, 87.65 µm to 129.41 µm from the west edge, between the
-       two inner SRAM columns
+     - a 41.0 µm span, 77.34 µm to 118.34 µm from the west edge, between the
+       SRAM columns of lanes 1 and 2
    * - South
      - ``res_valid``, ``res_ready``, ``res_product``, ``res_zero``,
        ``res_exception``, ``res_tag`` (202 pins on M5)
-     - the middle 60 µm of the edge
+     - a 60 µm span, 67.88 µm to 127.88 µm from the west edge, under the
+       front end and collector
    * - West
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,
        ``ring_out``, ``ring_shift``, ``ring_capture``, ``ring_update``,
@@ -164,7 +165,7 @@ Software works the ring in passes:
    ring.
 #. To change the enables, send the new enable bits in place of the old ones
    during that pass, and then raise ``ring_update`` for one cycle. Each macro
-   copies bits 3:0 of its ring register into its enable register. The other
+   copies bits 4:0 of its ring register into its enable register. The other
    bits of the enable field read 0, and the counter fields are read only.
 
 Capture, update and shift should be raised one at a time. If several are high
@@ -172,7 +173,7 @@ together, only capture acts, or else update. The counters count delivered
 results and delivered exception results, wrap at 2^32 and are read a few
 ``ring_clk`` periods behind. A macro whose enables are all clear accepts no
 requests, and its core then stalls on a decimal multiply until software enables
-a lane again. After ``ring_rst_n`` all four lanes are enabled (8'h0F).
+a lane again. After ``ring_rst_n`` all five lanes are enabled (8'h1F).
 
 The ring ports have 4 ns each way on ``ring_clk``, which leaves ample time for
 the wire from one macro's ``ring_out`` to the next macro's ``ring_in``. Hold on

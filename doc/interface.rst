@@ -152,7 +152,7 @@ Ports
 In functional operation the testbench holds ``scan_en`` and ``scan_in`` at 0.
 ``scan_out`` carries no functional meaning and is not checked. The RTL ties it
 to 0, and the chains are stitched only in the netlist. The design is built with
-``LANES`` = 4.
+``LANES`` = 5.
 
 Operand format
 --------------
@@ -325,7 +325,7 @@ Lanes are picked in round-robin order over the enabled lanes that can take a
 job, starting past the lane of the last accepted request. With n lanes enabled,
 ``res_ready`` high and requests s or more cycles apart, where n x s is at least
 32, every product therefore meets an idle lane and takes the latency without
-contention. This holds, for example, for four lanes and a request every 9
+contention. This holds, for example, for five lanes and a request every 7
 cycles, or two lanes and one every 17 cycles.
 
 Latency and throughput
@@ -339,17 +339,20 @@ limit is 32. An exception result also stays within 32.
 
 A lane finishes one multiply every 16 cycles. With n lanes enabled,
 ``res_ready`` high and a request with valid operands always offered, results
-leave at one per 16/n cycles on average, which is one every 4 cycles with four
-lanes.
+leave at one per 16/n cycles on average, which is one every 3.2 cycles with
+five lanes.
 
-The testbench prints two figures, which sign-off records as
+The testbench prints three figures, which sign-off records as
+``bench_block_interval_cycles`` (at most 3.2 with five lanes),
 ``bench_lane_interval_cycles`` (at most 16) and ``bench_max_latency_cycles``
 (at most 32):
 
-* ``FIGURE lane_interval_cycles N`` comes from the workload run
-  (``test=workload``). N is the mean spacing in cycles between transfers of
-  products (results without an exception), taken over at least 100 products
-  after the first 20, times the number of enabled lanes.
+* ``FIGURE block_interval_cycles N`` comes from the workload run
+  (``test=workload``), with every lane enabled. N is the mean spacing in
+  cycles between transfers of products (results without an exception), taken
+  over at least 100 products after the first 20.
+* ``FIGURE lane_interval_cycles N`` comes from the same run. N is the block
+  interval times the number of enabled lanes.
 * ``FIGURE latency_cycles N`` comes from the run that sends isolated requests
   (``test=latency``). N is the largest latency seen.
 
@@ -426,7 +429,7 @@ enters at bit 71.
      - lane enables
      - the enable register, bit i for lane i. Bits at and above ``LANES`` read
        0.
-     - 1 for bits below ``LANES``, 0 above (8'h0F with four lanes)
+     - 1 for bits below ``LANES``, 0 above (8'h1F with five lanes)
    * - 39:8
      - job counter
      - the snapshot of the job counter
