@@ -8,7 +8,9 @@ module dmu_tb;
 
   // Sizes and limits of the specification
   localparam int LANES = dmu_pkg::LANES;
+  localparam int TOP_LANE = LANES - 1;
   localparam logic [7:0] LANE_MASK = 8'((1 << LANES) - 1);
+  localparam logic [7:0] TOP_LANE_BIT = 8'(1 << TOP_LANE);
   localparam int RING_BITS = 72;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int QUEUE_DEPTH = 32;
@@ -16,6 +18,7 @@ module dmu_tb;
   localparam int LATENCY_LIMIT = 32;
   localparam int PRODUCT_LATENCY = 31;
   localparam real LANE_INTERVAL_LIMIT = 16.0;
+  localparam real BLOCK_INTERVAL_LIMIT = 3.2;
   localparam int LANE_FRAME_CYCLES = 16;
   localparam int LANE_SLOTS = 4;
   localparam int LAST_STEP_EDGE = 28;
@@ -424,6 +427,7 @@ module dmu_tb;
   int reset_events = 0;
   real core_sync_release_time = 0.0;
   int accepted_count = 0;
+  int products_accepted = 0;
   int delivered_count = 0;
   int exceptions_delivered = 0;
   int outstanding_peak = 0;
@@ -738,6 +742,7 @@ module dmu_tb;
         accept_edges.push_back(edge_count + 1);
       end
       if (!expected.exception) begin
+        products_accepted++;
         check_acceptance_rate(edge_count + 1, edge_time);
       end
       if (pending.size() > MAX_OUTSTANDING) begin
@@ -814,6 +819,7 @@ module dmu_tb;
   bit capture_exact_request = 1'b0;
   bit capture_kept = 1'b0;
   bit capture_kept_request = 1'b0;
+  bit capture_spans_reset = 1'b0;
   logic [31:0] kept_jobs = '0;
   logic [31:0] kept_exceptions = '0;
   real kept_limit = 0.0;
@@ -866,7 +872,9 @@ module dmu_tb;
       fail($sformatf("ring counters went back from %0d/%0d to %0d/%0d",
                      previous_jobs, previous_exceptions, jobs, exceptions));
     end
-    previous_capture_valid = !capture_kept;
+    // A capture soon after rst_n may read the counts from before it, which the next capture
+    // would then seem to undercut, so it is no reference for the next one
+    previous_capture_valid = !capture_kept && !capture_spans_reset;
     previous_capture_reset_events = capture_reset_events;
     previous_jobs = jobs;
     previous_exceptions = exceptions;
@@ -904,10 +912,12 @@ module dmu_tb;
     real from_time;
     int index;
     from_time = at_time - SNAPSHOT_WINDOW_NS;
+    capture_spans_reset = 1'b0;
     for (int n = core_resets - 1; n >= 0 && n > core_resets - RESET_HISTORY; n--) begin
       index = n % RESET_HISTORY;
       if (at_time >= core_assert_time[index]
           && (core_release_time[index] < 0.0 || at_time <= core_release_time[index] + CORE_RESET_SNAPSHOT_NS)) begin
+        capture_spans_reset = 1'b1;
         if (core_assert_time[index] - SNAPSHOT_WINDOW_NS < from_time) begin
           from_time = core_assert_time[index] - SNAPSHOT_WINDOW_NS;
         end
@@ -1164,26 +1174,39 @@ module dmu_tb;
     ring_wait();
   endtask
 
-  // Valid requests accepted in a window of full-rate traffic
+  // Products accepted in a window of full-rate traffic, which must have filled every enabled lane's
+  // slots. Each lane then takes one a frame, so a lane missing from the enables shows as too few
+  // and a lane still in use after its enable fell as too many.
   task automatic expect_rate(int window, int lanes_enabled);
-    int accepted_at_start;
+    int products_at_start;
     int minimum;
-    accepted_at_start = accepted_count;
+    int maximum;
+    products_at_start = products_accepted;
     cycles(window);
     minimum = (9 * window * lanes_enabled) / (10 * LANE_FRAME_CYCLES);
-    if (accepted_count - accepted_at_start < minimum) begin
-      fail($sformatf("%0d requests accepted in %0d cycles with %0d lanes, expected at least %0d",
-                     accepted_count - accepted_at_start, window, lanes_enabled, minimum));
+    maximum = lanes_enabled * (window / LANE_FRAME_CYCLES + 1) + 1;
+    $display("rate: %0d lanes, %0d products in %0d cycles, limits %0d and %0d", lanes_enabled,
+             products_accepted - products_at_start, window, minimum, maximum);
+    if (products_accepted - products_at_start < minimum) begin
+      fail($sformatf("%0d products accepted in %0d cycles with %0d lanes, expected at least %0d",
+                     products_accepted - products_at_start, window, lanes_enabled, minimum));
+    end
+    if (products_accepted - products_at_start > maximum) begin
+      fail($sformatf("%0d products accepted in %0d cycles with %0d lanes, expected at most %0d",
+                     products_accepted - products_at_start, window, lanes_enabled, maximum));
     end
   endtask
 
   // Tests
+  // Full-length products at full rate on every lane, for the block and lane intervals
   task automatic test_workload();
     int count;
     int first;
     int last;
     real interval;
+    real start_time;
 
+    start_time = $realtime;
     record_edges = 1'b1;
     idle_garbage = 1'b0;
     for (int i = 0; i < 2400; i++) begin
@@ -1202,9 +1225,16 @@ module dmu_tb;
     end else begin
       interval = real'(result_edges[last] - result_edges[first]) / real'(last - first);
       $display("FIGURE lane_interval_cycles %0.2f", interval * LANES);
+      $display("FIGURE block_interval_cycles %0.3f", interval);
       if (interval * LANES > LANE_INTERVAL_LIMIT + 1e-9) begin
         fail($sformatf("lane interval %0.2f cycles, more than %0.0f", interval * LANES, LANE_INTERVAL_LIMIT));
       end
+      if (interval > BLOCK_INTERVAL_LIMIT + 1e-9) begin
+        fail($sformatf("block interval %0.3f cycles, more than %0.1f", interval, BLOCK_INTERVAL_LIMIT));
+      end
+    end
+    if (enables_steady(start_time, $realtime) != LANE_MASK) begin
+      fail($sformatf("only lanes %b enabled throughout the workload", enables_steady(start_time, $realtime)));
     end
     record_edges = 1'b0;
   endtask
@@ -1392,16 +1422,16 @@ module dmu_tb;
   // F2: enables changed through the ring during full-rate traffic
   task automatic test_enables_f2();
     logic [7:0] patterns [9];
-    logic [7:0] walk [12];
+    logic [7:0] walk [15];
 
     auto_gap_limit = 0;
     auto_exception_percent = 5;
     auto_traffic = 1'b1;
     cycles(100);
 
-    // Falling, rising, all off and back on
-    walk = '{8'b0111, 8'b0101, 8'b1101, 8'b0000, 8'b0001, 8'b1111, 8'b1010, 8'b0101,
-             8'b1000, 8'b0000, 8'b0110, 8'b1111};
+    // Falling, rising, all off and back on, each held long enough to check the rate
+    walk = '{8'b01111, 8'b00111, 8'b10101, 8'b11101, 8'b00000, 8'b10000, 8'b00000, 8'b00001,
+             8'b11111, 8'b01010, 8'b10101, 8'b01000, 8'b00000, 8'b10110, 8'b11111};
     foreach (walk[i]) begin
       set_enables(walk[i]);
       if ((walk[i] & LANE_MASK) == 0) begin
@@ -1410,14 +1440,15 @@ module dmu_tb;
           fail($sformatf("%0d jobs unfinished with every lane disabled", pending.size()));
         end
       end else begin
-        cycles(100 + source.below(200));
+        cycles(60);
+        expect_rate(320, $countones(walk[i] & LANE_MASK));
       end
     end
 
     // Fast steps, eight shifts and an update apart
-    patterns = '{8'b0001, 8'b0010, 8'b0100, 8'b1000, 8'b0011, 8'b1100, 8'b0000, 8'b1001, 8'b1111};
+    patterns = '{8'b00001, 8'b00010, 8'b00100, 8'b01000, 8'b10000, 8'b11000, 8'b00000, 8'b10001, 8'b11111};
     step_enables(patterns, 3);
-    patterns = '{8'b1110, 8'b0001, 8'b1111, 8'b0000, 8'b0101, 8'b1010, 8'b0110, 8'b0111, 8'b1111};
+    patterns = '{8'b01110, 8'b10001, 8'b11111, 8'b00000, 8'b10101, 8'b01010, 8'b10110, 8'b01111, 8'b11111};
     step_enables(patterns, 12);
     for (int round = 0; round < 2; round++) begin
       foreach (patterns[i]) begin
@@ -1451,18 +1482,24 @@ module dmu_tb;
 
   // F3: one lane with back-to-back requests, then two and three lanes
   task automatic test_lanes_f3();
-    logic [7:0] sets [9];
+    logic [7:0] sets [13];
+    logic [7:0] alone [2];
 
+    light_stream(LANE_MASK, 7);
     light_stream(LANE_MASK, 9);
     light_stream(LANE_MASK, 12);
-    light_stream(8'b0101, 17);
-    light_stream(8'b1110, 11);
-    light_stream(8'b1011, 12);
-    light_stream(8'b0111, 12);
+    light_stream(8'b00101, 17);
+    light_stream(8'b01110, 11);
+    light_stream(8'b01011, 12);
+    light_stream(8'b00111, 12);
+    light_stream(8'b10100, 16);
+    light_stream(8'b11001, 11);
+    light_stream(TOP_LANE_BIT, 32);
 
     auto_gap_limit = 0;
     auto_exception_percent = 0;
-    sets = '{8'b0001, 8'b0010, 8'b0100, 8'b1000, 8'b0011, 8'b1100, 8'b0101, 8'b1001, 8'b0111};
+    sets = '{8'b00001, 8'b00010, 8'b00100, 8'b01000, 8'b10000, 8'b00011, 8'b01100, 8'b11000,
+             8'b00101, 8'b10001, 8'b01001, 8'b00111, 8'b11100};
     foreach (sets[i]) begin
       if ((sets[i] & LANE_MASK) == 0) begin
         continue;
@@ -1474,12 +1511,17 @@ module dmu_tb;
       stop_traffic();
       drain(1000);
     end
+
+    // Exceptions among back-to-back requests on the lowest and the highest lane
     auto_exception_percent = 10;
-    auto_traffic = 1'b1;
-    set_enables(8'b0001);
-    cycles(300);
-    stop_traffic();
-    drain(1000);
+    alone = '{8'b00001, TOP_LANE_BIT};
+    foreach (alone[i]) begin
+      auto_traffic = 1'b1;
+      set_enables(alone[i]);
+      cycles(300);
+      stop_traffic();
+      drain(1000);
+    end
 
     set_enables(8'hFF);
   endtask
@@ -1675,7 +1717,7 @@ module dmu_tb;
     cycles(60);
   endtask
 
-  // Result stalls on lane 0
+  // Result stalls on one lane
   localparam int R1_STALL_CYCLES [3] = '{100, 200, 450};
   localparam int R2_RELEASE_OFFSETS [12] = '{-2, -1, 0, 1, 2, 3, 4, 6, 9, 17, 60, 250};
 
@@ -1683,18 +1725,17 @@ module dmu_tb;
   // Operations on the first four edges after the release, of which the first two are ignored.
   localparam string F7_RELEASE_OPS [6] = '{"ucuc", "cucu", "ssuc", "uscu", "csss", "sucs"};
 
+  // Enables before each ring reset, which must turn every lane back on
+  localparam logic [7:0] F7_ENABLES [6] = '{8'b00011, 8'b00000, 8'b01000, 8'b10000, 8'b01111, 8'b10110};
+
   task automatic test_ring_reset_f7();
     auto_gap_limit = 0;
     auto_exception_percent = 10;
     auto_traffic = 1'b1;
     cycles(200);
 
-    for (int round = 0; round < 6; round++) begin
-      case (round % 3)
-        0: set_enables(8'b0011);
-        1: set_enables(8'b0000);
-        default: set_enables(8'b1000);
-      endcase
+    for (int round = 0; round < $size(F7_ENABLES); round++) begin
+      set_enables(F7_ENABLES[round]);
       cycles(150);
 
       // Operations in reset are ignored. The queue runs in step with the reset count, so the
@@ -1775,7 +1816,7 @@ module dmu_tb;
     drain(3000);
   endtask
 
-  // Requests for the lane 0 stalls: full length, a top multiplier digit that is read, the product
+  // Requests for the one-lane stalls: full length, a top multiplier digit that is read, the product
   // sign given and a tag of its own
   function automatic request_t stall_request(bit minus, int tag);
     request_t request;
@@ -1787,15 +1828,15 @@ module dmu_tb;
     return request;
   endfunction
 
-  // R1: lane 0 alone with res_ready low. The output register, the lane's result register and the
+  // R1: one lane alone with res_ready low. The output register, the lane's result register and the
   // third job, which waits to resolve after its last read, hold one job each, and the four slots
   // the rest, the seventh job in the third one's slot.
-  task automatic test_stall_slot_r1();
+  task automatic stall_slot(int lane);
     int accepted_at_start;
     int accepted;
     bit minus;
 
-    set_enables(8'b0001);
+    set_enables(8'(1 << lane));
     cycles(40);
     for (int round = 0; round < 2 * $size(R1_STALL_CYCLES); round++) begin
       ready_mode = READY_NEVER;
@@ -1813,10 +1854,11 @@ module dmu_tb;
 
       cycles(R1_STALL_CYCLES[round / 2]);
       accepted = accepted_count - accepted_at_start;
-      $display("stall_slot_r1: %0d requests accepted with res_ready low for %0d cycles",
-               accepted, R1_STALL_CYCLES[round / 2]);
+      $display("stall_slot_r1: lane %0d, %0d requests accepted with res_ready low for %0d cycles",
+               lane, accepted, R1_STALL_CYCLES[round / 2]);
       if (accepted != STALL_ACCEPTED) begin
-        fail($sformatf("%0d requests accepted on lane 0 with res_ready low, expected %0d", accepted, STALL_ACCEPTED));
+        fail($sformatf("%0d requests accepted on lane %0d with res_ready low, expected %0d",
+                       accepted, lane, STALL_ACCEPTED));
       end
       if (!presenting) begin
         fail("no request left waiting at the end of the stall");
@@ -1825,21 +1867,26 @@ module dmu_tb;
       drain(1000);
       cycles(40);
     end
+  endtask
+
+  task automatic test_stall_slot_r1();
+    stall_slot(0);
+    stall_slot(TOP_LANE);
     set_enables(8'hFF);
   endtask
 
-  // R2: the third job on lane 0 stalls at its 15th step with its last word in the read register.
+  // R2: the third job on one lane stalls at its 15th step with its last word in the read register.
   // Its multiplier is zero below the top digit but for at most one digit. At the release edge the
   // first job leaves and the output register takes the second from the lane's result register, so
   // the third job's last step comes one edge later and its result 3 edges after that.
-  task automatic test_stall_word_r2();
+  task automatic stall_word(int lane);
     request_t request;
     int stall_edge;
     int release_edge;
     int expected_latency;
     int stalled;
 
-    set_enables(8'b0001);
+    set_enables(8'(1 << lane));
     cycles(40);
     stalled = 0;
     for (int kind = 0; kind < 3; kind++) begin
@@ -1893,7 +1940,12 @@ module dmu_tb;
         cycles(40);
       end
     end
-    $display("stall_word_r2: %0d releases after the stall began", stalled);
+    $display("stall_word_r2: lane %0d, %0d releases after the stall began", lane, stalled);
+  endtask
+
+  task automatic test_stall_word_r2();
+    stall_word(0);
+    stall_word(TOP_LANE);
     set_enables(8'hFF);
   endtask
 
@@ -1934,12 +1986,24 @@ module dmu_tb;
   endtask
 
   task automatic test_back_to_back_r3();
-    back_to_back(8'b0001, 1'b0, '{0, DISPATCH_SPACING});
-    back_to_back(8'b0010, 1'b0, '{0, DISPATCH_SPACING});
-    back_to_back(8'b1000, 1'b0, '{0, DISPATCH_SPACING});
-    back_to_back(8'b0101, 1'b0, '{0, 1, DISPATCH_SPACING, DISPATCH_SPACING + 1});
-    back_to_back(8'b0001, 1'b1, '{0, EXCEPTION_RETURN_EDGES, EXCEPTION_RETURN_EDGES + DISPATCH_SPACING});
-    back_to_back(8'b1000, 1'b1, '{0, EXCEPTION_RETURN_EDGES, EXCEPTION_RETURN_EDGES + DISPATCH_SPACING});
+    int every_lane [$];
+
+    back_to_back(8'b00001, 1'b0, '{0, DISPATCH_SPACING});
+    back_to_back(8'b00010, 1'b0, '{0, DISPATCH_SPACING});
+    back_to_back(8'b01000, 1'b0, '{0, DISPATCH_SPACING});
+    back_to_back(TOP_LANE_BIT, 1'b0, '{0, DISPATCH_SPACING});
+    back_to_back(8'b00101, 1'b0, '{0, 1, DISPATCH_SPACING, DISPATCH_SPACING + 1});
+    back_to_back(TOP_LANE_BIT | 8'b00001, 1'b0, '{0, 1, DISPATCH_SPACING, DISPATCH_SPACING + 1});
+    back_to_back(8'b00001, 1'b1, '{0, EXCEPTION_RETURN_EDGES, EXCEPTION_RETURN_EDGES + DISPATCH_SPACING});
+    back_to_back(8'b01000, 1'b1, '{0, EXCEPTION_RETURN_EDGES, EXCEPTION_RETURN_EDGES + DISPATCH_SPACING});
+    back_to_back(TOP_LANE_BIT, 1'b1, '{0, EXCEPTION_RETURN_EDGES, EXCEPTION_RETURN_EDGES + DISPATCH_SPACING});
+
+    // Every lane takes one request on consecutive edges, and the first lane the next one
+    for (int lane = 0; lane < LANES; lane++) begin
+      every_lane.push_back(lane);
+    end
+    every_lane.push_back(DISPATCH_SPACING);
+    back_to_back(LANE_MASK, 1'b0, every_lane);
     set_enables(8'hFF);
   endtask
 
