@@ -247,9 +247,10 @@ test fails (``make bench-fails``, faults listed in
      - The sign and tag move into the lane's job register with the last read.
        The next job's reads start only at this job's resolution, so the
        register cannot be reloaded before the result register takes them.
-     - ``test=stall_slot_r1``. Seven requests are accepted while
-       ``res_ready`` is low, the seventh into the stalled job's slot, and every
-       sign and tag is right for stalls of 100, 200 and 450 cycles. Passes.
+     - ``test=stall_slot_r1``, on lane 0 alone and on lane 4 alone. Seven
+       requests are accepted while ``res_ready`` is low, the seventh into the
+       stalled job's slot, and every sign and tag is right for stalls of 100,
+       200 and 450 cycles. Passes.
        With the fault, the sign of the stalled job is wrong and the
        collector's tag assertion fires.
    * - R2
@@ -273,9 +274,10 @@ test fails (``make bench-fails``, faults listed in
      - Ready and pick are computed for both outcomes of the coming edge
        (A3), and in the accepted outcome the accepting lane is not eligible.
      - ``test=back_to_back_r3``, and the front end's assertion on the
-       dispatch spacing. With lane 0, 1 or 3 alone the second
+       dispatch spacing. With lane 0, 1, 3 or 4 alone the second
        request is taken 9 edges after the first, 3 edges after an exception,
-       and with lanes 0 and 2 at +1, +9 and +10. Passes. With the fault, two
+       with lanes 0 and 2 or 0 and 4 at +1, +9 and +10, and with all five
+       lanes at +1 to +4 and then +9. Passes. With the fault, two
        requests are taken in 9 cycles.
    * - R4
      - The plan forces every clock-gate enable on during reset. The holding

@@ -288,8 +288,9 @@ from the edge that accepts the request:
      - output register loaded, ``res_valid`` high
 
 The schedule takes 31 edges against the limit of 32. The testbench measures 31
-(``bench_latency_cycles``) and a lane interval of 15.98 cycles
-(``bench_lane_interval_cycles``). The spare edge was kept for a second
+(``bench_latency_cycles``), a lane interval of 15.98 cycles
+(``bench_lane_interval_cycles``) and, with five lanes, a block interval of 3.196
+cycles (``bench_block_interval_cycles``) against 3.2. The spare edge was kept for a second
 read-data register, which placement showed is not needed (see `Accumulate
 loop`_).
 
@@ -521,7 +522,13 @@ with its pins facing east. The read-data pins lie in the bottom 6 µm of each
 macro, next to the accumulator rows below. Each half of the read word then
 fans out over its half of the lane into the accumulator digits, which run west
 to east in digit order in the full-width rows below the macros, and no read
-word leaves its own lane. Macros get a halo of 3 µm on the pin side and 1.08 µm
+word leaves its own lane. The flow places these 343 flops of each lane by rule
+before global placement: the read registers in the rows beside their macro's
+pin edge, from its bottom edge up, the digits and carries in five rows under
+the macros, and the low product register below the low half. They hold their
+places through global placement and then go to the legalizer. Left to itself,
+the placer pulled the accumulators of lanes 0 and 1 into the centre column and
+beyond (``runs/08_five_lanes.rst``). Macros get a halo of 3 µm on the pin side and 1.08 µm
 (four rows) below.
 
 Two rules bind the rows beside the macros:
@@ -652,10 +659,14 @@ skew lines are allowances.
    * - Left of 1,111 ps
      - 481
 
-After placement the per-lane loop report (``make loop-report``) gives every
-lane at least 570 ps of setup slack at SS, with ideal clocks. The job-start
-signal comes from one register a lane and fans out to the 155 digit and carry
-inputs, and that margin covers its buffering.
+On the routed layout of run 9, with propagated clocks and extracted
+parasitics, the per-lane loop report (``make loop-report``) gives every lane at
+least 524.2 ps of setup slack at SS (lane 1, read register to accumulator) and
+18.6 ps of hold at FF. The job-start signal comes from one register a lane and
+fans out to the 155 digit and carry inputs, and that margin covers its
+buffering. The read registers and accumulator digits are placed by rule in
+their own lane (see `Macros and rows`_), so the loop's wire stays within the
+half lane that the estimate allows for.
 
 Other paths
 ~~~~~~~~~~~
@@ -683,7 +694,7 @@ Vt mix
 ~~~~~~
 
 Standard cells use LVT. Synthesis and repair take SLVT only where a path needs
-it, mostly in the lane adder. The placed design has 1.8% SLVT cells (``make
+it, mostly in the lane adder. The routed design has 1.0% SLVT cells (``make
 check-vt``) against the cap of 25%. The flops stay LVT.
 
 Power grid and IR drop
@@ -694,9 +705,13 @@ The grid has M1 and M2 followpins and these straps, all of which are the
 block's supply pins:
 
 * M9 straps 1.6 µm wide, running north to south every 10.8 µm for each rail,
-  with stacked vias down to the followpins,
-* two more M9 straps of each rail, 0.96 µm wide, over every macro, with stacked
-  vias down to the macro's M4 supply pins,
+  with stacked vias down to the followpins. They stop under the macros' south
+  halo. At the 2.7 µm offset every row segment beside the macros still has one
+  of each rail (ground at 2.70 µm and power at 8.10 µm beside lane 0, ground at
+  229.50 µm and power at 234.90 µm beside lane 4), which the floorplan check
+  holds.
+* four M9 straps over every macro, two of each rail, 0.96 µm wide at a 2 µm
+  pitch, with stacked vias down to the macro's M4 supply pins,
 * M8 straps running east to west, each centred on a rail of its own net, which
   tie the M9 straps together. Over a macro an M8 strap must also clear the
   stacked vias on the macro's M4 supply pins of the other net, which alternate
@@ -707,12 +722,13 @@ block's supply pins:
   power, 0.696 µm and 0.702 µm from the nearest via centre of the other net.
 
 The block is fed over its M9 pins, so the drop inside the block lies in the
-followpins and the via stacks. The budget is taken at the slow-corner supply,
-2% of 0.63 V, which is 12.6 mV. At four lanes sign-off measured 1.65% (11.5 mV)
-on the worse rail, at 68.8 mW of workload power at the typical corner with
-eight SRAMs at 2.5 mW each. Five lanes add about 24% to the power and 22% to
-the area, so the power density and with it the drop stay about the same. The
-figures below are the estimate that set the strap pitch, at five lanes.
+followpins, the via stacks and the macro straps. The budget is taken at the
+slow-corner supply, 2% of 0.63 V, which is 12.6 mV. Sign-off measured 1.65%
+(11.5 mV) on the worse rail at 85.7 mW of workload power at the typical corner
+(run 9, ``runs/10_five_lane_signoff.rst``). The SRAMs draw 74.8 mW of it, the
+specification's 2.5 mW each on top of the power of their timing view, and the
+standard cells 10.8 mW. The estimate below, with that split, shows where the
+drop comes from. It kept the four-lane pitch.
 
 .. list-table::
    :header-rows: 1
@@ -720,30 +736,31 @@ figures below are the estimate that set the strap pitch, at five lanes.
 
    * - Item
      - Figure
-   * - SRAMs, 10 x 2.5 mW
-     - 25 mW
-   * - Standard cells (four-lane figure scaled by cell count)
-     - 60 mW
-   * - Block current at 0.63 V
-     - 135 mA
-   * - Cell current per VDD followpin (two half rows), average
-     - 1.8 µA/µm
+   * - Standard-cell current at 0.63 V
+     - 17.2 mA
+   * - Current per power followpin, which feeds the rows on both sides, over
+       the 40,958 µm of rows left beside the macros and halos
+     - 0.84 µA/µm
    * - Same in the accumulator rows (taken as 3x average)
-     - 5.4 µA/µm
+     - 2.5 µA/µm
    * - M1 and M2 followpins in parallel
      - 28 Ω/µm
    * - Via stack M2 to M9, single cuts
      - 81 Ω
+   * - SRAM current at 0.63 V, each
+     - 11.9 mA
    * - Via stack M4 to M9, single cuts
      - 46 Ω
 
 A followpin fed by straps at pitch ``P`` from both ends drops ``j r P^2 / 8``
 at its middle, and each crossing carries ``j P`` through its via stack. In the
-accumulator rows at ``P`` = 10.8 µm that is 2.2 mV along the followpin and 4.7
-mV in the stack, 6.9 mV in all. The four-lane sign-off read about three times
-its own estimate of this kind, so the measured drop, not this sum, decides.
+accumulator rows at ``P`` = 10.8 µm that is 1.0 mV along the followpin and 2.2
+mV in the stack, 3.2 mV in all.
 
-Each SRAM draws about 4.0 mA through its 19 VDD stripes on M4, which run across
+Each SRAM draws its current through its 18 VDD stripes on M4, which run across
 its full width. With two M9 straps of each rail over the macro, each stripe
-carries about 0.11 mA through a 46 Ω stack at each crossing, which costs 4.8
-mV. A single strap would double that, so every macro gets two.
+carries about 0.33 mA into the stack at each crossing, up to 15 mV through
+single cuts. The grid script allows up to two cuts a level in these stacks,
+which would halve that, and the measured 11.5 mV lies between the two. The SRAMs set the
+drop, and a single strap of each rail would double their part, so every macro
+gets two.

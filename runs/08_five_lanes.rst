@@ -63,17 +63,18 @@ from the nearest via of the other net.
 Run 9 also has the scan chains reordered along the clock tree
 (``09_scan_order.rst``).
 
-==============================  ==================  ==================
-Figure (flow)                   Run 6               Run 9
-==============================  ==================  ==================
-Setup at SS, final              +146.5 ps           +164.5 ps
-Hold at FF, final               +7.9 ps             +10.1 ps
-Hold buffers                    5,751               1,883
-Cells, cell area                39,844, 6,013.8 µm² 36,093, 5,717.2 µm²
-Global route overflow           0                   0
-Router violations               0                   0
-Lanes passing the column rule   0 of 5              5 of 5
-==============================  ==================  ==================
+=============================  ===========  ===========
+Figure (flow)                  Run 6        Run 9
+=============================  ===========  ===========
+Setup at SS, final             +146.5 ps    +164.5 ps
+Hold at FF, final              +7.9 ps      +10.1 ps
+Hold buffers                   5,751        1,883
+Cells                          39,844       36,093
+Cell area                      6,013.8 µm²  5,717.2 µm²
+Global route overflow          0            0
+Router violations              0            0
+Lanes passing the column rule  0 of 5       5 of 5
+=============================  ===========  ===========
 
 A sign-off run was started on run 6 but stopped when a later layout was built
 into the same folder under it, so none of its figures is used. Sign-off now reads a

@@ -10,15 +10,15 @@ the mean clock delays past the parting point, and "derate" is the part of the
 skew that the 5% derates add on that unshared part, found against a second
 session without derates.
 
-========================  =====  =========================  =========  ==========  ==========  =====
-Clocks part at            Hops   Launch / capture (ps)      Skew (ps)  Derate (ps)  Mean slack  < 10 ps
-========================  =====  =========================  =========  ==========  ==========  =====
-the same leaf             3,410  1.7 / 2.1                  0.5        0.2          +19.1       0
-the leaf's parent         256    29.3 / 33.9                4.7        3.2          +16.4       29
-two levels up             194    30.6 / 36.7                6.1        3.4          +11.4       41
-three levels up           1,294  65.2 / 78.2                12.9       7.1          +6.7        894
-four levels up            1,365  103.0 / 121.2              18.2       11.2         +2.2        957
-========================  =====  =========================  =========  ==========  ==========  =====
+=================  =====  =====================  =========  ===========  ===============  ===========
+Clocks part at     Hops   Launch / capture (ps)  Skew (ps)  Derate (ps)  Mean slack (ps)  Under 10 ps
+=================  =====  =====================  =========  ===========  ===============  ===========
+the same leaf      3,410  1.7 / 2.1              0.5        0.2          +19.1            0
+the leaf's parent  256    29.3 / 33.9            4.7        3.2          +16.4            29
+two levels up      194    30.6 / 36.7            6.1        3.4          +11.4            41
+three levels up    1,294  65.2 / 78.2            12.9       7.1          +6.7             894
+four levels up     1,365  103.0 / 121.2          18.2       11.2         +2.2             957
+=================  =====  =====================  =========  ===========  ===============  ===========
 
 Every scan hop under 10 ps of hold slack had clocks that part above the leaf.
 Where two neighbours shared a leaf, the worst hop still had +11.5 ps. The
@@ -41,18 +41,17 @@ the same way. The stage keeps the other rules of the first stitching: no chain
 mixes clocks, none ends on a synchronizer's first stage, and each ``scan_out``
 keeps its port buffer. It fails if a net is left without a driver or a load.
 
-=====================================  ============  ============  ============  ============
-Figure                                 4 lanes, by   4 lanes,      5 lanes, by   5 lanes,
-                                       location      along leaves  location      along leaves
-=====================================  ============  ============  ============  ============
-Hops between leaves                    3,109         273           3,088         296
-Hops under 10 ps before repair, FF     1,921         116           not read      not read
-Hold buffers after the tree            3,652         1,629         3,089         1,500
-of them on scan inputs                 2,141         133           1,712         97
-Setup at SS after repair               +63.6 ps      +58.7 ps      +105.8 ps     +136.7 ps
-Hold at FF after repair                +10.0 ps      +10.1 ps      +9.4 ps       +10.1 ps
-Scan chain wire                        12.4 mm       17.2 mm       not read      16.4 mm
-=====================================  ============  ============  ============  ============
+==================================  ====================  =====================  ====================  =====================
+Figure                              4 lanes, by location  4 lanes, along leaves  5 lanes, by location  5 lanes, along leaves
+==================================  ====================  =====================  ====================  =====================
+Hops between leaves                 3,109                 273                    3,088                 296
+Hops under 10 ps before repair, FF  1,921                 116                    not read              not read
+Hold buffers after the tree         3,652                 1,629                  3,089                 1,500
+of them on scan inputs              2,141                 133                    1,712                 97
+Setup at SS after repair            +63.6 ps              +58.7 ps               +105.8 ps             +136.7 ps
+Hold at FF after repair             +10.0 ps              +10.1 ps               +9.4 ps               +10.1 ps
+Scan chain wire                     12.4 mm               17.2 mm                not read              16.4 mm
+==================================  ====================  =====================  ====================  =====================
 
 The five-lane columns are the placement of run 9, repaired once with the stage
 bypassed and once with it. Global routing adds 383 more hold buffers in run 9,
