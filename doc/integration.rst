@@ -74,8 +74,8 @@ The supply pins are ``VDD`` and ``VSS``, drawn as every M8 and M9 strap of the
 macro. M9 straps 1.6 µm wide run north to south every 10.8 µm for each rail,
 and two narrower straps of each rail cross every SRAM. M8 straps run east to
 west at the same pitch. The top connects its grid to the M9 straps. On the
-full-rate workload at the typical corner the macro draws 68.8 mW: 8.9 mW in the
-standard cells and 59.9 mW in the SRAMs. Sign-off adds the specification's 2.5
+full-rate workload at the typical corner the macro draws 85.7 mW: 10.8 mW in
+the standard cells and 74.8 mW in the ten SRAMs. Sign-off adds the specification's 2.5
 mW for each SRAM to the power of their timing view, so the SRAM share is
 pessimistic.
 
@@ -184,8 +184,8 @@ Scan
 ----
 
 The macro has nine scan chains, and chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 7 hold the ``clk`` flops, 798 or 799 each, and
-chain 8 holds the 143 ``ring_clk`` flops. In shift mode ``scan_en`` is 1, both
+``scan_out[i]``. Chains 0 to 7 hold the ``clk`` flops, 969 each, and chain 8
+holds the 144 ``ring_clk`` flops. In shift mode ``scan_en`` is 1, both
 clocks run at 100 MHz and both resets are inactive. The capture cycle is timed
 by the functional constraints. Because ``scan_en`` also opens the test enable
 of all clock gates, it must be 0 in functional operation.
@@ -198,11 +198,14 @@ not covered by scan, but their read registers are on the chains.
 Status
 ------
 
-* The views are built from the routed layout of run 5, which passed the whole
-  sign-off run (``runs/04_first_signoff.rst``).
-* Sign-off measured 68.8 mW on the workload at the typical corner and a static
+* The views are built from the routed layout of run 9, which passed the whole
+  sign-off run (``runs/10_five_lane_signoff.rst``).
+* Sign-off measured 85.7 mW on the workload at the typical corner and a static
   drop of 1.65% (11.5 mV) on the worse rail. The top's own drop adds to this,
   so the two levels must share the 2% between them.
+* The macro is 239.76 µm by 59.94 µm, 5.67 µm taller than the four-lane macro
+  that came first, so the strip between the load-store unit and the store
+  queue must allow for that height.
 * The SRAM model has a typical view only, and the figures that rest on it are
   estimates.
 * The SRAMs have no memory test.

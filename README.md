@@ -2,47 +2,45 @@
 
 The decimal multiply unit multiplies a packed-decimal field of up to 31 digits by one of up to
 15 digits and returns the 47-digit packed product with its sign, zero and data-exception flags.
-Four lanes each build the nine multiples of their multiplicand into a table held in two 64x64
+Five lanes each build the nine multiples of their multiplicand into a table held in two 64x64
 two-port register files, then add one table word per multiplier digit into a carry-save decimal
-accumulator. A lane finishes a multiply every 16 cycles, so the unit takes a request every 4
+accumulator. A lane finishes a multiply every 16 cycles, so the unit takes a request every 3.2
 cycles. It is hardened in ASAP7 at 900 MHz as one flat macro, `dmu`, in a 4:1 strip between the
 load-store unit (north, requests) and the store queue (south, results).
 
-![Placed layout: four lanes with their register-file pairs flush with the north edge, the front end and collector in the centre column](doc/images/dmu_placed.png)
+![Placed layout: five lanes with their register-file pairs flush with the north edge, lanes 0 and 1 west of the centre column that holds the front end and collector](doc/images/dmu_placed.png)
 
-**Status.** The RTL logic is frozen as of commit 946f443, with the outline fixed at 217.08 x
-54.27 um. Later RTL changes add assertions only, and synthesis writes the same netlist.
-`make signoff` on a clean checkout of commit eb662c3 gave **SIGNOFF PASS** (28 checks passed, 6
-not applicable, the lock among them because the clone lay outside the project's folder) and all
-six of the project's own checks passed (`runs/07_review_signoff.rst`). The lock check passed in
-the bench-only sign-off run of the same commit.
-Two project items stay open in `signoff/pending`: the four-state check in a reset order outside
-the power-up rule, and the locked cell count, which differs from the requirements' estimate.
+**Status.** The design has five lanes, the count whose first synthesis comes nearest the size
+estimate. The RTL is frozen as of commit 6859f21, which fixed the outline at 239.76 x 59.94 um
+(222 rows of 4,440 sites, 14,371 um2); its RTL is that of 5100c36. The layout of run 9 passed
+every check of a whole sign-off run in the project's checkout (`runs/10_five_lane_signoff.rst`),
+and all six of the project's own checks. One project item stays open in `signoff/pending`: the
+four-state check in a reset order outside the power-up rule.
 
 ## Targets and results
 
-Figures come from the layout of run 5 (`runs/README.rst`) and the whole sign-off run on it
-(`runs/04_first_signoff.rst`, repeated from clean checkouts in `runs/06_clean_signoff.rst` and
-`runs/07_review_signoff.rst`),
-unless the row names another run.
+Figures come from the layout of run 9 (`runs/README.rst`) and the whole sign-off run on it
+(`runs/10_five_lane_signoff.rst`), unless the row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk` | 1,111 ps at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +79 ps | sign-off, func, SS |
-| Hold | met at SS and FF, 8 ps uncertainty | +8.7 ps at FF, +23.7 ps at SS | sign-off, func and shift |
+| Core clock `clk` | 1,111 ps at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +181.8 ps | sign-off, func, SS |
+| Hold | met at SS and FF, 8 ps uncertainty | +9.7 ps at FF, +30.6 ps at SS | sign-off, func and shift |
 | `ring_clk` and scan shift | 10 ns, asynchronous to `clk` | met in both modes | sign-off slack |
-| Accumulate loop | one cycle, no multicycle path | worst lane +557.8 ps setup at SS, +17.9 ps hold at FF | `make loop-report` (`runs/05_own_checks.rst`) |
-| Throughput | one multiply per 16 cycles per lane | 15.98 cycles | bench `test=workload` |
+| Accumulate loop | one cycle, no multicycle path | worst lane +524.2 ps setup at SS, +18.6 ps hold at FF | `make loop-report` |
+| Throughput | one multiply per 16 cycles per lane, 3.2 cycles at the block | 15.98 and 3.196 cycles | bench `test=workload` |
 | Latency | at most 32 cycles | 31 cycles | bench `test=latency` |
-| Size | about 48,000 cells, eight 64x64 SRAMs | 25,950 cells synthesized, 32,078 placed; eight SRAMs | synthesis, sign-off |
-| Vt mix | SLVT at most 25% of cells | 1.2% | `make check-vt`, flow report |
-| Outline | 4:1, 53% at RTL freeze | 217.08 x 54.27 um, 52.8% | `make check-floorplan` |
+| Size | about 48,000 cells (an estimate), two 64x64 SRAMs a lane | 31,552 cells synthesized, 36,093 placed; ten SRAMs | synthesis, sign-off |
+| Vt mix | SLVT at most 25% of cells | 1.0% | `make check-vt` |
+| Outline | 4:1, 53% at RTL freeze | 239.76 x 59.94 um, 53.1% | `make check-floorplan` |
 | Layers | M1 to M7 signals, M8 and M9 power | as specified | sign-off routing |
-| Static IR drop | at most 2% per rail, SRAMs at 2.5 mW | 1.65% (11.5 mV) at 68.8 mW | sign-off ir (typical corner) |
+| Static IR drop | at most 2% per rail, SRAMs at 2.5 mW | 1.65% (11.5 mV) at 85.7 mW | sign-off ir (typical corner) |
 | DRC and LVS | no class beyond a stock block's | 0 router violations, LVS pass | sign-off drc, lvs |
+| Hold buffers | as few as the clock tree allows | 1,883, against 5,751 with chains stitched by location | flow reports (`runs/09_scan_order.rst`) |
 
 Paths through the register files rest on their typical-only timing view, and their power on
-the 2.5 mW that the specification gives, so those figures are estimates.
+the 2.5 mW that the specification gives, so those figures are estimates. The four-lane design
+that came first is kept in the run records as history (runs 1 to 5).
 
 ## Running it
 
