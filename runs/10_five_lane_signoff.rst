@@ -22,6 +22,22 @@ The lock check passed, since the checkout lies beside the locked limits. The
 record check had nothing to compare, because this run wrote the figures to
 ``runs/signoff.csv``.
 
+``make signoff`` then rebuilt everything from a clean clone of commit fbcc5c2,
+placed beside the project so that the lock check applies, in 28 min 19 s. The
+layout came out identical to run 9 (the same final DEF, byte for byte), and the
+run gave::
+
+    PASS  lock         2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS dmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ci: 6 passed, 0 failed
+    verdict: PASS
+
+The last lines are the project's six own checks on the rebuilt layout. The CI
+script (``.ci/run``) passed 7 of 7 steps on another clean clone of fbcc5c2
+with an empty HOME, in 15 min 14 s while the rebuild ran beside it.
+
 =============================  ====================  ====================
 Figure                         Four lanes, run 5     Five lanes, run 9
 =============================  ====================  ====================

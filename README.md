@@ -12,9 +12,10 @@ load-store unit (north, requests) and the store queue (south, results).
 
 **Status.** The design has five lanes, the count whose first synthesis comes nearest the size
 estimate. The RTL is frozen as of commit 6859f21, which fixed the outline at 239.76 x 59.94 um
-(222 rows of 4,440 sites, 14,371 um2); its RTL is that of 5100c36. The layout of run 9 passed
-every check of a whole sign-off run in the project's checkout (`runs/10_five_lane_signoff.rst`),
-and all six of the project's own checks. One project item stays open in `signoff/pending`: the
+(222 rows of 4,440 sites, 14,371 um2); its RTL is that of 5100c36. `make signoff` on a clean
+clone of commit fbcc5c2, placed where the lock check applies, rebuilt the layout of run 9 and gave
+**SIGNOFF PASS** (29 checks passed, 5 not applicable), and all six of the project's own checks
+passed (`runs/10_five_lane_signoff.rst`). One project item stays open in `signoff/pending`: the
 four-state check in a reset order outside the power-up rule.
 
 ## Targets and results
