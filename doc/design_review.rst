@@ -4,15 +4,17 @@ Design review
 
 Rows F1 to F11 are faults of the first plan, each shown by a concrete case
 before any design work. Rows A1 to A6 are later changes that touched the
-architecture, reviewed the same way. Each row gives the severity, the fix that
-the specification now carries and the test or run that covers it. Tests named
-``test=...`` are runs of the top-level testbench.
+architecture, reviewed the same way. Rows R1 to R4 come from a second reading
+of the plan, and rows L1 to L7 from a review of the change to five lanes. Each
+row gives the severity, the fix that the specification now carries and the test
+or run that covers it. Tests named ``test=...`` are runs of the top-level
+testbench. Where a row's fix was later replaced, the row says so.
 
-All twelve testbench runs pass on the current RTL. The whole sign-off run passed
-on the routed layout of run 5, the current layout, and so did the floorplan
-check (``make check-floorplan``), the scan shift simulation (``make
-scan-shift``) and the early sign-off run (``runs/04_first_signoff.rst`` and
-``runs/05_own_checks.rst``).
+All twelve testbench runs pass on the current RTL at five lanes. The whole
+sign-off run passed on the routed layout of run 9, the current layout, from a
+clean checkout, and so did the floorplan check (``make check-floorplan``), the
+scan shift simulation (``make scan-shift``) and the early sign-off run
+(``runs/10_five_lane_signoff.rst``).
 
 Plan review
 -----------
@@ -109,16 +111,20 @@ Plan review
      - blocks a requirement
      - Utilization is measured after the scan swap, before taps and repair,
        and the outline is computed from that measurement (A4).
-     - ``make check-floorplan``, 52.8%. Passes.
+     - ``make check-floorplan``, 53.1% at five lanes. Passes.
    * - F9
      - At 50 µm a lane and a 3 µm halo, the rows between lane 0's low macro and
        the west edge were 13.6 µm, under the 14 µm below which rows get no
        taps, and the macros' hold buffers would have landed there.
      - blocks sign-off
      - The rule (lane width - 16.72 µm) / 2 - halo >= 14 µm, and the
-       hold-buffer room kept as rows.
-     - ``make check-floorplan`` (rows of 14.04 µm) and the tap rule of the
-       early sign-off run. Both pass.
+       hold-buffer room kept as rows. At five lanes the placed design showed
+       taps in rows of 10.58 µm, so the rule was replaced by two: every row
+       point within the kit's tap distance of a tap, and rows of at least 5 µm
+       along every macro pin edge (L6, L7).
+     - ``make check-floorplan`` (farthest point 24.89 µm from a tap, shortest
+       row beside the pins 10.58 µm) and the tap rule of the early sign-off
+       run. Both pass.
    * - F10
      - A clock gate whose test enable is held at 1 passes no edge in the timer,
        so the flow saw every gated flop as unclocked in shift and repaired no
@@ -127,7 +133,7 @@ Plan review
      - blocks a requirement
      - The flow's constraints leave ``scan_en`` free, and only sign-off's
        ``shift`` mode holds it at 1.
-     - Sign-off hold in ``shift`` at FF, +8.7 ps on run 5. Passes.
+     - Sign-off hold in ``shift`` at FF, +9.7 ps on run 9. Passes.
    * - F11
      - 207 pins on the middle 60 µm of the north edge reach 4 to 7 µm over the
        flush inner macros and their halos, so about 50 request bits cannot have
@@ -187,11 +193,13 @@ Later changes
        against 53%. Five lanes would need ten SRAMs and about 268 µm of width,
        67 µm of height at 4:1, more than the strip's 61 µm.
      - blocks a requirement
-     - ``LANES`` stays 4, and the outline is recomputed from the measured area
-       as 201 rows of 4,020 sites (217.08 µm by 54.27 µm), with lanes of 942
-       sites.
-     - ``make check-floorplan`` (52.8%, rows of 14.04 µm, pin sides) and the
-       tap rule of the early sign-off run. Pass.
+     - ``LANES`` stayed 4, and the outline was recomputed from the measured
+       area as 201 rows of 4,020 sites (217.08 µm by 54.27 µm). Replaced: the
+       61 µm strip was a first estimate and not a requirement, so ``LANES`` is
+       now 5, the count nearest the size estimate, on 222 rows of 4,440 sites
+       (239.76 µm by 59.94 µm, rows L1 to L7).
+     - ``make check-floorplan`` (53.1%, ten macros, pin sides) and the tap
+       rule of the early sign-off run. Pass.
    * - A5
      - The lane enables live in the ring domain. With ``ring_rst_n`` not yet
        asserted, ``req_ready`` is unknown after ``rst_n``. In the four-state
