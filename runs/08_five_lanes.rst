@@ -39,10 +39,9 @@ Run 7 put each lane's cells into an inclusive region over its column. It
 stopped in the first global placement. The placer closes a region that holds
 cells to every other cell, whatever its type, and after synthesis most of a
 lane's gates no longer carry its module's name, so only 1,334 of each lane's
-cells joined its region and the rest did not fit into the centre column::
-
-    [INFO GPL-9040] Regions that hold cells are closed to all others, whatever their type
-    [ERROR GPL-0301] Utilization 243.228 % exceeds 100% in region top-level.
+cells joined its region and the rest, which needed 243% of the centre column's
+rows, did not fit there. The placer's own lines are kept with the tool notes
+(``tools/README.rst``, "Log excerpts").
 
 Run 8 instead placed each lane's 343 read-register and accumulator flops by
 rule and held them through both global placements: the read registers in the

@@ -94,7 +94,7 @@ typical-only timing view, so those paths are estimates.
      - 39,844, 6,013.8 um2, 5,751 hold buffers; lanes left their columns
      - `08_five_lanes.rst`
    * - 7
-     - stopped in global placement: lane regions (GPL-0301)
+     - stopped in global placement: lane regions did not fit
      - not reached
      -
      -
