@@ -448,9 +448,10 @@ for every row. The nearest such outline is 222 rows of 4,440 sites, a core of
 equals the core. The first estimate of the strip (61 µm) does not bind the
 outline, which follows from the design's own area at RTL freeze.
 
-The RTL is frozen at five lanes, and the outline with it (commit given in
-``README.md``). A later RTL change needs a reason from a report, a review or a
-failing test, and the outline stays as it is.
+The RTL is frozen at five lanes as of commit 6859f21, which fixed this
+outline. Its RTL is that of commit 5100c36, which set ``LANES`` to 5. A later
+RTL change needs a reason from a report, a review or a failing test, and the
+outline stays as it is.
 
 Columns and lane width
 ~~~~~~~~~~~~~~~~~~~~~~
