@@ -81,3 +81,20 @@ max = 3.2
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 32.0
+
+# Outline fixed at RTL freeze: 222 rows of 4,440 sites, 4:1, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14371.0
+max = 14371.5
+
+[[goal]]
+figure = "die_width_um"
+min = 239.75
+max = 239.77
+
+# The strip between the load-store unit and the store queue cannot grow in height
+[[goal]]
+figure = "die_height_um"
+min = 59.93
+max = 59.95
