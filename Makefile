@@ -174,15 +174,26 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
 VIEWS_DIR := $(BUILD)/views
 VIEWS_SDC_DIR := $(VIEWS_DIR)/constraints
 VIEW_RUN = VIEW_DIR=$(VIEWS_DIR) $(LAYOUT_RUN)
-VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
-        $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).v
+VIEW_MODES = func shift
+VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
+        $(VIEWS_DIR)/$(TOP).spef $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/$(TOP).v
+# The LEF and the two Liberty models are committed under views/ and compared at sign-off
+COMMITTED_VIEWS = $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-.PHONY: views
+.PHONY: views update-views
 views: $(VIEWS)
+
+update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
 $(VIEWS_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
 	@mkdir -p $(VIEWS_SDC_DIR)
 	for file in constraints/*.sdc; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEWS_SDC_DIR)/$$(basename $$file); done
+
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(VIEWS_DIR)
@@ -192,10 +203,15 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/6_final.odb flow/timing_model.tcl $(VIE
 	LAYOUT_CORNERS=$* SDC=$(VIEWS_SDC_DIR)/func.sdc $(VIEW_RUN) flow/timing_model.tcl \
 	  > $(LAYOUT_DIR)/logs/view_timing_$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_timing_$*.log; false)
 
-$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc &: $(LAYOUT_DIR)/6_final.odb flow/parasitics.tcl constraints/func.sdc
+$(VIEWS_DIR)/$(TOP).spef: $(LAYOUT_DIR)/6_final.odb flow/parasitics.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS_DIR)
 	LAYOUT_CORNERS=slow SDC=constraints/func.sdc $(VIEW_RUN) flow/parasitics.tcl \
 	  > $(LAYOUT_DIR)/logs/view_parasitics.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_parasitics.log; false)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/6_final.odb flow/write_constraints.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS_DIR)
+	LAYOUT_CORNERS=slow SDC=constraints/$*.sdc VIEW_MODE=$* $(VIEW_RUN) flow/write_constraints.tcl \
+	  > $(LAYOUT_DIR)/logs/view_constraints_$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_constraints_$*.log; false)
 
 $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
