@@ -150,6 +150,35 @@ check-floorplan-fails: $(LAYOUT_DIR)/3_3_place_detail.odb
 	$(call floorplan_case,untapped_row,every row within 30 um of a tap)
 	$(call floorplan_case,shifted_pair,lane 2 pair on the centre line)
 
+# Faults for sign-off's fault runs
+# Each damages the input of one own check in sign-off's copy of the project, and the check
+# must then fail with the line that signoff/dmu.toml names.
+FINAL_NETLIST = $(CHECKS_DIR)/6_final.v
+
+.PHONY: plant-fault
+plant-fault: $(if $(filter broken_chain,$(FAULT)),$(FINAL_NETLIST))
+	@mkdir -p $(CHECK_DIR)
+	@case "$(FAULT)" in \
+	  flipped_macro|untapped_row|shifted_pair) \
+	    CASE_INPUT=$(LAYOUT_DIR)/3_3_place_detail.def CASE_OUTPUT=$(CHECK_DIR)/$(FAULT).def \
+	      openroad -no_splash -exit tests/cases/$(FAULT).tcl > $(CHECK_DIR)/$(FAULT)_case.log 2>&1 && \
+	    cp $(CHECK_DIR)/$(FAULT).def $(LAYOUT_DIR)/3_3_place_detail.def ;; \
+	  broken_chain) \
+	    $(PYTHON) tests/scan/plant_fault.py break $(FINAL_NETLIST) $(FINAL_NETLIST).broken && \
+	    mv $(FINAL_NETLIST).broken $(FINAL_NETLIST) ;; \
+	  lost_valid_reset) \
+	    sed -i 's/output_valid <= 1.b0;/output_valid <= output_valid;/' rtl/dmu_collector.sv && \
+	    grep -q 'output_valid <= output_valid;' rtl/dmu_collector.sv ;; \
+	  all_slvt) \
+	    sed -E -i '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- \S+ [A-Z][A-Za-z0-9]*x\S*)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(FINAL_DEF) ;; \
+	  no_clock_tree) \
+	    cp $(LAYOUT_DIR)/3_3_place_detail.def $(FINAL_DEF) ;; \
+	  lane4_accumulator) \
+	    sed -i 's/g_lane\\\[4\\\]\.u_lane\.u_accumulator\./g_lane\\[4\\].u_lane.lost_accumulator./g' $(FINAL_DEF) && \
+	    ! grep -q 'g_lane\\\[4\\\]\.u_lane\.u_accumulator\.' $(FINAL_DEF) ;; \
+	  *) echo "FAIL unknown fault '$(FAULT)'"; false ;; \
+	esac
+
 # Final GDS
 # The routed DEF merged with the kit's cell layouts. The register file has no layout in the
 # kit, so it stays an empty cell of its name.

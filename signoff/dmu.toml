@@ -51,3 +51,78 @@ reason = "the holding registers stay still while the synchronized request is hig
 what = "constant_output"
 names = ["res_product[1]"]
 reason = "the product's sign nibble is C (1100) or D (1101), or zero after an exception, so its bit 1 is always 0"
+
+# Hand-off views, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/dmu.lef"
+built = "build/views/dmu.lef"
+
+[[rebuilt]]
+committed = "views/dmu_*.lib"
+built = "build/views/dmu_*.lib"
+
+# Review cases, each caught by its bench test
+[[fault]]
+patch = "tests/faults/stall_slot_r1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stall_word_r2.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/back_to_back_r3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_reset_r4.patch"
+fails = "bench"
+
+# Own checks, each on a damaged copy of its input
+[[fault]]
+name = "flipped_macro"
+build = "make plant-fault FAULT=flipped_macro"
+command = "make check-floorplan"
+says = "orientation MY"
+
+[[fault]]
+name = "untapped_row"
+build = "make plant-fault FAULT=untapped_row"
+command = "make check-floorplan"
+says = "every row within 30 um of a tap"
+
+[[fault]]
+name = "shifted_pair"
+build = "make plant-fault FAULT=shifted_pair"
+command = "make check-floorplan"
+says = "lane 2 pair on the centre line"
+
+[[fault]]
+name = "broken_chain"
+build = "make plant-fault FAULT=broken_chain"
+command = "make scan-shift SCAN_STAGE=6_final"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "lost_valid_reset"
+build = "make plant-fault FAULT=lost_valid_reset"
+command = "make xcheck"
+says = "res_valid is"
+
+[[fault]]
+name = "all_slvt"
+build = "make plant-fault FAULT=all_slvt"
+command = "make check-vt VT_DEF=build/layout/6_final.def"
+says = "FAIL SLVT share"
+
+[[fault]]
+name = "no_clock_tree"
+build = "make plant-fault FAULT=no_clock_tree"
+command = "make check-clock CLOCK_DEF=build/layout/6_final.def CLOCK_SPEF=build/views/dmu.spef"
+says = "FAIL no clock tree"
+
+[[fault]]
+name = "lane4_accumulator"
+build = "make plant-fault FAULT=lane4_accumulator"
+command = "make loop-report LOOP_DEF=build/layout/6_final.def LOOP_SPEF=build/views/dmu.spef"
+says = "FAIL lane 4"
