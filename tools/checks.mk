@@ -1,4 +1,4 @@
-# Project checks: scan shift, four-state reset, SLVT share, clock skew, accumulate loop
+# Project checks: scan shift, four-state reset, late ring reset, SLVT share, clock skew, accumulate loop
 
 BUILD ?= build
 PYTHON ?= python3
@@ -108,6 +108,76 @@ xcheck-fails:
 	else \
 	  grep 'XCHECK FAIL' $(XCHECK_DIR)/fault.log; grep -q 'res_valid is' $(XCHECK_DIR)/fault.log; \
 	fi
+
+# Late ring reset
+# The core reset is released while the ring still holds its power-up state, and the ring reset
+# follows in mid-traffic. The RTL runs in two states from a random start, drawn anew at each seed,
+# and then from each value of the ring's enable register, with the pick set to every value too.
+RESET_ORDER_DIR = $(CHECKS_DIR)/reset_order
+RESET_ORDER_FILES = tb/dmu_model_pkg.sv tests/reset_order/reset_order_tb.sv
+RESET_ORDER_SEEDS ?= 1 2 3 4 5 6 7 8
+
+# How many of the 32 values of the five lane enables are run, from 0 up
+RESET_ORDER_ENABLES ?= 32
+
+# Runs the bench on RTL files $(1) at seed $(2) with plusargs $(3), logging to $(4)
+reset_order_sim = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top reset_order_tb \
+  --seed $(2) --two-state=random:$(2) --two-state-module dmu $(CHECK_OWN_MODELS) $(1) $(RESET_ORDER_FILES) $(3) > $(4) 2>&1
+
+# Prints the result line of run $(1) from log $(2) after exit status $(3); fails unless it passed
+reset_order_result = \
+  if [ $(3) -eq 0 ] && grep -q '^BENCH PASS' $(2) && ! grep -q 'BENCH FAIL' $(2); then \
+    echo "PASS reset-order $(1)"; \
+  else \
+    if [ $(3) -eq 124 ]; then why="timed out"; else why="exit status $(3)"; fi; \
+    echo "FAIL reset-order $(1), $$why ($(2))"; grep -m 5 '^ERROR\|^FATAL\|: error' $(2) || tail -5 $(2); false; \
+  fi
+
+.PHONY: reset-order reset-order-fails
+reset-order:
+	@mkdir -p $(RESET_ORDER_DIR)
+	@failed=0; \
+	for seed in $(RESET_ORDER_SEEDS); do \
+	  log=$(RESET_ORDER_DIR)/seed$$seed.log; \
+	  $(call reset_order_sim,$(CHECK_RTL),$$seed,,$$log); status=$$?; \
+	  enables=$$(sed -n 's/^core enables at rst_n release //p' $$log); \
+	  $(call reset_order_result,seed $$seed (core enables $${enables:-unknown} at rst_n release),$$log,$$status) || failed=1; \
+	done; \
+	for value in $$(seq 0 $$(($(RESET_ORDER_ENABLES) - 1))); do \
+	  enables=; for bit in 4 3 2 1 0; do enables=$$enables$$(((value >> bit) & 1)); done; \
+	  pick=$$((value % 8)); seed=$$((100 + value)); \
+	  log=$(RESET_ORDER_DIR)/enables$$enables.log; \
+	  $(call reset_order_sim,$(CHECK_RTL),$$seed,+ring_enable=$$enables +pick=$$pick,$$log); status=$$?; \
+	  $(call reset_order_result,seed $$seed (ring enables $$enables and pick $$pick at power-up),$$log,$$status) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Plants fault $(1) into a copy of rtl/$(2) with sed script $(3), runs with plusargs $(4) and
+# expects an error line that matches $(5)
+define reset_order_fault
+	@mkdir -p $(RESET_ORDER_DIR)/$(1)
+	sed $(3) rtl/$(2) > $(RESET_ORDER_DIR)/$(1)/$(2)
+	@! cmp -s rtl/$(2) $(RESET_ORDER_DIR)/$(1)/$(2) || (echo "FAIL $(1) fault not planted"; false)
+	@log=$(RESET_ORDER_DIR)/$(1)/run.log; \
+	$(call reset_order_sim,$(patsubst rtl/$(2),$(RESET_ORDER_DIR)/$(1)/$(2),$(CHECK_RTL)),1,$(4),$$log); status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "FAIL reset-order passed with the $(1) fault"; false; \
+	elif [ $$status -eq 124 ]; then \
+	  echo "FAIL reset-order timed out on the $(1) fault"; false; \
+	elif grep -q 'BENCH FAIL' $$log && grep -m 1 '$(5)' $$log; then \
+	  echo "caught $(1)"; \
+	else \
+	  echo "FAIL reset-order ended with status $$status on the $(1) fault and without its error ($$log)"; false; \
+	fi
+endef
+
+# Must fail on four faults: a pick not masked by the enables, a ring reset that clears the enables,
+# a pick that starts from lane 7 in reset and a product sign taken from the multiplicand alone
+reset-order-fails:
+	$(call reset_order_fault,unmasked,dmu_credit.sv,'s/eligible_idle\[lane\] = lane_enable\[lane\] & /eligible_idle[lane] = /',+ring_enable=00101,pick on disabled lane)
+	$(call reset_order_fault,enables_cleared,dmu_ring.sv,"s/lane_enable <= '1;/lane_enable <= '0;/",+ring_enable=00000,no request taken)
+	$(call reset_order_fault,pick_seven,dmu_credit.sv,"s/assign start_lane = rst_sync_n ? pick_lane : '0;/assign start_lane = rst_sync_n ? pick_lane : '1;/",+ring_enable=00000,pick is lane 7)
+	$(call reset_order_fault,product_sign,dmu_unpack.sv,'s/negative = multiplicand_negative ^ multiplier_negative/negative = multiplicand_negative/',,expected tag)
 
 # SLVT share
 VT_DEF ?= $(BUILD)/layout/3_3_place_detail.def
