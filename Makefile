@@ -278,7 +278,7 @@ $(ROUTED_IMAGE): $(LAYOUT_DIR)/6_final.odb flow/save_image.tcl
 # slow view's parasitics serve both corners.
 FINAL_DEF = $(LAYOUT_DIR)/6_final.def
 FINAL_SPEF = $(BUILD)/views/dmu.spef
-OWN_CHECKS = check-floorplan scan-shift xcheck check-vt check-clock loop-report
+OWN_CHECKS = check-floorplan scan-shift xcheck reset-order check-vt check-clock loop-report
 OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
                  LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
 

@@ -15,8 +15,8 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j 8
 
-# The bench in the simulator, and each review case's test on its planted fault
-ci-bench: bench bench-fails
+# The bench in the simulator, each review case's test on its planted fault, and the late ring reset
+ci-bench: bench bench-fails reset-order reset-order-fails
 
 # Layout through placement, stopped by the placed-design check
 CHECK_PLACED_RUN = openroad -no_splash -exit scripts/check_placed.tcl

@@ -347,12 +347,39 @@ resets the ring register's enable field to match, clears the rest of the ring
 register and the snapshot, and leaves the ``clk`` domain undisturbed. The
 interface document gives the cycle-level effect of each reset at the ports.
 
-At power-up both resets must be asserted. The lane enables live in the ring
-domain, so until ``ring_rst_n`` has acted they are unknown, and so are the lane
-pick and ``req_ready``. In a four-state netlist simulation the pick stays
-unknown even after a later ring reset, so ``rst_n`` must be held for at least 8
-``clk`` cycles after the first rising ``ring_clk`` edge at which ``ring_rst_n``
-is asserted. Releasing ``rst_n`` no earlier than ``ring_rst_n`` meets this.
+At power-up both resets must be asserted, and ``rst_n`` must be held for at
+least 8 ``clk`` cycles after the first rising ``ring_clk`` edge at which
+``ring_rst_n`` is asserted. Releasing ``rst_n`` no earlier than ``ring_rst_n``
+meets this. The rule is kept for four-state simulation, which cannot show known
+outputs in the other order. The unit itself works in that order.
+
+If ``rst_n`` is released before the ring has ever been reset, the lane enables
+keep their power-up values. In hardware each of them comes up as a one or a zero, and the core
+reset sets the pick to the lowest enabled lane, or to lane 0 when none is
+enabled. From then on the pick stays within lanes 0 to 4, and ``req_ready`` is
+high only with an enabled lane picked. Until the ring reset the unit therefore
+serves the enabled lanes alone, or holds ``req_ready`` low when none is
+enabled. A later ``ring_rst_n`` sets every enable, and the other lanes join as
+the interface specification gives for ``ring_rst_n`` alone.
+
+A four-state simulation of this order starts with unknown enables, which make
+``req_ready`` unknown. A request offered then is taken with an unknown
+handshake and makes every credit count unknown, and since only ``rst_n`` clears
+these counts, the unit stays unknown after the ring reset. Without requests the
+netlist still keeps an unknown pick after the ring reset. The pick register has
+no reset and holds its value while its lane stays eligible, so the unknown
+value feeds itself, and the first request spreads it to ``req_ready``. The
+RTL's ``if`` statements read the unknown as false and hide this.
+
+The late ring reset check (``make reset-order``) runs this order on the RTL in
+two states, with requests offered in every cycle from the release of ``rst_n``
+and ``ring_rst_n`` asserted 300 ``clk`` cycles later. Eight seeds start from a
+random state, and 32 more runs start from each value of the enable register,
+with the pick set to each value from 0 to 7 in turn. In all 40 runs the pick
+never leaves lanes 0 to 4 and is never ready on a disabled lane, every request
+after the ring reset is taken within 11 cycles, and every result matches the
+reference model. ``make reset-order-fails`` shows the check failing on four
+planted faults.
 
 Test
 ----
