@@ -12,27 +12,72 @@ data flow of the strip.
 Views
 -----
 
-The Makefile builds all views from the routed layout (``make gds views``).
+``make views`` builds every view from the routed layout under ``build/views``.
+The LEF and the two Liberty models are also committed under ``views/``, and the
+sign-off run compares them with the ones just built. Each committed view names
+the make target and script that wrote it on its first line.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 78
 
    * - View
      - Content
-   * - GDS
-     - merged layout of the macro, with the SRAMs as empty cells of their name
-   * - LEF
-     - abstract with size, pins and obstructions on M1 to M9
-   * - Netlist
+   * - ``dmu.gds``
+     - merged layout of the macro, with the SRAMs as empty cells of their name,
+       because the kit has no layout for them
+   * - ``dmu.lef``
+     - abstract with the outline, every port as a pin on its edge and layer,
+       ``clk`` and ``ring_clk`` as clock pins, obstructions over the whole
+       outline on M1 to M7, and the ``VDD`` and ``VSS`` straps on M8 and M9 as
+       supply pins
+   * - ``dmu.v``
      - final Verilog netlist with the scan chains stitched
-   * - Liberty
-     - timing models at SS (0.63 V, 100 C) and at FF
-   * - SPEF
+   * - ``dmu_slow.lib``, ``dmu_fast.lib``
+     - timing models in ``func`` mode at SS (0.63 V, 100 C) and FF (0.77 V,
+       0 C), each written with its corner alone
+   * - ``dmu.spef``
      - extracted parasitics of the routed macro
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes, in ps and
-       fF
+   * - ``dmu_func.sdc``, ``dmu_shift.sdc``
+     - the block's constraints for each mode as read on the routed macro, in ps
+       and fF
+
+Only the M8 and M9 supply straps lie above M7, so the top may route and run its
+own straps over the macro on those two layers. The obstructions end at the
+outline, so the macro can abut its neighbours.
+
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty models describe ``func`` mode, with ``scan_en`` held at 0. They
+carry these arcs:
+
+* setup and hold to ``clk`` on the request inputs, ``res_ready`` and
+  ``scan_in[7:0]``, and to ``ring_clk`` on ``ring_in``, ``ring_shift``,
+  ``ring_capture``, ``ring_update`` and ``scan_in[8]``
+* clock to output from ``clk`` on ``req_ready``, the result outputs and
+  ``scan_out[7:0]``, and from ``ring_clk`` on ``ring_out`` and ``scan_out[8]``
+* the insertion delay of each internal clock tree (minimum and maximum clock
+  tree path), the minimum period and the minimum pulse width on ``clk`` and
+  ``ring_clk``
+
+Early delays stand in the arcs with an ``sdf_cond``, late ones in the others.
+``res_product[1]`` is always 0 and has no arc. ``scan_en`` has none either,
+because it is a constant in each mode. ``rst_n`` and ``ring_rst_n`` have only a
+setup arc, from the block's 1.111 ns bound on asynchronous inputs. Each is
+released through a synchronizer inside the macro, so the top times them as
+asynchronous inputs. The models were written from the block's constraints
+without their input drivers, so that the top's own drivers are counted once.
+The area is the macro's footprint, 14,371.2 µm².
+
+Scan shift is not in the models. In ``shift`` mode the block was signed off
+with every port at 4 ns each way against the 10 ns shift clock and 0 ns for
+hold, so the top must keep its own scan paths within that budget: at most 4 ns
+from its launching register to ``scan_in``, and at most 4 ns from ``scan_out``
+to its capturing register. ``scan_en`` is static in both modes and must settle
+at least one shift period before the first shift or capture edge. Flat timing
+of the top with ``dmu.v``, ``dmu.spef`` and ``dmu_shift.sdc`` gives the exact
+figures where the top needs them.
 
 Pins
 ----
