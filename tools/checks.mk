@@ -267,7 +267,9 @@ loop-report-fails:
 # Every run of design.json, or the runs of the tests in BENCH_TESTS. A run passes on exit 0
 # with its pass line.
 BENCH_DIR = $(CHECKS_DIR)/bench
-BENCH_FILES = tb/dmu_model_pkg.sv tb/dmu_tb.sv
+# The table read check binds into the design, which the sign-off bench may not do, so it is
+# compiled here and not in the bench files of design.json.
+BENCH_FILES = tb/dmu_model_pkg.sv tb/dmu_tb.sv tb/dmu_read_check.sv
 BENCH_FAULTS = tests/bench/review_faults.json
 BENCH_TESTS ?=
 
