@@ -170,6 +170,13 @@ placed at each macro's pin edge. A slot is written only after the last read of
 its previous job has been sent to the macro. A word is therefore never read and
 written in the same cycle. The wrapper ties the write mask to all ones.
 
+Both macros take the same read enable and read address. For each of the 15
+multiplier digits of a job, the lane reads word ``slot * 16 + digit`` when the
+digit is nonzero and reads nothing when it is zero, so each macro is read once
+for every nonzero digit of the job's multiplier. The read enable is low at all
+other edges, except that a job dropped by ``rst_n`` can still read at the first
+edge of the reset.
+
 Accumulator
 ~~~~~~~~~~~
 

@@ -10,6 +10,14 @@ synth = "build/synth/dmu.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# Table reads, counted at the macros against the requests' nonzero multiplier digits
+# It binds into the design, which the design's own bench may not do.
+[[extra_bench]]
+top = "dmu_tb"
+files = ["tb/dmu_model_pkg.sv", "tb/dmu_tb.sv", "tb/dmu_read_check.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_f5 +seed=8", "+test=random +seed=11"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
