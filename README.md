@@ -36,7 +36,7 @@ Figures come from the layout of run 9 (`runs/README.rst`) and the whole sign-off
 | Outline | 4:1, 53% at RTL freeze | 239.76 x 59.94 um, 53.1% | `make check-floorplan` |
 | Layers | M1 to M7 signals, M8 and M9 power | as specified | sign-off routing |
 | Static IR drop | at most 2% per rail, SRAMs at 2.5 mW | 1.65% (11.5 mV) at 85.7 mW | sign-off ir (typical corner) |
-| DRC and LVS | no class beyond a stock block's | 0 router violations, LVS pass | sign-off drc, lvs |
+| DRC and LVS | no class beyond a stock block's | DRC: 0 violations in the sampled windows. LVS: the sign-off lvs check passes, which traces the GDS's metal and vias to every pin and holds each cell to its library layout, with no device extraction (ASAP7 has no LVS deck) | sign-off drc, lvs |
 | Hold buffers | as few as the clock tree allows | 1,883, against 5,751 with chains stitched by location | flow reports (`runs/09_scan_order.rst`) |
 
 Paths through the register files rest on their typical-only timing view, and their power on
@@ -50,20 +50,22 @@ The test command, which CI runs, is:
     make ci
 
 It runs the bench with coverage and mutants, the bench again in the simulator with each review
-case's test on a copy of the RTL with that case's fault, synthesis and layout through placement
-stopped by the placed-design check, equivalence of the placed netlist with the RTL, the early
-sign-off run and the floorplan check, and closes with a line of passed and failed steps. Other
-targets:
+case's test on a copy of the RTL with that case's fault, the late ring reset check, synthesis
+and layout through placement stopped by the placed-design check, equivalence of the placed
+netlist with the RTL, the early sign-off run and the floorplan check, and closes with a line of
+passed and failed steps. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis to `build/synth/dmu.v` |
 | `make place`, `make route`, `make gds` | layout stages, each saved as a database and a DEF under `build/layout/` |
-| `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC under `build/views/` |
+| `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of both modes under `build/views/` |
+| `make update-views` | copies the rebuilt LEF and Liberty files to `views/`, where they are committed and compared at sign-off |
 | `make signoff` | clean rebuild to GDS and the views, the whole sign-off run and the project's own checks |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make bench`, `make bench-fails` | every bench run in the simulator (`BENCH_TESTS=...` for some), and each review case's test on its planted fault |
-| `make scan-shift`, `make xcheck`, `make check-vt`, `make check-clock`, `make loop-report` | the project's own checks (each has a `-fails` target that plants a fault) |
+| `make scan-shift`, `make xcheck`, `make reset-order`, `make check-vt`, `make check-clock`, `make loop-report` | the project's own checks (each has a `-fails` target that plants a fault) |
+| `make plant-fault FAULT=...` | damages one own check's input, for the sign-off run's fault items |
 
 `build/` may be a link to a scratch folder. Each layout stage reruns only when its inputs change
 by content.
@@ -80,7 +82,9 @@ process kit is ASAP7 as installed with the flow scripts (`$FLOW_HOME/platforms/a
 
 - `doc/specification.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports, handshakes, ring registers and resets, as seen from outside
-- `doc/integration.rst`: what chip integration needs
+- `doc/integration.rst`: what chip integration needs, and what each hand-off view holds
+- `doc/release.rst`: the release notes
+- `views/`: the committed LEF abstract and Liberty models
 - `doc/design_review.rst`: the review findings and the test that covers each
 - `runs/`: the table of layout runs and a record of each run that decided something
 - `signoff/`: the sign-off configuration, the locked limits and the open items (`signoff/pending`)
