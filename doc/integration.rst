@@ -182,9 +182,12 @@ of its own clock, with that clock running, because the control registers clear
 synchronously. During scan shift both resets are held inactive.
 
 At power-up the top must assert both resets, and release ``rst_n`` no earlier
-than ``ring_rst_n``. The lane enables live in the ring domain, and until the
-ring reset has set them ``req_ready`` is unknown. After power-up the two resets
-are independent. The top may reset either domain alone, for example the ring
+than ``ring_rst_n``. The lane enables live in the ring domain. If the core
+leaves reset first, the unit serves only the lanes whose enables came up set,
+or holds ``req_ready`` low, until the ring reset sets them all. That is safe in
+hardware, as the specification's reset section shows, but a four-state
+simulation of the top then sees ``req_ready`` unknown for good, which is why
+the rule stands. After power-up the two resets are independent. The top may reset either domain alone, for example the ring
 without disturbing traffic.
 
 Configuration ring for software
