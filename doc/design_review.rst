@@ -213,7 +213,9 @@ Later changes
      - The four-state check with the ring reset first, on the RTL and the
        netlist, passes, and every testbench run starts this way. ``make
        xcheck`` still runs the core-first order, which this rule excludes, and
-       fails there.
+       fails there. ``make reset-order`` runs that order in two states from
+       40 start states and passes, so the failure is four-state pessimism,
+       and the rule is kept for four-state simulation.
    * - A6
      - ``res_zero`` and ``res_exception`` were loaded only with a result, so
        the four-state check found them unknown after reset until the first

@@ -535,8 +535,8 @@ changes a reset pin away from the rising edges of its clock. After power-up the
 two resets are independent and can be asserted alone, together or overlapping.
 
 At power-up both resets must be asserted. The lane enables belong to the ring
-domain, so ``req_ready`` is unknown until ``ring_rst_n`` has acted, and
-``rst_n`` must be held for at least 8 ``clk`` cycles after the first rising
+domain, so until ``ring_rst_n`` has acted they hold their power-up values and
+``req_ready`` is unknown in a four-state simulation. ``rst_n`` must be held for at least 8 ``clk`` cycles after the first rising
 ``ring_clk`` edge at which ``ring_rst_n`` is asserted. Releasing ``rst_n`` no
 earlier than ``ring_rst_n`` meets this. No output is judged before both resets
 have acted, and both are asserted this way at the start of each run.
