@@ -246,6 +246,25 @@ $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(LAYOUT_DIR)/6_final.v $@
 
+# Trial top
+# The committed LEF and slow Liberty read by a top of their own, which places the macro and
+# routes a net to every signal pin. It must fail with the macro off the track grid.
+VIEW_TRIAL_DIR = $(BUILD)/views_trial
+VIEW_TRIAL_ORIGIN ?= 32.4 21.6
+VIEW_TRIAL_RUN = openroad -threads 4 -no_splash -exit tests/views/top_trial.tcl
+
+.PHONY: views-trial views-trial-fails
+views-trial:
+	@mkdir -p $(VIEW_TRIAL_DIR)
+	@TRIAL_DIR=$(VIEW_TRIAL_DIR) TRIAL_ORIGIN="$(VIEW_TRIAL_ORIGIN)" $(VIEW_TRIAL_RUN) > $(VIEW_TRIAL_DIR)/trial.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|^trial top|ERROR' $(VIEW_TRIAL_DIR)/trial.log; exit $$status
+
+views-trial-fails:
+	@if $(MAKE) --no-print-directory views-trial VIEW_TRIAL_DIR=$(VIEW_TRIAL_DIR)/off_grid VIEW_TRIAL_ORIGIN="30 20"; then \
+	  echo "views-trial passed with the macro off the track grid"; false; \
+	fi
+	grep 'DRT-0073' $(VIEW_TRIAL_DIR)/off_grid/trial.log
+
 # Layout pictures
 # The placed picture shows cells, macros and pins. Cells are drawn only below about 0.26 um a
 # pixel, so it is 1,000 pixels wide and then reduced to 16 colours to stay under 300 KB. The
@@ -278,7 +297,7 @@ $(ROUTED_IMAGE): $(LAYOUT_DIR)/6_final.odb flow/save_image.tcl
 # slow view's parasitics serve both corners.
 FINAL_DEF = $(LAYOUT_DIR)/6_final.def
 FINAL_SPEF = $(BUILD)/views/dmu.spef
-OWN_CHECKS = check-floorplan scan-shift xcheck reset-order check-vt check-clock loop-report
+OWN_CHECKS = check-floorplan scan-shift xcheck reset-order check-vt check-clock loop-report views-trial
 OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
                  LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
 

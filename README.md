@@ -60,6 +60,7 @@ passed and failed steps. Other targets:
 | `make synth` | synthesis to `build/synth/dmu.v` |
 | `make place`, `make route`, `make gds` | layout stages, each saved as a database and a DEF under `build/layout/` |
 | `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of both modes under `build/views/` |
+| `make views-trial` | a top of its own reads the committed LEF and slow Liberty, places the macro and routes a net to each signal pin |
 | `make update-views` | copies the rebuilt LEF and Liberty files to `views/`, where they are committed and compared at sign-off |
 | `make signoff` | clean rebuild to GDS and the views, the whole sign-off run and the project's own checks |
 | `make equiv` | equivalence of a netlist with the RTL |
