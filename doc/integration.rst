@@ -115,7 +115,7 @@ macro, which uses all metals from M1 to M9.
 The pins sit on the macro's own M4 and M5 tracks, at the kit's 0.048 µm pitch
 and offset. The macro's origin must therefore lie on a multiple of 0.048 µm in
 both directions, or the top's router finds no access to the pins. A multiple of
-0.432 µm in x and 2.16 µm in y also keeps the origin on the site and row grid.
+0.432 µm in x and 2.16 µm in y is a multiple of the site width and row height too.
 ``make views-trial`` places the macro at (32.4, 21.6) µm in a top of its own
 and routes a net to each of the 437 signal pins with no router violation. At
 (30, 20) µm the router finds no access point for ``clk``.
