@@ -254,8 +254,9 @@ not covered by scan, but their read registers are on the chains.
 Status
 ------
 
-* The views are built from the routed layout of run 9, which passed the whole
-  sign-off run (``runs/10_five_lane_signoff.rst``).
+* The views of release 1.0 are built from the routed layout of run 9, rebuilt
+  from a clean clone of commit 15cd12d, which passed the whole sign-off run
+  and the release run (``runs/11_release.rst``, ``doc/release.rst``).
 * Sign-off measured 85.7 mW on the workload at the typical corner and a static
   drop of 1.65% (11.5 mV) on the worse rail. The top's own drop adds to this,
   so the two levels must share the 2% between them.

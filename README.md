@@ -10,18 +10,28 @@ load-store unit (north, requests) and the store queue (south, results).
 
 ![Placed layout: five lanes with their register-file pairs flush with the north edge, lanes 0 and 1 west of the centre column that holds the front end and collector](doc/images/dmu_placed.png)
 
-**Status.** The design has five lanes, the count whose first synthesis comes nearest the size
-estimate. The RTL is frozen as of commit 6859f21, which fixed the outline at 239.76 x 59.94 um
-(222 rows of 4,440 sites, 14,371 um2); its RTL is that of 5100c36. `make signoff` on a clean
-clone of commit fbcc5c2, placed where the lock check applies, rebuilt the layout of run 9 and gave
-**SIGNOFF PASS** (29 checks passed, 5 not applicable), and all six of the project's own checks
-passed (`runs/10_five_lane_signoff.rst`). One project item stays open in `signoff/pending`: the
-four-state check in a reset order outside the power-up rule.
+**Status: release 1.0, tag `v1.0`.** The design has five lanes, the count whose first synthesis
+comes nearest the size estimate. The RTL is frozen as of commit 6859f21, which fixed the outline
+at 239.76 x 59.94 um (222 rows of 4,440 sites, 14,371 um2); its RTL is that of 5100c36. `make
+signoff` on a clean clone of commit 15cd12d, placed where the lock check applies, rebuilt the
+layout of run 9 and gave **SIGNOFF PASS** (31 checks passed: lock, goals 6 of 6, record, rebuilt
+and faults among them; 3 not applicable), and all seven of the project's own checks passed.
+`signoff run signoff/dmu.toml --release` on the same build gave **SIGNOFF PASS** too
+(`runs/11_release.rst`). `v1.0` differs from 15cd12d only in documents and run records. The
+release notes (`doc/release.rst`) list the views, the figures, what is open and what was not
+checked.
+
+Closed for the release: the hand-off views (committed LEF and Liberty, compared at sign-off,
+and routed from a trial top), the project's faults planted by sign-off, the late ring reset
+(four-state pessimism, shown correct in two states) and the table read check. Open: the
+four-state check in the reset order outside the power-up rule stays in `signoff/pending` as
+pessimism, and the weaknesses listed in the release notes.
 
 ## Targets and results
 
-Figures come from the layout of run 9 (`runs/README.rst`) and the whole sign-off run on it
-(`runs/10_five_lane_signoff.rst`), unless the row names another run.
+Figures come from the layout of run 9 as rebuilt from commit 15cd12d, and from the whole sign-off
+runs on it (`runs/11_release.rst`), unless the row names another run. They equal those of run 9
+(`runs/10_five_lane_signoff.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -33,10 +43,11 @@ Figures come from the layout of run 9 (`runs/README.rst`) and the whole sign-off
 | Latency | at most 32 cycles | 31 cycles | bench `test=latency` |
 | Size | about 48,000 cells (an estimate), two 64x64 SRAMs a lane | 31,552 cells synthesized, 36,093 placed; ten SRAMs | synthesis, sign-off |
 | Vt mix | SLVT at most 25% of cells | 1.0% | `make check-vt` |
-| Outline | 4:1, 53% at RTL freeze | 239.76 x 59.94 um, 53.1% | `make check-floorplan` |
+| Outline | 4:1, 53% at RTL freeze, then 14,371.0 to 14,371.5 um2, 239.75 to 239.77 x 59.93 to 59.95 um | 14,371.2 um2, 239.76 x 59.94 um, 53.1% | sign-off goals, `make check-floorplan` |
 | Layers | M1 to M7 signals, M8 and M9 power | as specified | sign-off routing |
 | Static IR drop | at most 2% per rail, SRAMs at 2.5 mW | 1.65% (11.5 mV) at 85.7 mW | sign-off ir (typical corner) |
 | DRC and LVS | no class beyond a stock block's | DRC: 0 violations in the sampled windows. LVS: the sign-off lvs check passes, which traces the GDS's metal and vias to every pin and holds each cell to its library layout, with no device extraction (ASAP7 has no LVS deck) | sign-off drc, lvs |
+| Hand-off views | LEF and Liberty as built | rebuilt views equal the committed ones; a trial top routes all 437 signal pins with no violation | sign-off rebuilt, `make views-trial` |
 | Hold buffers | as few as the clock tree allows | 1,883, against 5,751 with chains stitched by location | flow reports (`runs/09_scan_order.rst`) |
 
 Paths through the register files rest on their typical-only timing view, and their power on
