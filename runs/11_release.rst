@@ -63,6 +63,17 @@ not count, and the coverage and mutant figures above are the design's own
 bench's. The pending row ``xcheck_core_alone`` is one of the project's own
 items, which the command does not judge.
 
+Confirmation on v1.0
+--------------------
+
+After the tag, both runs were repeated on a clean clone of ``v1.0`` (3780f09),
+placed beside the project. ``make signoff`` gave SIGNOFF PASS (31 passed, the
+same figures, lock, goals, record, rebuilt and faults passing) and all eight
+own checks passed, the trial top among them, in 14 min 50 s. The final DEF is
+again identical to the project checkout's. ``--release`` on that build gave
+SIGNOFF PASS, 31 passed, in 11 min 24 s. ``.ci/run`` passed 7 of 7 steps on
+another clean clone of ``v1.0`` with an empty HOME, in 5 min 44 s.
+
 CI
 --
 

@@ -147,6 +147,15 @@ typical-only timing view, so those paths are estimates.
      - 0
      - 36,093, 5,717.2 um2
      - `11_release.rst`
+   * - 9, v1.0
+     - ``make signoff`` and ``--release`` on a clean clone of v1.0 (3780f09): SIGNOFF PASS both, eight own checks pass
+     - +164.5 / +181.8
+     - 0
+     - +10.1 / +9.7
+     - 0
+     - 0
+     - 36,093, 5,717.2 um2
+     - `11_release.rst`
 
 Runs 1 to 5 are the four-lane design, kept as history. Sign-off figures that the
 command records itself are in ``runs/signoff.csv``.
