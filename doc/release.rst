@@ -128,8 +128,8 @@ Not checked
 -----------
 
 * DRC ran the flow's KLayout deck on 36 of the 168 windows of 10 µm at each
-  run. Four more runs with other seeds drew 144 more windows, with overlaps,
-  and found no violation. Windows that no run drew were not checked.
+  run. Eight more runs with the seeds 1 to 8 drew 288 more windows, with
+  overlaps, and found no violation. Windows that no run drew were not checked.
 * ASAP7 has no antenna rules, so antennas were not checked.
 * ASAP7 has no LVS deck. The sign-off's lvs check traces the GDS's metal and
   vias to every pin, supplies included, and holds each cell to its library

@@ -83,10 +83,11 @@ HOME, in 6 min 8 s.
 More DRC windows and mutant draws
 ---------------------------------
 
-Each DRC run checks 36 of the 168 windows of 10 µm. Four more runs of the drc
-check on the same layout, with ``--seed`` 1 to 4, drew other windows and found
-no violation (17,028, 18,207, 18,212 and 16,998 markers in rules that stock
-blocks break too, which are not judged).
+Each DRC run checks 36 of the 168 windows of 10 µm. Eight more runs of the drc
+check on the same layout, with ``--seed`` 1 to 8, drew other windows and found
+no violation. They reported 16,746 to 18,481 markers in rules that stock
+blocks break too, which are not judged. Windows that no run drew were not
+checked.
 
 The read enable mutant that survived at seed 2 (number 90, ``digit != 4'd0``
 stuck at 1 in ``issue & (digit != 4'd0)``) is now caught by the table read
