@@ -16,7 +16,7 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j 8
 
 # The bench in the simulator, each review case's test on its planted fault, and the late ring reset
-ci-bench: bench bench-fails reset-order reset-order-fails
+ci-bench: bench bench-fails reset-order reset-order-fails fault-patches
 
 # Layout through placement, stopped by the placed-design check
 CHECK_PLACED_RUN = openroad -no_splash -exit scripts/check_placed.tcl
@@ -45,3 +45,8 @@ ci-early: $(PLACED).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI_DIR)/early
 
 ci-floorplan: check-floorplan check-floorplan-fails
+
+# The sign-off fault patches must match the bench's fault list that they are written from
+.PHONY: fault-patches
+fault-patches:
+	$(PYTHON) scripts/fault_patches.py --check

@@ -61,7 +61,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the bench with coverage and mutants, the bench again in the simulator with each review
-case's test on a copy of the RTL with that case's fault, the late ring reset check, synthesis
+case's test on a copy of the RTL with that case's fault, the late ring reset check, a check
+that the sign-off fault patches match the bench's fault list, synthesis
 and layout through placement stopped by the placed-design check, equivalence of the placed
 netlist with the RTL, the early sign-off run and the floorplan check, and closes with a line of
 passed and failed steps. Other targets:
