@@ -1,0 +1,2 @@
+# Decimal multiply unit after ECO 1: the released macro's limits, unchanged
+include = "signoff/dmu.limits.toml"
