@@ -2,11 +2,11 @@
 Release 1.0 notes
 =================
 
-Release 1.0 of the decimal multiply unit is the five-lane ``dmu`` macro, tagged
-``v1.0``. Its RTL was frozen at commit 6859f21 together with the outline, and
+Release 1.0 of the decimal multiply unit is the five-lane ``dmu`` macro at commit
+3780f09. Its RTL was frozen at commit 6859f21 together with the outline, and
 has not changed since. The layout, the hand-off views and every figure below
 come from ``make signoff`` on a clean clone of commit 15cd12d, which differs
-from ``v1.0`` only in documents and run records.
+from 3780f09 only in documents and run records.
 
 Contents
 --------

@@ -5,7 +5,7 @@ Release 1.0 adds no RTL or layout change to run 9. It adds the hand-off views an
 their comparison at sign-off, the project's faults planted by sign-off, a table
 read check in the testbench, a two-state check of the late ring reset and a
 trial top for the views. This record covers the sign-off of commit 15cd12d,
-whose design files are those of ``v1.0``.
+whose design files are those of release 1.0 (commit 3780f09).
 
 Clean-clone sign-off
 --------------------
@@ -63,16 +63,16 @@ not count, and the coverage and mutant figures above are the design's own
 bench's. The pending row ``xcheck_core_alone`` is one of the project's own
 items, which the command does not judge.
 
-Confirmation on v1.0
---------------------
+Confirmation on 3780f09
+-----------------------
 
-After the tag, both runs were repeated on a clean clone of ``v1.0`` (3780f09),
+After the release commit, both runs were repeated on a clean clone of 3780f09,
 placed beside the project. ``make signoff`` gave SIGNOFF PASS (31 passed, the
 same figures, lock, goals, record, rebuilt and faults passing) and all eight
 own checks passed, the trial top among them, in 14 min 50 s. The final DEF is
 again identical to the project checkout's. ``--release`` on that build gave
 SIGNOFF PASS, 31 passed, in 11 min 24 s. ``.ci/run`` passed 7 of 7 steps on
-another clean clone of ``v1.0`` with an empty HOME, in 5 min 44 s.
+another clean clone of 3780f09 with an empty HOME, in 5 min 44 s.
 
 CI
 --

@@ -147,8 +147,8 @@ typical-only timing view, so those paths are estimates.
      - 0
      - 36,093, 5,717.2 um2
      - `11_release.rst`
-   * - 9, v1.0
-     - ``make signoff`` and ``--release`` on a clean clone of v1.0 (3780f09): SIGNOFF PASS both, eight own checks pass
+   * - 9, 3780f09
+     - ``make signoff`` and ``--release`` on a clean clone of release 1.0 (3780f09): SIGNOFF PASS both, eight own checks pass
      - +164.5 / +181.8
      - 0
      - +10.1 / +9.7

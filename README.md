@@ -10,14 +10,14 @@ load-store unit (north, requests) and the store queue (south, results).
 
 ![Placed layout: five lanes with their register-file pairs flush with the north edge, lanes 0 and 1 west of the centre column that holds the front end and collector](doc/images/dmu_placed.png)
 
-**Status: release 1.0, tag `v1.0`.** The design has five lanes, the count whose first synthesis
+**Status: release 1.0, commit 3780f09.** The design has five lanes, the count whose first synthesis
 comes nearest the size estimate. The RTL is frozen as of commit 6859f21, which fixed the outline
 at 239.76 x 59.94 um (222 rows of 4,440 sites, 14,371 um2); its RTL is that of 5100c36. `make
 signoff` on a clean clone of commit 15cd12d, placed where the lock check applies, rebuilt the
-layout of run 9 and gave **SIGNOFF PASS** (31 checks passed: lock, goals 6 of 6, record, rebuilt
+layout of run 9 and gave **SIGNOFF PASS** (31 checks passed: lock, goals 9 of 9 items, record, rebuilt
 and faults among them; 3 not applicable), and all seven of the project's own checks passed.
 `signoff run signoff/dmu.toml --release` on the same build gave **SIGNOFF PASS** too
-(`runs/11_release.rst`). `v1.0` differs from 15cd12d only in documents and run records. The
+(`runs/11_release.rst`). Commit 3780f09 differs from 15cd12d only in documents and run records. The
 release notes (`doc/release.rst`) list the views, the figures, what is open and what was not
 checked.
 
