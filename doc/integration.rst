@@ -201,7 +201,8 @@ without disturbing traffic.
 Configuration ring for software
 -------------------------------
 
-Each macro holds a 72-bit ring register with the lane enables in bits 7:0, the
+Each macro holds a 72-bit ring register with the lane enables in bits 4:0,
+the lane of the last product in bits 7:5 (added by ECO 1 in release 1.1), the
 job counter in bits 39:8 and the exception counter in bits 71:40. On the chip
 the macros are chained, ``ring_out`` of one into ``ring_in`` of the next, and
 ``ring_clk``, ``ring_shift``, ``ring_capture`` and ``ring_update`` are common
@@ -221,15 +222,19 @@ Software works the ring in passes:
    ring.
 #. To change the enables, send the new enable bits in place of the old ones
    during that pass, and then raise ``ring_update`` for one cycle. Each macro
-   copies bits 4:0 of its ring register into its enable register. The other
-   bits of the enable field read 0, and the counter fields are read only.
+   copies bits 4:0 of its ring register into its enable register. The lane
+   field and the counter fields are read only.
 
 Capture, update and shift should be raised one at a time. If several are high
 together, only capture acts, or else update. The counters count delivered
 results and delivered exception results, wrap at 2^32 and are read a few
 ``ring_clk`` periods behind. A macro whose enables are all clear accepts no
 requests, and its core then stalls on a decimal multiply until software enables
-a lane again. After ``ring_rst_n`` all five lanes are enabled (8'h1F).
+a lane again. After ``ring_rst_n`` all five lanes are enabled and the low byte
+reads 8'hFF. The lane field names the lane of the last product that the
+captured job count includes, or 7 before the first product after ``rst_n``, so
+service software can tie a failing result to its lane without taking the unit
+apart.
 
 The ring ports have 4 ns each way on ``ring_clk``, which leaves ample time for
 the wire from one macro's ``ring_out`` to the next macro's ``ring_in``. Hold on

@@ -127,12 +127,13 @@ Ports
      - in
      - 1
      - ``ring_clk``
-     - load the enables and the counter snapshot into the ring register
+     - load the enables and the counter snapshot, with its lane field, into
+       the ring register
    * - ``ring_update``
      - in
      - 1
      - ``ring_clk``
-     - copy the ring register's enable field into the enable register
+     - copy ring bits 4:0 into the enable register
    * - ``scan_en``
      - in
      - 1
@@ -406,7 +407,8 @@ as follows.
        enable falls before dispatch. The new enables steer only later requests.
    * - Counter holding register
      - a result transfer and the load of the holding register at one edge
-     - The order is free. Either count is one that the counter held.
+     - The order is free. The counts and the lane field loaded are ones that
+       the counters and the lane register held together at one edge.
    * - Snapshot register
      - a capture and a snapshot copy at one ``ring_clk`` edge
      - The capture takes the snapshot as it was before that edge.
@@ -425,11 +427,14 @@ enters at bit 71.
      - Field
      - Loaded by a capture with
      - Reset value
-   * - 7:0
+   * - 4:0
      - lane enables
-     - the enable register, bit i for lane i. Bits at and above ``LANES`` read
-       0.
-     - 1 for bits below ``LANES``, 0 above (8'h1F with five lanes)
+     - the enable register, bit i for lane i
+     - 5'h1F, every lane enabled
+   * - 7:5
+     - lane of the last product (added by ECO 1)
+     - the snapshot of the lane register
+     - 3'h7
    * - 39:8
      - job counter
      - the snapshot of the job counter
@@ -459,8 +464,8 @@ one edge, only the one of highest priority acts.
        snapshot
    * - ``ring_update``
      - 2
-     - copies ring bits ``LANES-1:0`` into the enable register. Bits above them
-       and the counter fields are ignored, and the ring register keeps its
+     - copies ring bits 4:0 into the enable register. Bits 7:5 and the counter
+       fields are read only and ignored here, and the ring register keeps its
        contents.
    * - ``ring_shift``
      - 3
@@ -477,7 +482,8 @@ write the enables, the controller presents bit 0 of the new value on
 ``ring_in`` at the first of 72 shift edges and bit 71 at the last, and then
 raises ``ring_update`` for one edge. A read and a write can use the same pass
 of 72 shifts. For example, enabling lanes 0 and 2 alone takes 72 shifts with
-8'h05 in the first eight bits sent, bit 0 first, followed by one update.
+5'h05 in the first five bits sent, bit 0 first, followed by one update. The
+three bits sent next land in the lane field and are ignored by the update.
 
 An update reaches the lane choice through a two-flop synchronizer on each bit.
 Requests accepted after the fourth rising ``clk`` edge that follows the update
@@ -516,6 +522,7 @@ together at some rising ``clk`` edge in this window:
      - from T before the assertion of ``rst_n`` to t
    * - up to T after the release of ``ring_rst_n``
      - from T before the assertion of ``ring_rst_n`` to t, or both counts zero
+       with the lane field 7
 
 After ``rst_n`` the ``clk`` side does not load its holding register for 64
 ``clk`` cycles from the synchronized release (the second rising ``clk`` edge
@@ -523,7 +530,43 @@ after the pin rises), and the request then crosses two ``ring_clk`` flops
 before the snapshot copies it. A capture at or before 64 ``clk`` periods plus
 2 ``ring_clk`` periods after the synchronized release therefore still reads the
 snapshot from before the reset. The ``test=reset_f5`` run captures inside that
-time after six ``rst_n`` pulses and expects the pre-reset counts.
+time after six ``rst_n`` pulses and expects the pre-reset counts, and from
+release 1.1 the pre-reset lane field with them.
+
+Lane of the last product
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 adds this field in release 1.1. A lane register on ``clk`` holds the
+number of the lane that produced the most recent product delivered on the
+result port, that is the last transfer with ``res_exception`` low. It is
+loaded at the ``clk`` edge after the transfer, the same edge at which the job
+counter counts it. An exception result counts as a job but leaves the lane
+register as it was. ``rst_n`` sets the register to 7, which no lane has, and it
+holds 7 until the first product after the release is counted. The register
+does not depend on the counter values, so it keeps its lane when either
+counter wraps.
+
+The lane register travels with the two counters through the holding register
+and the snapshot, so the three are always copied together, and a capture sees
+the lane register only through the snapshot. A capture therefore returns a job
+count, an exception count and a lane field that the unit held together at one
+``clk`` edge in the window of the table above. At that edge the lane field was
+the lane of the last product delivered between the last ``rst_n`` before the
+edge and the edge itself, or 7 if there was none. The window rule is the
+counts' own: a capture soon after ``rst_n`` can return the lane from before the
+reset together with the counts from before it. Where several rows of the table
+apply, because the resets overlap, the captured values may come from the window
+of any of them. ``ring_rst_n`` sets the snapshot's lane field to 7 while it
+clears the snapshot's counts, and leaves the lane register on ``clk`` alone.
+
+For example, with lane 2 enabled alone and three products delivered after
+``rst_n``, a capture made more than T after the edge that counts the third
+product, and more than 24 ``ring_clk`` periods after the release of ``rst_n``,
+reads 8'h44 in bits 7:0 (lane 2 in bits 7:5 and the enable 5'h04), 3 in the
+job counter and 0 in the exception counter. If an exception result follows, a
+capture made more than T after it is counted reads the same lane field with a
+job count of 4 and an exception count of 1. A capture made earlier may still
+read 3 and 0 with lane 2.
 
 Resets
 ------
@@ -557,7 +600,7 @@ have acted, and both are asserted this way at the start of each run.
    * - During the reset
      - All requests in flight and the result in the output register are dropped
        and never delivered. The order queue, the credits and both counters are
-       cleared. ``res_zero`` and ``res_exception`` are cleared and stay low
+       cleared, and the lane register is set to 7. ``res_zero`` and ``res_exception`` are cleared and stay low
        until the first result after the release loads the output register. The ring
        keeps working, and the lane enables keep their values.
    * - Release
@@ -578,15 +621,17 @@ have acted, and both are asserted this way at the start of each run.
      - Seen at the ports
    * - During the reset
      - From the first rising ``ring_clk`` edge with ``ring_rst_n`` low, the
-       ring register holds its reset value, so ``ring_out`` is 1. The enable
-       register is set to all ones and the snapshot to zero. ``ring_capture``,
+       ring register holds its reset value (8'hFF in bits 7:0 and zero
+       above), so ``ring_out`` is 1. The enable register is set to all ones,
+       the snapshot's counts to zero and its lane field to 7. ``ring_capture``,
        ``ring_update`` and ``ring_shift`` are ignored.
    * - ``clk`` side
-     - Requests and results go on undisturbed, and the counters keep counting.
+     - Requests and results go on undisturbed, and the counters and the lane
+       register keep counting and loading.
        Lanes that were disabled take requests accepted from the fourth rising
        ``clk`` edge after the enables were set.
    * - Release
      - The first ``ring_clk`` edge that acts on an operation is the third
        rising edge after ``ring_rst_n`` rises. An update at that edge copies
        the reset value, so all lanes stay enabled. A capture reads the enables
-       as all ones, and its counts follow the window above.
+       as all ones, and its counts and lane field follow the window above.

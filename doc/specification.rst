@@ -307,8 +307,9 @@ Configuration ring
 The ring is a 72-bit shift register on ``ring_clk`` that holds the lane enables
 and the two counters (job and exception). Its fields and operations are
 specified in the interface document. Only the highest-priority operation acts
-at an edge. The enable field resets to ones in the bits below ``LANES``
-(8'h1F), and the bits at and above ``LANES`` read 0.
+at an edge. The enable field (bits 4:0) resets to ones. Bits 7:5 hold the
+lane of the last product, added by ECO 1 in release 1.1, and reset to 7, so
+the low byte of the ring register resets to 8'hFF.
 
 The enable register sits in the ``ring_clk`` domain, and each enable bit crosses
 to ``clk`` through a separate two-flop synchronizer. Because the bits can
@@ -330,6 +331,18 @@ the synchronized acknowledge low and the wait complete, and the wait restarts at
 the first edge in reset, so the register never loads while a copy may be under
 way.
 
+ECO 1 adds the lane of the last product to the counters. The output register
+keeps the lane number of its result next to the tag, loaded from the order
+queue's head through the same clock gate. The counters register it with the
+delivery flags, and a 3-bit lane register on the job counter's clock gate
+loads it at the edge at which the job counter counts the transfer, unless the
+transfer was an exception result. ``rst_n`` sets the lane register to 7. The
+holding register and the snapshot each gain three bits for it, so the lane
+and both counts cross to ``ring_clk`` together under the same handshake, and
+the snapshot's lane bits reset to 7 with ``ring_rst_n``. A capture loads them
+into bits 7:5 of the ring register. The change adds 15 flops, all scan flops
+on existing clock gates or on the free-running clocks of their domains.
+
 Resets
 ------
 
@@ -348,10 +361,12 @@ fall as soon as ``rst_n`` is asserted, and no transfer can happen while the
 logic behind them is in reset.
 
 ``rst_n`` alone clears the ``clk`` domain. Jobs in flight are dropped without
-results, and the order queue, the credits and the counters are cleared, while
-the ring and its enables run on. ``ring_rst_n`` alone sets every lane enable,
-resets the ring register's enable field to match, clears the rest of the ring
-register and the snapshot, and leaves the ``clk`` domain undisturbed. The
+results, and the order queue, the credits and the counters are cleared and the
+lane register is set to 7, while the ring and its enables run on.
+``ring_rst_n`` alone sets every lane enable, resets the ring register's enable
+and lane fields to match, clears the rest of the ring register and the
+snapshot's counts, sets the snapshot's lane field to 7, and leaves the ``clk``
+domain undisturbed. The
 interface document gives the cycle-level effect of each reset at the ports.
 
 At power-up both resets must be asserted, and ``rst_n`` must be held for at
@@ -397,6 +412,13 @@ flops hold the ``clk`` flops and a ninth chain of 144 flops holds the
 ``ring_clk`` flops, so no chain mixes clocks. Only the four reset synchronizer
 flops stay off the chains. Each scan flop (``SDFHx1_ASAP7_75t_L``) inverts,
 because it has only an inverted output.
+
+ECO 1 adds 15 flops in release 1.1, so the netlist has 7,915. The ECO stage
+inserts each new flop into the chain of the nearest scan flop on the same
+clock, right after it. The three snapshot flops of the lane field join the
+ring chain, which grows to 147 flops, and the twelve new ``clk`` flops join
+the ``clk`` chains near the collector and the counters. The run record of the
+ECO gives the length of every chain.
 
 The chains are stitched twice. After the first global placement they are
 stitched by location, so that placement sees short scan wires. Once the clock
@@ -635,13 +657,14 @@ the accumulator and the low product register sit behind one clock gate, whose
 enable is the step enable, and that gate provides the hold described under
 Collector.
 
-``ring_clk`` clocks the 146 ring-side flops next to the west pins. Three kinds
+``ring_clk`` clocks the 146 ring-side flops next to the west pins (149 from
+release 1.1). Three kinds
 of signal cross between the domains:
 
 * the lane enables, each through a two-flop synchronizer into ``clk``,
 * the counter handshake, with the request synchronized into ``ring_clk`` and
-  the acknowledge into ``clk``, and the 64-bit holding register kept stable by
-  the protocol,
+  the acknowledge into ``clk``, and the 64-bit holding register (67 bits from
+  release 1.1, with the lane field) kept stable by the protocol,
 * the two resets, each through a two-flop synchronizer.
 
 The constraints bound each crossing and the asynchronous reset inputs with a
