@@ -21,7 +21,8 @@ check_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcar
              $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
 CHECK_KIT_MODELS = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 CHECK_OWN_MODELS = models/ICGx1_ASAP7_75t_L.sv models/fakeregfile_64x64.sv
-CHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_DESIGN ?= design.json
+CHECK_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))
 
 # Run-time cell models, never committed
 CHECK_CELLS = $(CHECKS_DIR)/cells.v
@@ -280,7 +281,7 @@ bench_sim = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) --t
 .PHONY: bench bench-fails
 bench:
 	@mkdir -p $(BENCH_DIR)
-	$(PYTHON) scripts/bench_runs.py design.json $(BENCH_TESTS) > $(BENCH_DIR)/runs.txt
+	$(PYTHON) scripts/bench_runs.py $(CHECK_DESIGN) $(BENCH_TESTS) > $(BENCH_DIR)/runs.txt
 	@failed=0; while read -r test seed plusargs; do \
 	  log=$(BENCH_DIR)/$$test.$$seed.log; \
 	  if $(call bench_sim,$(CHECK_RTL),$$plusargs,$$log) && grep -q '^BENCH PASS' $$log; then \
