@@ -251,12 +251,13 @@ $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.odb
 # routes a net to every signal pin. It must fail with the macro off the track grid.
 VIEW_TRIAL_DIR = $(BUILD)/views_trial
 VIEW_TRIAL_ORIGIN ?= 32.4 21.6
+VIEW_TRIAL_VIEWS ?= views
 VIEW_TRIAL_RUN = openroad -threads 4 -no_splash -exit tests/views/top_trial.tcl
 
 .PHONY: views-trial views-trial-fails
 views-trial:
 	@mkdir -p $(VIEW_TRIAL_DIR)
-	@TRIAL_DIR=$(VIEW_TRIAL_DIR) TRIAL_ORIGIN="$(VIEW_TRIAL_ORIGIN)" $(VIEW_TRIAL_RUN) > $(VIEW_TRIAL_DIR)/trial.log 2>&1; status=$$?; \
+	@TRIAL_DIR=$(VIEW_TRIAL_DIR) TRIAL_ORIGIN="$(VIEW_TRIAL_ORIGIN)" TRIAL_VIEWS=$(VIEW_TRIAL_VIEWS) $(VIEW_TRIAL_RUN) > $(VIEW_TRIAL_DIR)/trial.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)|^trial top|ERROR' $(VIEW_TRIAL_DIR)/trial.log; exit $$status
 
 views-trial-fails:
@@ -312,3 +313,4 @@ own-checks: $(FINAL_DEF) $(FINAL_SPEF)
 
 # Continuous integration
 include ci.mk
+include eco.mk

@@ -3,8 +3,9 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef views/dmu.lef
-read_liberty views/dmu_slow.lib
+set views $::env(TRIAL_VIEWS)
+read_lef $views/dmu.lef
+read_liberty $views/dmu_slow.lib
 read_verilog tests/views/top_trial.v
 link_design top
 
