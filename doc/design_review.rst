@@ -5,7 +5,8 @@ Design review
 Rows F1 to F11 are faults of the first plan, each shown by a concrete case
 before any design work. Rows A1 to A6 are later changes that touched the
 architecture, reviewed the same way. Rows R1 to R4 come from a second reading
-of the plan, and rows L1 to L7 from a review of the change to five lanes. Each
+of the plan, rows L1 to L7 from a review of the change to five lanes, and rows
+E1 to E5 from a review of ECO 1 in release 1.1. Each
 row gives the severity, the fix that the specification now carries and the test
 or run that covers it. Tests named ``test=...`` are runs of the top-level
 testbench. Where a row's fix was later replaced, the row says so.
@@ -403,3 +404,118 @@ throughput (16 / 5 = 3.2 cycles) and latency (31 edges).
      - Corrected. The 44.01 µm lane meets either figure.
      - ``make check-floorplan`` (rows of at least 5 µm beside every macro
        pin edge, shortest 10.58 µm). Passes.
+
+ECO 1 review
+------------
+
+Rows E1 to E5 come from a review of the specification text for ECO 1 (the
+lane of the last product in ring bits 7:5), made before the RTL patch by a
+reviewer who had only the requirements and that text. The review also worked
+through the cases in the second table and found them sound. Tests named
+``test=...`` are runs of the patched testbench. ``test=lane_field`` runs after
+``test=latency`` in the bench run ``+test=latency,lane_field +seed=2``, since
+the design check allows twelve runs and the release already had twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Lane 2 alone, three products, then an ``rst_n`` pulse. A capture at
+       the first ``ring_clk`` edge after the release still reads the snapshot
+       from before the reset, so 8'h44 with a job count of 3. The text said
+       the field reads 7 until the first product after the release, which
+       would pair lane 7 with a count of 3.
+     - breaks the function's definition
+     - The interface document now says that a capture sees the lane register
+       only through the snapshot, returns a lane and counts held together at
+       one edge, and may return the pre-reset lane with the pre-reset counts.
+       "Since the last ``rst_n``" counts from the edge at which the values
+       were held.
+     - ``test=reset_f5`` and ``hold_reset_r4`` check the kept lane with the
+       kept counts. ``test=lane_field`` captures at the first ``ring_clk``
+       edge after two ``rst_n`` pulses in mid-traffic and checks the window
+       rule, then reads 0, 0 and lane 7 exactly. Pass.
+   * - E2
+     - The specification still gave the release's 7,900 flops, chains of 969
+       and a ring chain of 144, and did not say which chains take the 15 new
+       flops. A scan test of the ring chain after the ECO needs 147 shifts.
+     - blocks a requirement
+     - The Test section gives 7,915 flops and the insertion rule: each new
+       flop goes ahead of the nearest scan flop on its clock whose chain is
+       below its balanced share. The run record gives every chain's length.
+     - ``make eco1-own-checks``: the scan shift simulation through all nine
+       chains (970 or 971 flops, ring chain 147) and the floorplan check's
+       balance rule on the ECO's layout. Pass.
+   * - E3
+     - The examples said "a capture made 16 ``ring_clk`` periods later",
+       which can fall inside the 24-period window after ``rst_n``, and "the
+       next capture" after an exception, which may still read the counts
+       from before it.
+     - wrong example
+     - The examples now time each capture from the edge that counts the last
+       result and from the release of ``rst_n``, and say what an earlier
+       capture may read.
+     - ``test=lane_field`` makes its exact reads only once the snapshot must
+       have caught up, and otherwise accepts any triple of the window. Pass.
+   * - E4
+     - With the job counter wrapped, "the last product among the results that
+       the captured job count has counted" can be read as the last J results,
+       which gives 7 for J = 0.
+     - ambiguous
+     - The text says that the lane register does not depend on the counter
+       values and keeps its lane through a wrap.
+     - No test: a wrap takes 2^32 results. The ECO compare lists the lane
+       register's input cone, which reads only the delivered lane, the
+       exception flag and the reset (``build/eco1/compare/compare.txt``).
+       Open as a test gap.
+   * - E5
+     - ``ring_rst_n`` held for 100 ring periods in mid-traffic and ``rst_n``
+       asserted just after its release: a capture then falls under two rows
+       of the window table, which disagree on the triple copied after the
+       ring reset.
+     - ambiguous
+     - Where several rows apply, the captured values may come from the window
+       of any of them.
+     - No directed test of overlapping resets. The bench's window check
+       accepts any row that applies. Open as a test gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case worked through and found sound
+     - Covered by
+   * - A capture at the ring edge of a snapshot copy
+     - ``test=lane_field``: two lanes take a light stream in turn, so the
+       lane changes with every product, and 16 captures per lane pair at
+       changing gaps fall at every phase of the copy. Each must read a lane
+       that matches its job count. Pass.
+   * - ``rst_n`` alone in mid-traffic, and a capture in the first ring cycle
+       after it
+     - ``test=lane_field`` (twice, with results in flight) and
+       ``test=reset_f5``. Pass.
+   * - ``ring_rst_n`` alone in mid-traffic, and a capture at the first edge
+       that acts after it
+     - ``test=lane_field``: the capture follows the window, an exact read
+       shows the lane register kept, and a second reset's 8'hFF is shifted
+       out whole. ``test=ring_reset_f7`` reads the field too. Pass.
+   * - Exception results between products, and a product and an exception on
+       consecutive edges
+     - ``test=lane_field``: on every lane, exceptions alone first must leave
+       the previous lane, then products with exceptions between them, then
+       five held results released on consecutive edges. Pass.
+   * - All lanes disabled
+     - ``test=lane_field``: nothing is accepted and the field and counts hold
+       until a lane is enabled again. Pass.
+   * - A lane enable change while results are in flight
+     - ``test=lane_field``: to no lane and to another lane. The old lane's
+       results still count and the field follows them. Pass.
+   * - An update with a nonzero value in bits 7:5
+     - ``test=lane_field``: the enables follow bits 4:0, the ring keeps the
+       value written, and the next capture reads the true field. Pass.

@@ -106,3 +106,37 @@ built = "$eco/views/dmu.lef"
 [[rebuilt]]
 committed = "views/eco1/dmu_*.lib"
 built = "$eco/views/dmu_*.lib"
+
+# The ECO's own fault: its field dropped from the capture
+[[fault]]
+patch = "tests/faults/eco1_lane_field_dropped.patch"
+build = "make eco1-src"
+fails = "bench"
+
+# Review cases of the release, planted under the ECO's patch and caught by the patched bench
+[[fault]]
+patch = "tests/faults/stall_slot_r1.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stall_word_r2.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/back_to_back_r3.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_reset_r4.patch"
+build = "make eco1-src"
+fails = "bench"
+
+# Own checks on the ECO's layout, each on a damaged copy of its input
+[[fault]]
+name = "eco_broken_chain"
+build = "make eco1-run-plant-fault FAULT=broken_chain"
+command = "make eco1-run-scan-shift"
+says = "SCAN FAIL"
