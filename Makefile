@@ -302,11 +302,20 @@ OWN_CHECKS = check-floorplan scan-shift xcheck reset-order check-vt check-clock 
 OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
                  LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
 
+# Release 1.0 first, then ECO 1 on its database. Both whole runs and both sets of own checks
+# run before the verdicts are read.
 .PHONY: signoff own-checks
-signoff: gds views
+signoff: gds views eco1-views
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu
-	$(MAKE) own-checks
-	@$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print("verdict:", r["verdict"]); sys.exit(r["verdict"] != "PASS")' $(BUILD)/signoff/dmu/report.json
+	-$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu_eco1
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
+	for name in dmu dmu_eco1; do \
+	  $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print(sys.argv[2], "verdict:", r["verdict"]); sys.exit(r["verdict"] != "PASS")' \
+	    $(BUILD)/signoff/$$name/report.json $$name || status=1; \
+	done; \
+	exit $$status
 
 own-checks: $(FINAL_DEF) $(FINAL_SPEF)
 	@bash scripts/ci_steps.sh $(foreach check,$(OWN_CHECKS),"$(check) $(OWN_CHECK_VARS)")

@@ -6,14 +6,18 @@ SIGNOFF_CONFIG := signoff/dmu.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED = $(LAYOUT_DIR)/3_3_place_detail
 
-.PHONY: ci ci-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan
 
 ci:
-	@bash scripts/ci_steps.sh ci-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan
+	@bash scripts/ci_steps.sh ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan
 
 # Bench and mutants on the RTL
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j 8
+
+# The same on ECO 1's patched copy
+ci-eco1-function: eco1-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/eco1_function -j 8
 
 # The bench in the simulator, each review case's test on its planted fault, and the late ring reset
 ci-bench: bench bench-fails reset-order reset-order-fails fault-patches

@@ -5,6 +5,7 @@
 # release's final database by flow/eco1.tcl. Nothing here changes the release build.
 
 ECO_DIR := $(BUILD)/eco1
+ECO_SIGNOFF_CONFIG := signoff/dmu_eco1.toml
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 # The RTL and bench patches first, then any other, in name order
@@ -25,11 +26,10 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
+# The release's synthesis rule makes the netlist, so it is redone only when the copy changes.
 .PHONY: eco1-synth
-eco1-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+eco1-synth: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # Compare with the release's final netlist
 # Scan outputs are driven by the chains in the layout and tied low in synthesis.
@@ -39,7 +39,8 @@ ECO_PATCH := $(ECO_COMPARE_DIR)/patch.tcl
 .PHONY: eco1-compare
 eco1-compare: $(ECO_PATCH)
 
-$(ECO_PATCH): $(ECO_NETLIST) $(LAYOUT_DIR)/6_final.odb scripts/eco_compare.py
+# It runs after every synthesis check, and the patch is rewritten only when its content changes.
+$(ECO_PATCH): eco1-synth $(LAYOUT_DIR)/6_final.v scripts/eco_compare.py
 	@mkdir -p $(ECO_COMPARE_DIR)
 	$(PYTHON) scripts/eco_compare.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_NETLIST) \
 	  $(addprefix --lib ,$(SYNTH_LIB_FILES)) --prefix eco1_ --inserted 'scan_out*' \
@@ -116,3 +117,7 @@ eco1-check-floorplan:
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/6_final.def $(CHECK_RUN) > $(CHECK_DIR)/final.log 2>&1; status=$$?; \
 	grep -v '^PASS\|^\[INFO' $(CHECK_DIR)/final.log; exit $$status
+
+# Any release target on the ECO's folders, as eco1-run-TARGET
+eco1-run-%:
+	@$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
