@@ -15,3 +15,19 @@ dmu,setup_slack_ns,0.181793
 dmu,synth_cells,31552
 dmu,timed_endpoints,33756
 dmu,wire_length_um,278482
+dmu_eco1,bench_block_interval_cycles,3.196
+dmu_eco1,bench_lane_interval_cycles,15.98
+dmu_eco1,bench_latency_cycles,31
+dmu_eco1,cell_area_um2,5725.16
+dmu_eco1,core_area_um2,14371.2
+dmu_eco1,die_area_um2,14371.2
+dmu_eco1,excepted_endpoints,304
+dmu_eco1,exceptions,9
+dmu_eco1,hold_slack_ns,0.009666
+dmu_eco1,max_delays_ns,1.111
+dmu_eco1,period_ns,1.111
+dmu_eco1,power_mw,85.6719
+dmu_eco1,setup_slack_ns,0.181793
+dmu_eco1,synth_cells,31540
+dmu_eco1,timed_endpoints,33816
+dmu_eco1,wire_length_um,279020
