@@ -121,3 +121,9 @@ eco1-check-floorplan:
 # Any release target on the ECO's folders, as eco1-run-TARGET
 eco1-run-%:
 	@$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+# Setup and hold at the ECO's own registers, at each corner
+.PHONY: eco1-endpoints
+eco1-endpoints:
+	$(call timing_run,scripts/eco_endpoints.tcl,$(ECO_LAYOUT_DIR)/6_final.def,$(ECO_VIEWS_DIR)/dmu.spef,SS,$(ECO_DIR)/reports/endpoints_SS.txt)
+	$(call timing_run,scripts/eco_endpoints.tcl,$(ECO_LAYOUT_DIR)/6_final.def,$(ECO_VIEWS_DIR)/dmu.spef,FF,$(ECO_DIR)/reports/endpoints_FF.txt)
