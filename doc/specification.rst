@@ -414,11 +414,11 @@ flops stay off the chains. Each scan flop (``SDFHx1_ASAP7_75t_L``) inverts,
 because it has only an inverted output.
 
 ECO 1 adds 15 flops in release 1.1, so the netlist has 7,915. The ECO stage
-inserts each new flop into the chain of the nearest scan flop on the same
-clock, right after it. The three snapshot flops of the lane field join the
-ring chain, which grows to 147 flops, and the twelve new ``clk`` flops join
-the ``clk`` chains near the collector and the counters. The run record of the
-ECO gives the length of every chain.
+inserts each new flop into a chain just ahead of the nearest scan flop on the
+same clock whose chain is still below its balanced share. The three snapshot
+flops of the lane field join the ring chain, which grows to 147 flops, and the
+twelve new ``clk`` flops leave four chains of 970 and four of 971
+(``runs/12_eco1.rst``).
 
 The chains are stitched twice. After the first global placement they are
 stitched by location, so that placement sees short scan wires. Once the clock
