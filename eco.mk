@@ -127,3 +127,12 @@ eco1-run-%:
 eco1-endpoints:
 	$(call timing_run,scripts/eco_endpoints.tcl,$(ECO_LAYOUT_DIR)/6_final.def,$(ECO_VIEWS_DIR)/dmu.spef,SS,$(ECO_DIR)/reports/endpoints_SS.txt)
 	$(call timing_run,scripts/eco_endpoints.tcl,$(ECO_LAYOUT_DIR)/6_final.def,$(ECO_VIEWS_DIR)/dmu.spef,FF,$(ECO_DIR)/reports/endpoints_FF.txt)
+
+# Picture of the ECO's new and removed cells, committed under doc/images
+ECO_IMAGE := doc/images/eco1_cells.png
+
+.PHONY: eco1-image
+eco1-image: $(ECO_IMAGE)
+
+$(ECO_IMAGE): $(ECO_LAYOUT_DIR)/6_final.odb scripts/eco_image.py
+	$(KLAYOUT_PYTHON) scripts/eco_image.py --start $(LAYOUT_DIR)/6_final.def --final $(ECO_LAYOUT_DIR)/6_final.def --output $@

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Draw an ECO's new cells over its final layout: macros, the other cells in grey, new cells as
+red markers, and the start cells that the ECO removed as blue ones."""
+
+import argparse
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+
+COMPONENT = re.compile(r"^\s+- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+
+
+def components(path):
+    found = {}
+    units = 1000
+    die = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers
+            match = COMPONENT.match(line)
+            if match and not match.group(2).startswith("FILLER"):
+                found[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    return found, units, die
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True, help="DEF before the ECO")
+    parser.add_argument("--final", required=True, help="DEF after the ECO")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--macro-size", nargs=2, type=float, default=[8.36, 28.0],
+                        help="width and height of the register file macro, in um, from its LEF")
+    args = parser.parse_args()
+
+    start, _, _ = components(args.start)
+    final, units, die = components(args.final)
+    added = [name for name in final if name not in start]
+    removed = [name for name in start if name not in final]
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("eco")
+    layers = {name: layout.layer(index, 0) for index, name in enumerate(["die", "macro", "cell", "added", "removed"])}
+    top.shapes(layers["die"]).insert(db.Box(die[0], die[1], die[2], die[3]))
+    marker = 2 * units
+    for name, (master, x, y) in final.items():
+        if master.startswith("fakeregfile"):
+            width, height = (int(size * units) for size in args.macro_size)
+            top.shapes(layers["macro"]).insert(db.Box(x, y, x + width, y + height))
+        elif name in added:
+            top.shapes(layers["added"]).insert(db.Box(x - marker, y - marker, x + marker, y + marker))
+        else:
+            top.shapes(layers["cell"]).insert(db.Box(x, y, x + units // 4, y + units // 4))
+    for name in removed:
+        master, x, y = start[name]
+        top.shapes(layers["removed"]).insert(db.Box(x - marker, y - marker, x + marker, y + marker))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.create_layout(True)
+    view.cellview(index).layout().assign(layout)
+    view.select_cell(view.cellview(index).layout().cell("eco").cell_index(), index)
+    styles = {"die": ("#000000", 1), "macro": ("#8080c0", 0), "cell": ("#c8c8c8", 0),
+              "added": ("#e00000", 0), "removed": ("#0040ff", 0)}
+    for name, (colour, outline_only) in styles.items():
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{list(layers).index(name)}/0@{index + 1}"
+        properties.fill_color = int(colour[1:], 16)
+        properties.frame_color = int(colour[1:], 16)
+        properties.dither_pattern = 1 if outline_only else 0
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_fit()
+    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0])) + 20
+    view.save_image(args.output, args.width, height)
+    print(f"eco image: {len(added)} new cells, {len(removed)} removed, written to {args.output}")
+
+
+if __name__ == "__main__":
+    main()
