@@ -1,7 +1,6 @@
-# ECO 1: the lane of the last product, made on the routed database of release 1.0
-#
-# The patch lists the new registers, the new gates and the changed registers' new data nets, as the
-# compare of the changed RTL's synthesis with the release netlist found them. No start cell moves.
+# ECO 1 on the routed database of release 1.0: the lane of the last product
+# The patch comes from the compare of the patched RTL's synthesis with the release netlist. No start
+# cell moves.
 
 set ::clock_tree_built 1
 set ::env(STAGE_INPUT) start
@@ -17,10 +16,6 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set start_insts {}
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [$inst getPlacementStatus]
-}
-set start_nets {}
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] 1
 }
 
 # Nets of the patch
