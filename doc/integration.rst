@@ -17,6 +17,13 @@ The LEF and the two Liberty models are also committed under ``views/``, and the
 sign-off run compares them with the ones just built. Each committed view names
 the make target and script that wrote it on its first line.
 
+Release 1.1 (ECO 1) has views of its own. ``make eco1-views`` builds them from
+the ECO's layout under ``build/eco1/views``, and its LEF and Liberty models are
+committed under ``views/eco1``. They hold the same kinds of data as release
+1.0's, listed below. The LEF equals release 1.0's but for its first line,
+because the ECO kept every pin, so a top laid out with 1.0's LEF takes 1.1
+without a change. The timing models and the GDS are 1.1's own.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78

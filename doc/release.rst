@@ -1,6 +1,128 @@
-=================
-Release 1.0 notes
-=================
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 adds ECO 1 to release 1.0: a ring capture now loads bits 7:5 with
+the lane that produced the most recent product delivered on the result port,
+so service software and the testbench can tell which lane produced a result.
+The field reads 7 after ``rst_n`` until the first product, an exception
+result leaves it as it was, and it reaches the ring with the job and exception
+counts through the holding register and the snapshot, so a capture returns a
+lane and two counts that the unit held together at one ``clk`` edge. The low
+ring byte now resets to 8'hFF, an update still copies bits 4:0 alone, and bits
+7:5 are read only. Ports, ring length, pins, outline and the rest of the
+function are those of release 1.0. The interface document, the specification
+and the integration notes describe 1.1 and mark the field as added by ECO 1.
+
+The change was made as an ECO on release 1.0's routed database, which stays
+as it was: ``make`` still rebuilds it byte for byte, and ``signoff/dmu.toml``
+still signs it off. The RTL and testbench changes are the patches in
+``eco/``, and ``flow/eco1.tcl`` makes the netlist change that a compare of
+the patched RTL's synthesis with the release netlist calls for. It added 15
+scan flops, 21 gates and 16 hold buffers, removed three gates, moved no cell
+and rerouted 102 nets (``runs/12_eco1.rst``).
+
+Views
+-----
+
+``make eco1-views`` builds the GDS, LEF, SS and FF Liberty, netlist, SPEF
+and the SDC of both modes under ``build/eco1/views``. The LEF and both
+Liberty files are committed under ``views/eco1``, next to release 1.0's, and
+compared with the rebuilt ones at sign-off. The LEF equals release 1.0's but
+for its first line, since the ECO kept every pin and the routing layers. The
+timing models were written anew from the ECO's layout, one corner at a time,
+as for release 1.0.
+
+Signed-off figures
+------------------
+
+``make signoff`` on a clean clone of commit 4aa01ac rebuilt release 1.0 and
+then ECO 1, and gave SIGNOFF PASS on both ``signoff/dmu.toml`` and
+``signoff/dmu_eco1.toml``, with all own checks passing on both layouts.
+``signoff run signoff/dmu_eco1.toml --release`` passed as well
+(``runs/12_eco1.rst``). The ECO's run adds the ``frozen`` check against
+release 1.0's final DEF and goals on its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Target
+     - ECO 1
+   * - Setup slack, ``clk`` at SS
+     - 1,111 ps, 5% OCV, 33 ps uncertainty
+     - +181.8 ps (1.0: +181.8 ps)
+   * - Hold slack
+     - met at SS and FF, 8 ps uncertainty
+     - +9.7 ps at FF, +30.6 ps at SS (as 1.0)
+   * - At the ECO's own registers
+     - as above
+     - +716.7 ps setup at SS, +13.2 ps hold at FF
+   * - ``shift`` mode
+     - 10 ns on both clocks
+     - +980.2 ps setup, +9.7 ps hold
+   * - Port skew, ``clk`` at SS
+     - within sign-off's bar
+     - 10.8 ps
+   * - Frozen
+     - ports, pins, pin order, outline, placement
+     - unchanged, with the three removed gates listed
+   * - ECO cells
+     - at most 60 added, 3 removed, 0 moved, 0 resized
+     - 52 added, 3 removed, 0 moved, 0 resized
+   * - Nets rerouted
+     - at most 120
+     - 102
+   * - Cells
+     - about 48,000 (an estimate)
+     - 31,540 synthesized, 36,142 placed, 5,725.2 µm²
+   * - Power, typical corner
+     - none
+     - 85.7 mW
+   * - Static IR drop
+     - at most 2%
+     - 1.65% (11.5 mV)
+   * - Coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 100% and 100%, 30 and 20
+   * - Scan chains
+     - balanced, no chain mixes clocks
+     - eight of 970 or 971 flops, ring chain of 147
+   * - Accumulate loop
+     - one cycle
+     - +524.1 ps setup at SS, +18.6 ps hold at FF
+
+Open items
+----------
+
+* The testbench checks the field exactly when one lane takes the work, or two
+  lanes take a light stream in turn. Under heavy traffic on several lanes it
+  checks only that the field names an enabled lane.
+* A copy torn between the lane and the counts is caught by chance: two such
+  faults planted by hand were caught in 9 and 6 runs of 10.
+* No test runs the job counter through a wrap, or overlaps the two resets
+  (review rows E4 and E5).
+* The lane recorded for an exception result is not seen, since exception
+  results never set the field.
+* The bench run ``+test=latency,lane_field +seed=2`` holds two tests, because
+  the design check allows twelve runs. ``make bench BENCH_TESTS=lane_field``
+  therefore finds no run of its own.
+* The open items of release 1.0 below still stand, except that the lane of a
+  product is now visible through the ring.
+
+Not checked
+-----------
+
+Release 1.0's list below applies to 1.1 too. The ECO stage was judged by its
+outcome, through the frozen, routing, equivalence and timing checks, and not
+by a second implementation.
+
+Release 1.0
+===========
 
 Release 1.0 of the decimal multiply unit is the five-lane ``dmu`` macro at commit
 3780f09. Its RTL was frozen at commit 6859f21 together with the outline, and

@@ -156,6 +156,15 @@ typical-only timing view, so those paths are estimates.
      - 0
      - 36,093, 5,717.2 um2
      - `11_release.rst`
+   * - 10, ECO 1
+     - GDS by ECO 1 on run 9's final database; ``make signoff`` on a clean clone of 4aa01ac: SIGNOFF PASS on both layouts
+     - +164.5 / +181.8
+     - 0
+     - +10.1 / +9.7
+     - 0
+     - 0
+     - 36,142, 5,725.2 um2
+     - `12_eco1.rst`
 
 Runs 1 to 5 are the four-lane design, kept as history. Sign-off figures that the
 command records itself are in ``runs/signoff.csv``.
