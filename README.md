@@ -20,7 +20,7 @@ release 1.0's routed database.
 `make signoff` on a clean clone of commit 4aa01ac, placed where the lock check applies, rebuilt
 release 1.0 and then ECO 1 and gave **SIGNOFF PASS** on both: `signoff/dmu.toml` (31 checks
 passed: lock, goals 9 of 9 items, record, rebuilt and faults among them) and
-`signoff/dmu_eco1.toml` (31 passed: lock, goals 14 of 14 items, frozen, record, rebuilt and faults
+`signoff/dmu_eco1.toml` (32 passed: lock, goals 14 of 14 items, frozen, record, rebuilt and faults
 among them). The project's own checks passed on both layouts, eight each.
 `signoff run signoff/dmu_eco1.toml --release` on the same build gave **SIGNOFF PASS** too. Release
 1.0 was signed off the same way on commit 15cd12d (`runs/11_release.rst`). The release notes
