@@ -12,12 +12,13 @@ gds = "$eco/layout/6_final.gds"
 
 # The release's final layout as the start
 # The three gates that drove the ring register's bits 7:5 lose their loads when those bits take
-# the lane field, and the ECO removes them.
+# the lane field, and the ECO removes them. The clock tree keeps its cells and places, and gains
+# only the 15 new flops as sinks of existing leaves.
 [frozen]
 start = "build/layout/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_55630_", "_55631_", "_55632_"]
-reason = "the three NOR gates that loaded zeros into ring bits 7:5 at a capture have no load once the lane field drives those bits, and are swept"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_55630_", "_55631_", "_55632_", "u_collector.output_lane*", "u_counters.lane_seen*", "u_counters.last_lane*", "u_counters.held_lane*", "u_ring.snapshot_lane*"]
+reason = "the three NOR gates that loaded zeros into ring bits 7:5 at a capture have no load once the lane field drives those bits, and are swept; the 15 flops of the lane field are new sinks on existing clock-tree leaves"
 
 # Table reads, counted at the macros against the requests' nonzero multiplier digits
 # It binds into the design, which the design's own bench may not do.
