@@ -84,8 +84,8 @@ Frozen figures
 --------------
 
 Sign-off's ``frozen`` check compares the ECO's final DEF with the release's.
-Ports, pins, pin order, outline and placement are unchanged, with the three
-swept gates named under ``except``.
+Ports, pins, pin order, outline, placement and the clock tree are unchanged,
+with the three swept gates and the new flops named under ``except``.
 
 =========================  =======  =====  ==========================================
 Figure                     Value    Bound  Made of
@@ -98,8 +98,14 @@ Nets rerouted              102      120    new nets, reused nets, four clock lea
                                            cut scan links and the hold buffers' nets
 =========================  =======  =====  ==========================================
 
-The placed cells went from 36,093 to 36,142 and the cell area from 5,717.2 to
-5,725.2 µm². The router left no violation.
+The 102 rerouted nets are 52 new nets, 3 removed with the swept gates, and 47
+of the release's nets whose wiring changed: the 12 reused nets that gained a
+load, the scan links and scan-enable nets at the insertion points, six clock
+nets, which are the five leaves that took new flops and one that the router
+moved aside, and other nets near the new cells that the router moved aside. The clock tree keeps its
+cells and their places (``clock_tree`` in ``[frozen]``, with the 15 new flops
+listed as new sinks). The placed cells went from 36,093 to 36,142 and the cell
+area from 5,717.2 to 5,725.2 µm². The router left no violation.
 
 Timing
 ------
