@@ -482,8 +482,14 @@ the design check allows twelve runs and the release already had twelve.
      - ambiguous
      - Where several rows apply, the captured values may come from the window
        of any of them.
-     - No directed test of overlapping resets. The bench's window check
-       accepts any row that applies. Open as a test gap.
+     - ``test=lane_field`` overlaps the resets both ways in mid-traffic:
+       ``ring_rst_n`` held 100 ring periods with ``rst_n`` asserted just
+       after its release and a capture 6 ring edges later, and ``rst_n``
+       first with ``ring_rst_n`` inside it and a capture at the first ring
+       edge that acts. Each capture must come from the window of either row,
+       with a lane held beside its counts. A snapshot lane bit that resets
+       only with the copy's gate open passes every other run and fails this
+       one. Each order is run at one timing only. Pass.
 
 .. list-table::
    :header-rows: 1

@@ -104,8 +104,8 @@ Open items
   checks only that the field names an enabled lane.
 * A copy torn between the lane and the counts is caught by chance: two such
   faults planted by hand were caught in 9 and 6 runs of 10.
-* No test runs the job counter through a wrap, or overlaps the two resets
-  (review rows E4 and E5).
+* No test runs the job counter through a wrap (review row E4). The two
+  overlapping reset orders of row E5 are tested at one timing each.
 * The lane recorded for an exception result is not seen, since exception
   results never set the field.
 * The bench run ``+test=latency,lane_field +seed=2`` holds two tests, because

@@ -94,7 +94,31 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
          return 1'b1;
        end
        if (counter_time[index] <= from_time) begin
-@@ -653,6 +682,7 @@
+@@ -473,6 +502,23 @@
+     return 1'b0;
+   endfunction
+ 
++  // Lane field values that the unit held beside the given counts in the window, bit v for value v
++  function automatic logic [7:0] lanes_held(logic [31:0] jobs, logic [31:0] exceptions, real from_time, real to_time);
++    logic [7:0] lanes;
++    int index;
++    lanes = '0;
++    for (int n = counter_entries - 1; n >= 0 && n > counter_entries - HISTORY; n--) begin
++      index = n % HISTORY;
++      if (counter_time[index] <= to_time && counter_jobs[index] == jobs && counter_exceptions[index] == exceptions) begin
++        lanes |= counter_lanes[index];
++      end
++      if (counter_time[index] <= from_time) begin
++        break;
++      end
++    end
++    return lanes;
++  endfunction
++
+   // Enable history, ring side
+   localparam int ENABLE_HISTORY = 256;
+   real enable_time [ENABLE_HISTORY];
+@@ -653,6 +699,7 @@
          valid_accept_edges.delete();
          jobs_count = '0;
          exceptions_count = '0;
@@ -102,7 +126,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
          record_counters($realtime);
          reset_events++;
        end
-@@ -706,6 +736,8 @@
+@@ -706,6 +753,8 @@
        if (entry.expected.exception) begin
          exceptions_count++;
          exceptions_delivered++;
@@ -111,7 +135,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
        end
        record_counters(edge_time + clock_period_ns);
        latencies.push_back(entry.valid_edge - entry.accept_edge);
-@@ -736,7 +768,13 @@
+@@ -736,7 +785,13 @@
      request_fire = req_valid && req_ready === 1'b1;
      if (request_fire) begin
        expected = compute(presented);
@@ -126,7 +150,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
        accepted_count++;
        if (record_edges) begin
          accept_edges.push_back(edge_count + 1);
-@@ -822,12 +860,14 @@
+@@ -822,12 +877,14 @@
    bit capture_spans_reset = 1'b0;
    logic [31:0] kept_jobs = '0;
    logic [31:0] kept_exceptions = '0;
@@ -141,7 +165,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    bit previous_capture_valid = 1'b0;
    int previous_capture_reset_events = 0;
    logic [31:0] previous_jobs = '0;
-@@ -842,30 +882,42 @@
+@@ -842,30 +899,42 @@
    task automatic check_capture();
      logic [31:0] jobs;
      logic [31:0] exceptions;
@@ -191,7 +215,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
      end
      if (previous_capture_valid && previous_capture_reset_events == capture_reset_events
          && (jobs < previous_jobs || exceptions < previous_exceptions)) begin
-@@ -889,7 +941,7 @@
+@@ -889,7 +958,7 @@
        return;
      end
      origin = ring_origin[0];
@@ -200,7 +224,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
        return;
      end
      if ($isunknown(ring_out)) begin
-@@ -930,9 +982,9 @@
+@@ -930,9 +999,9 @@
        end
      end
      capture_from = from_time;
@@ -212,7 +236,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
      end
      capture_active = 1'b1;
      capture_time = at_time;
-@@ -946,7 +998,7 @@
+@@ -946,7 +1015,7 @@
  
    task automatic ring_reset_model(real at_time);
      ring_value = '0;
@@ -221,7 +245,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
      ring_known = '1;
      for (int i = 0; i < RING_BITS; i++) begin
        ring_origin[i] = -1;
-@@ -974,8 +1026,8 @@
+@@ -974,8 +1043,8 @@
  
    task automatic ring_apply(ring_op_t op, real at_time);
      if (op.capture) begin
@@ -232,7 +256,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
        start_capture(at_time);
      end else if (op.update) begin
        if (ring_known[LANES - 1:0] != LANE_MASK[LANES - 1:0]) begin
-@@ -1120,6 +1172,41 @@
+@@ -1120,6 +1189,41 @@
      end
    endtask
  
@@ -274,7 +298,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    // Capture and read, write new enables (bits above LANES random) and update
    task automatic set_enables(logic [7:0] enables);
      ring_push(1'b0, 1'b1, 1'b0, source.word() & 1);
-@@ -1464,6 +1551,7 @@
+@@ -1464,6 +1568,7 @@
      expect_rate(320, LANES);
      stop_traffic();
      drain(3000);
@@ -282,7 +306,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    endtask
  
    // Round-robin placement: with n lanes and spacing s, n * s >= 32, every product meets an idle
-@@ -1478,23 +1566,21 @@
+@@ -1478,23 +1583,21 @@
      end
      drain(3000);
      check_uncontended = 1'b0;
@@ -314,7 +338,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
  
      auto_gap_limit = 0;
      auto_exception_percent = 0;
-@@ -1510,6 +1596,7 @@
+@@ -1510,6 +1613,7 @@
        expect_rate(320, $countones(sets[i] & LANE_MASK));
        stop_traffic();
        drain(1000);
@@ -322,7 +346,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
      end
  
      // Exceptions among back-to-back requests on the lowest and the highest lane
-@@ -1521,6 +1608,7 @@
+@@ -1521,6 +1625,7 @@
        cycles(300);
        stop_traffic();
        drain(1000);
@@ -330,7 +354,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
      end
  
      set_enables(8'hFF);
-@@ -1555,6 +1643,7 @@
+@@ -1555,6 +1660,7 @@
        end
      end
      cycles(40);
@@ -338,7 +362,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    endtask
  
    // Two lanes take requests in turn, so each lane's spacing is the sum of two port spacings
-@@ -1593,6 +1682,7 @@
+@@ -1593,6 +1699,7 @@
        end
      end
      cycles(40);
@@ -346,7 +370,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    endtask
  
    task automatic test_spacing_f4();
-@@ -1656,6 +1746,7 @@
+@@ -1656,6 +1763,7 @@
      end
      kept_jobs = jobs_count;
      kept_exceptions = exceptions_count;
@@ -354,7 +378,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
  
      @(negedge ring_clk);
      cycles((round * 4) % 9);
-@@ -1769,6 +1860,7 @@
+@@ -1769,6 +1877,7 @@
      ring_read(1'b0);
      stop_traffic();
      drain(3000);
@@ -362,7 +386,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    endtask
  
    // Everything at random
-@@ -1867,6 +1959,7 @@
+@@ -1867,6 +1976,7 @@
        drain(1000);
        cycles(40);
      end
@@ -370,7 +394,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    endtask
  
    task automatic test_stall_slot_r1();
-@@ -1941,6 +2034,7 @@
+@@ -1941,6 +2051,7 @@
        end
      end
      $display("stall_word_r2: lane %0d, %0d releases after the stall began", lane, stalled);
@@ -378,7 +402,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    endtask
  
    task automatic test_stall_word_r2();
-@@ -1983,6 +2077,7 @@
+@@ -1983,6 +2094,7 @@
        end
        cycles(40);
      end
@@ -386,7 +410,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    endtask
  
    task automatic test_back_to_back_r3();
-@@ -2038,6 +2133,7 @@
+@@ -2038,6 +2150,7 @@
        drain(1000);
        kept_jobs = jobs_count;
        kept_exceptions = exceptions_count;
@@ -394,7 +418,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
        while (release_edges < READY_AFTER_RESET_EDGES + HANDSHAKE_RESTART_CYCLES + R4_STEP_CYCLES * round) begin
          @(posedge clk);
        end
-@@ -2060,6 +2156,277 @@
+@@ -2060,6 +2173,414 @@
      test_hold_reset_r4();
    endtask
  
@@ -632,6 +656,141 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +    ring_wait();
 +  endtask
 +
++  // Overlapping resets
++  localparam int OVERLAP_LONG_RING_PERIODS = 100;
++  localparam int OVERLAP_STOP_PERIODS = 5;
++  localparam int OVERLAP_CORE_DELAY_CYCLES = 9;
++  localparam int OVERLAP_CAPTURE_EDGE = 6;
++  localparam int OVERLAP_CORE_LEAD_CYCLES = 27;
++  localparam int OVERLAP_SHORT_RING_PERIODS = 12;
++  localparam int OVERLAP_RING_AFTER_CORE_PERIODS = 3;
++
++  // A capture made under both resets returns zero counts with lane 7, or counts and a lane field
++  // that the unit held together in the window of either reset's row
++  task automatic check_overlap_capture(string first_reset, int checked_before);
++    logic [31:0] jobs;
++    logic [31:0] exceptions;
++    logic [2:0] lane;
++    real core_from;
++    real ring_from;
++    logic [7:0] core_lanes;
++    logic [7:0] ring_lanes;
++    string row;
++
++    if (capture_active || captures_checked != checked_before + 1) begin
++      fail("capture read-out did not complete");
++      return;
++    end
++    jobs = captured_bits[39:8];
++    exceptions = captured_bits[71:40];
++    lane = captured_bits[7:FIELD_LSB];
++    core_from = core_assert_time[(core_resets - 1) % RESET_HISTORY] - SNAPSHOT_WINDOW_NS;
++    ring_from = ring_assert_time - SNAPSHOT_WINDOW_NS;
++    core_lanes = lanes_held(jobs, exceptions, core_from, capture_time);
++    ring_lanes = lanes_held(jobs, exceptions, ring_from, capture_time);
++
++    if (jobs == 0 && exceptions == 0 && lane == NO_LANE) begin
++      row = "the snapshot's reset value";
++    end else if (core_lanes[lane]) begin
++      row = "the rst_n window";
++    end else if (ring_lanes[lane]) begin
++      row = "the ring_rst_n window alone";
++    end else if ((core_lanes | ring_lanes) == 0) begin
++      fail($sformatf("%s first: capture reads jobs %0d exceptions %0d, counts held in neither reset's window",
++                     first_reset, jobs, exceptions));
++      return;
++    end else begin
++      fail($sformatf("%s first: capture reads lane %0d beside jobs %0d exceptions %0d, which came with lane %s",
++                     first_reset, lane, jobs, exceptions, describe_lanes(core_lanes | ring_lanes)));
++      return;
++    end
++    $display("overlapping resets, %s first: capture %0.1f ns after the ring release reads %0d/%0d lane %0d, from %s",
++             first_reset, capture_time - ring_release_time, jobs, exceptions, lane, row);
++  endtask
++
++  // Traffic on one lane, with exceptions among the products
++  task automatic overlap_traffic(int lane);
++    set_enables(one_lane(lane));
++    auto_gap_limit = 2;
++    auto_exception_percent = 20;
++    ready_mode = READY_ALWAYS;
++    auto_traffic = 1'b1;
++    cycles(150 + source.below(50));
++  endtask
++
++  // No product since rst_n, then one on a lane of its own
++  task automatic overlap_reads(int next_lane);
++    read_field();
++    set_enables(one_lane(next_lane));
++    send(product_request(), 0);
++    drain(1000);
++    read_field();
++  endtask
++
++  // ring_rst_n held long in mid-traffic, so the holding register keeps the triple loaded near its
++  // assertion while the request waits. rst_n follows one ring period after the ring release, and
++  // the capture at the sixth ring edge after the release falls while rst_n is still low.
++  task automatic field_overlap_ring_first(int lane, int next_lane);
++    int checked_before;
++
++    overlap_traffic(lane);
++    checked_before = captures_checked;
++
++    // The queue runs in step with the reset count
++    ring_reset_remaining = OVERLAP_LONG_RING_PERIODS;
++    ring_idle(OVERLAP_LONG_RING_PERIODS + OVERLAP_CAPTURE_EDGE - 1);
++    ring_push(1'b0, 1'b1, 1'b0, source.word() & 1);
++    ring_write(source.ring_value(LANE_MASK | (~LANE_MASK & 8'(source.word()))));
++
++    // Requests stop shortly before the release and their results are still in flight at rst_n
++    while (ring_reset_remaining > OVERLAP_STOP_PERIODS) begin
++      @(posedge clk);
++    end
++    stop_traffic();
++    wait (ring_rst_n === 1'b1);
++    if ($realtime > ring_release_time) begin
++      fail("testbench stopped the requests after the ring release");
++    end
++    cycles(OVERLAP_CORE_DELAY_CYCLES);
++    if (pending.size() == 0) begin
++      fail("testbench has no result in flight at the reset");
++    end
++    clock_reset_remaining = 1_000_000;
++    ring_wait();
++    check_overlap_capture("ring_rst_n", checked_before);
++    clock_reset_remaining = 0;
++    wait_core_reset();
++    overlap_reads(next_lane);
++  endtask
++
++  // rst_n in mid-traffic, ring_rst_n asserted while it is low and released after it, and a capture
++  // at the first edge that acts after the ring release
++  task automatic field_overlap_core_first(int lane, int next_lane);
++    int checked_before;
++
++    overlap_traffic(lane);
++    stop_traffic();
++    if (pending.size() == 0) begin
++      fail("testbench has no result in flight at the reset");
++    end
++    checked_before = captures_checked;
++    clock_reset_remaining = 1_000_000;
++    cycles(OVERLAP_CORE_LEAD_CYCLES + source.below(9));
++
++    ring_reset_remaining = OVERLAP_SHORT_RING_PERIODS;
++    ring_idle(OVERLAP_SHORT_RING_PERIODS + RING_ACTING_EDGE - 1);
++    ring_push(1'b0, 1'b1, 1'b0, source.word() & 1);
++    ring_write(source.ring_value(LANE_MASK | (~LANE_MASK & 8'(source.word()))));
++    while (ring_reset_remaining > OVERLAP_RING_AFTER_CORE_PERIODS) begin
++      @(posedge clk);
++    end
++    clock_reset_remaining = 0;
++    ring_wait();
++    check_overlap_capture("rst_n", checked_before);
++    wait_core_reset();
++    overlap_reads(next_lane);
++  endtask
++
 +  // The test runs in a process of its own, for the same reason as the exact reads
 +  bit lane_field_started = 1'b0;
 +  bit lane_field_done = 1'b0;
@@ -659,6 +818,8 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +    field_core_reset(4);
 +    field_core_reset(1);
 +    field_ring_reset(3);
++    field_overlap_ring_first(2, 0);
++    field_overlap_core_first(4, 1);
 +
 +    // Snapshot kept over rst_n, one lane each time
 +    for (int round = 0; round < 3; round++) begin
@@ -672,7 +833,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    // Common end: idle port, exact counters
    task automatic finish_test();
      auto_traffic = 1'b0;
-@@ -2087,6 +2454,40 @@
+@@ -2087,6 +2608,40 @@
      finish_run();
    end
  
@@ -713,7 +874,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    // Main sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2104,24 +2505,7 @@
+@@ -2104,24 +2659,7 @@
      end
      cycles(8);
  

@@ -218,6 +218,6 @@ Not checked
 The ECO stage was judged by its outcome (the frozen, routing, equivalence and
 timing checks) and not by a second implementation. The lane register's
 independence from a counter wrap rests on its input cone in the compare
-report, since no test runs 2^32 results, and overlapping resets have no
-directed test (review rows E4 and E5). DRC ran on the sampled windows only,
+report, since no test runs 2^32 results (review row E4). The overlapping
+resets of row E5 are tested in each order at one timing only. DRC ran on the sampled windows only,
 36 of 168, as for the release.
