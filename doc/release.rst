@@ -39,7 +39,7 @@ as for release 1.0.
 Signed-off figures
 ------------------
 
-``make signoff`` on a clean clone of commit 4aa01ac rebuilt release 1.0 and
+``make signoff`` on a clean clone of commit 9dec24f rebuilt release 1.0 and
 then ECO 1, and gave SIGNOFF PASS on both ``signoff/dmu.toml`` and
 ``signoff/dmu_eco1.toml``, with all own checks passing on both layouts.
 ``signoff run signoff/dmu_eco1.toml --release`` passed as well
@@ -119,7 +119,9 @@ Not checked
 
 Release 1.0's list below applies to 1.1 too. The ECO stage was judged by its
 outcome, through the frozen, routing, equivalence and timing checks, and not
-by a second implementation.
+by a second implementation. DRC on the ECO's layout ran on the sampled
+windows of each run, and on eight more draws (``--seed`` 1 to 8) without a
+violation. Whether those windows held every new cell was not read out.
 
 Release 1.0
 ===========

@@ -181,9 +181,9 @@ on the ECO's (``make own-checks`` and ``make eco1-own-checks``).
 Clean clone
 -----------
 
-``make signoff`` on a clean clone of commit 4aa01ac, placed beside the
+``make signoff`` on a clean clone of commit 9dec24f, placed beside the
 project so that the lock check applies, rebuilt release 1.0 and then ECO 1 in
-32 min 46 s on 8 cores and gave::
+34 min 40 s on 8 cores and gave::
 
     SIGNOFF PASS dmu: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS dmu_eco1: 32 passed; not applicable: antenna, levels
@@ -193,24 +193,30 @@ project so that the lock check applies, rebuilt release 1.0 and then ECO 1 in
     dmu_eco1 verdict: PASS
 
 The two ``ci:`` lines are the own checks on the release's layout and on the
-ECO's. The release's final DEF is byte for byte the one of the project's
-build (SHA-256 05894bbd...), the build whose DEF equalled the clean clones'
-of release 1.0 (``runs/11_release.rst``), so ``make`` still rebuilds release
-1.0's database unchanged, and ``signoff/dmu.toml``
-still gives SIGNOFF PASS with the lock, goals (9 of 9 items), record (18 of
-18), rebuilt and faults (12 of 12) checks passing. The ECO's final DEF is
-also identical to the project build's.
-``signoff run signoff/dmu_eco1.toml --release`` on the same build gave
-SIGNOFF PASS, 32 passed, in 11 min 4 s. Nothing failed only under the release
-bars, where the extra bench does not count.
+ECO's. In the ECO's run lock, frozen (7 of 7), goals (14 of 14 items),
+record (18 of 18), rebuilt (3 of 3) and faults (6 of 6) passed. The
+release's final DEF is byte for byte the one of the project's build
+(SHA-256 05894bbd...), the build whose DEF equalled the clean clones' of
+release 1.0 (``runs/11_release.rst``), so ``make`` still rebuilds release
+1.0's database unchanged, and ``signoff/dmu.toml`` still gives SIGNOFF PASS
+with the lock, goals (9 of 9 items), record (18 of 18), rebuilt and faults
+(12 of 12) checks passing. The ECO's final DEF is also identical to the
+project build's. ``signoff run signoff/dmu_eco1.toml --release`` on the same
+build gave SIGNOFF PASS, 32 passed, in 14 min 1 s. Nothing failed only under
+the release bars, where the extra bench does not count. ``.ci/run`` passed 8
+of 8 steps on another clean clone of 9dec24f with an empty HOME, in 9 min 52
+s. A first CI run on a clone of 9dec24f, made while the ``--release`` run was
+going on beside it, failed one step: the sign-off command's mutant run on the
+release's copy could not start a bench script ("prlimit: failed to execute
+.../test=workload,seed=1.sh: Text file busy"). The same step passed in every
+other run, and the repeat passed all 8 steps, so it is taken as a race inside
+the command under load, not a fault of the bench.
 
-``.ci/run`` passed 8 of 8 steps on another clean clone of 4aa01ac with an
-empty HOME, in 8 min 46 s while the rebuild ran beside it.
-
-After 4aa01ac the ECO stage's script lost an unused list and its header was
-shortened. The stage then wrote the same final DEF, byte for byte, and the
-same views. The endpoint report and the picture were added after 4aa01ac and
-ran on that same layout.
+An earlier clean clone, of commit 4aa01ac, gave the same verdicts, figures
+and DEFs in 32 min 46 s, and ``--release`` passed on it too. Its bench had no
+overlapping-reset case yet, and its ``[frozen]`` table did not keep the clock
+tree. After 4aa01ac the ECO stage's script also lost an unused list, and the
+stage then wrote the same final DEF, byte for byte, and the same views.
 
 Not checked
 -----------
@@ -220,4 +226,7 @@ timing checks) and not by a second implementation. The lane register's
 independence from a counter wrap rests on its input cone in the compare
 report, since no test runs 2^32 results (review row E4). The overlapping
 resets of row E5 are tested in each order at one timing only. DRC ran on the sampled windows only,
-36 of 168, as for the release.
+36 of 168 a run, as for the release. Eight more runs of the drc check on the
+ECO's layout with ``--seed`` 1 to 8 found no violation. Which windows those
+draws covered was not read out, so it is not known whether every new cell lay
+in one.

@@ -157,7 +157,7 @@ typical-only timing view, so those paths are estimates.
      - 36,093, 5,717.2 um2
      - `11_release.rst`
    * - 10, ECO 1
-     - GDS by ECO 1 on run 9's final database; ``make signoff`` on a clean clone of 4aa01ac: SIGNOFF PASS on both layouts
+     - GDS by ECO 1 on run 9's final database; ``make signoff`` on a clean clone of 9dec24f: SIGNOFF PASS on both layouts
      - +164.5 / +181.8
      - 0
      - +10.1 / +9.7

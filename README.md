@@ -17,7 +17,7 @@ as of commit 6859f21, which fixed the outline at 239.76 x 59.94 um (222 rows of 
 the last product in ring bits 7:5, as patches in `eco/` and an ECO stage (`flow/eco1.tcl`) on
 release 1.0's routed database.
 
-`make signoff` on a clean clone of commit 4aa01ac, placed where the lock check applies, rebuilt
+`make signoff` on a clean clone of commit 9dec24f, placed where the lock check applies, rebuilt
 release 1.0 and then ECO 1 and gave **SIGNOFF PASS** on both: `signoff/dmu.toml` (31 checks
 passed: lock, goals 9 of 9 items, record, rebuilt and faults among them) and
 `signoff/dmu_eco1.toml` (32 passed: lock, goals 14 of 14 items, frozen, record, rebuilt and faults
@@ -33,10 +33,10 @@ Open: the four-state check in the reset order outside the power-up rule stays in
 ## Targets and results
 
 Release 1.0's figures come from the layout of run 9 as rebuilt from commit 15cd12d
-(`runs/11_release.rst`), and release 1.1's from the ECO 1 layout as rebuilt from commit 4aa01ac
+(`runs/11_release.rst`), and release 1.1's from the ECO 1 layout as rebuilt from commit 9dec24f
 (`runs/12_eco1.rst`), unless the row names another run.
 
-| Target | Specification | Release 1.0 (15cd12d) | Release 1.1 (4aa01ac) | Source |
+| Target | Specification | Release 1.0 (15cd12d) | Release 1.1 (9dec24f) | Source |
 |---|---|---|---|---|
 | Core clock `clk` | 1,111 ps at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +181.8 ps | +181.8 ps; +716.7 ps at the ECO's registers | sign-off, func, SS; `make eco1-endpoints` |
 | Hold | met at SS and FF, 8 ps uncertainty | +9.7 ps at FF, +30.6 ps at SS | the same; +13.2 ps at FF at the ECO's registers | sign-off, func and shift |
