@@ -25,7 +25,9 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 
 # Constraints
-read_sdc -read_dir $::env(SYNTH_SDC_HELPER_DIR) $::env(SYNTH_SDC)
+# A grade's constraints source the shared files of the folder above their own.
+set sdc_dirs [list -read_dir $::env(SYNTH_SDC_HELPER_DIR) -read_dir [file dirname [file dirname [file normalize $::env(SYNTH_SDC)]]]]
+read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 
 # Margin for layout
 # Synthesis builds to a late derate above the constraints' own, which leaves room for wires,
@@ -35,7 +37,7 @@ set_timing_derate -late -cell_delay $::env(SYNTH_LATE_DERATE)
 synthesize -stages $out_dir/stages
 
 # Reports, against the constraints alone
-read_sdc -read_dir $::env(SYNTH_SDC_HELPER_DIR) $::env(SYNTH_SDC)
+read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
@@ -72,6 +74,9 @@ puts $summary [format "slvt_share %.4f" [expr {double([dict get $counts slvt]) /
 puts $summary [format "area_um2 %.1f" $area]
 puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
 close $summary
+if {[worst_slack -max] > 1e20} {
+  error "no path is timed: the constraints were not read"
+}
 
 # Netlist and hints for the equivalence check
 write_hints $out_dir/hints

@@ -20,7 +20,7 @@ SYNTH_LIB_FILES = $(call ss_libs,LVT) $(call ss_libs,SLVT) $(ASAP7_LIB_DIR)/fake
 # Design sources, in the order of design.json
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-SDC_FILES = $(wildcard constraints/*.sdc)
+SDC_FILES = $(sort $(wildcard constraints/*.sdc $(dir $(SYNTH_SDC))*.sdc))
 
 # Synthesis settings
 # Every flop must have a scan twin (DFFHQN to SDFH), so DFFHQx4, falling-edge flops and latches
