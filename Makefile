@@ -34,12 +34,16 @@ LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC := constraints/flow.sdc
 LAYOUT_SETTINGS := flow/settings.tcl flow/load.tcl
+# Folder of the mode constraints, and a grade's own settings file (none for the release)
+MODE_SDC_DIR := constraints
+GRADE_SETTINGS ?=
 
 export PLATFORM_DIR
 export LAYOUT_DIR
 export TOP
 export NETLIST = $(LAYOUT_NETLIST)
 export SDC = $(LAYOUT_SDC)
+export GRADE_SETTINGS
 export LEF_FILES = $(LAYOUT_LEFS)
 export LIB_FILES = $(SLOW_LIBS)
 export SLOW_LIB_FILES = $(SLOW_LIBS)
@@ -67,7 +71,7 @@ define run_stage
 endef
 
 # Stages
-STAGE_INPUTS = $(call hashes,$(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) $(LAYOUT_LEFS) $(LAYOUT_LIBS))
+STAGE_INPUTS = $(call hashes,$(LAYOUT_SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_SDC) $(sort $(wildcard constraints/*.sdc $(MODE_SDC_DIR)/*.sdc)) $(LAYOUT_LEFS) $(LAYOUT_LIBS))
 
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(call hashes,flow/floorplan.tcl $(LAYOUT_NETLIST)) $(STAGE_INPUTS)
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
@@ -201,7 +205,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
 # fast model took the slow clock-to-output. The models are written from constraints without
 # the input drivers, whose delay would otherwise go into every arc.
 VIEWS_DIR := $(BUILD)/views
-VIEWS_SDC_DIR := $(VIEWS_DIR)/constraints
+VIEWS_SDC_DIR := $(VIEWS_DIR)/sdc
 VIEW_RUN = VIEW_DIR=$(VIEWS_DIR) $(LAYOUT_RUN)
 VIEW_MODES = func shift
 VIEWS = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
@@ -216,9 +220,8 @@ update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
 	cp $^ views/
 
-$(VIEWS_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
-	@mkdir -p $(VIEWS_SDC_DIR)
-	for file in constraints/*.sdc; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEWS_SDC_DIR)/$$(basename $$file); done
+$(VIEWS_SDC_DIR)/$(MODE_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc constraints/*/*.sdc)
+	for file in $^; do mkdir -p $(VIEWS_SDC_DIR)/$$(dirname $$file); sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEWS_SDC_DIR)/$$file; done
 
 $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -228,18 +231,18 @@ $(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEW_RUN) flow/abstract.tcl > $(LAYOUT_DIR)/logs/view_abstract.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_abstract.log; false)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/6_final.odb flow/timing_model.tcl $(VIEWS_SDC_DIR)/func.sdc
-	LAYOUT_CORNERS=$* SDC=$(VIEWS_SDC_DIR)/func.sdc $(VIEW_RUN) flow/timing_model.tcl \
+$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/6_final.odb flow/timing_model.tcl $(VIEWS_SDC_DIR)/$(MODE_SDC_DIR)/func.sdc
+	LAYOUT_CORNERS=$* SDC=$(VIEWS_SDC_DIR)/$(MODE_SDC_DIR)/func.sdc $(VIEW_RUN) flow/timing_model.tcl \
 	  > $(LAYOUT_DIR)/logs/view_timing_$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_timing_$*.log; false)
 
-$(VIEWS_DIR)/$(TOP).spef: $(LAYOUT_DIR)/6_final.odb flow/parasitics.tcl constraints/func.sdc
+$(VIEWS_DIR)/$(TOP).spef: $(LAYOUT_DIR)/6_final.odb flow/parasitics.tcl $(MODE_SDC_DIR)/func.sdc
 	@mkdir -p $(VIEWS_DIR)
-	LAYOUT_CORNERS=slow SDC=constraints/func.sdc $(VIEW_RUN) flow/parasitics.tcl \
+	LAYOUT_CORNERS=slow SDC=$(MODE_SDC_DIR)/func.sdc $(VIEW_RUN) flow/parasitics.tcl \
 	  > $(LAYOUT_DIR)/logs/view_parasitics.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_parasitics.log; false)
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/6_final.odb flow/write_constraints.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/6_final.odb flow/write_constraints.tcl $(wildcard constraints/*.sdc $(MODE_SDC_DIR)/*.sdc)
 	@mkdir -p $(VIEWS_DIR)
-	LAYOUT_CORNERS=slow SDC=constraints/$*.sdc VIEW_MODE=$* $(VIEW_RUN) flow/write_constraints.tcl \
+	LAYOUT_CORNERS=slow SDC=$(MODE_SDC_DIR)/$*.sdc VIEW_MODE=$* $(VIEW_RUN) flow/write_constraints.tcl \
 	  > $(LAYOUT_DIR)/logs/view_constraints_$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/logs/view_constraints_$*.log; false)
 
 $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.odb

@@ -5,7 +5,7 @@
 if {$::sdc_mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1111
+  set core_period $::clk_period
 }
 create_clock -name clk -period $core_period [get_ports clk]
 

@@ -3,6 +3,7 @@
 # scan_en here would leave every gated shift path without hold repair.
 set ::sdc_mode func
 
+source [file join [file dirname [info script]] period.sdc]
 source [file join [file dirname [info script]] clocks.sdc]
 source [file join [file dirname [info script]] environment.sdc]
 

@@ -1,6 +1,7 @@
 # Functional mode
 set ::sdc_mode func
 
+source [file join [file dirname [info script]] period.sdc]
 source [file join [file dirname [info script]] clocks.sdc]
 source [file join [file dirname [info script]] environment.sdc]
 

@@ -1,6 +1,7 @@
 # Scan shift mode
 set ::sdc_mode shift
 
+source [file join [file dirname [info script]] period.sdc]
 source [file join [file dirname [info script]] clocks.sdc]
 source [file join [file dirname [info script]] environment.sdc]
 
