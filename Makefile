@@ -326,3 +326,4 @@ own-checks: $(FINAL_DEF) $(FINAL_SPEF)
 # Continuous integration
 include ci.mk
 include eco.mk
+include grade.mk

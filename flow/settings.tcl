@@ -86,3 +86,9 @@ set route_entry_slack -22
 
 # Fillers of both thresholds, widest first
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Speed grade
+# A grade's own file overrides the settings above that it changes.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

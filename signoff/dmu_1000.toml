@@ -1,0 +1,110 @@
+include = "signoff/dmu_1000.limits.toml"
+design = "build/dmu_1000/design.json"
+
+# Release 1.1's sources, synthesis and layout of the grade, all under one folder
+[vars]
+grade = "build/dmu_1000"
+
+[files]
+synth = "$grade/synth/dmu.v"
+def = "$grade/layout/6_final.def"
+gds = "$grade/layout/6_final.gds"
+
+# Release 1.1's outline and pins
+# The grade is a second macro for the same slot, so the top must be able to place either one.
+[frozen]
+start = "build/eco1/layout/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade replaces release 1.1 in the same slot of the top, so its outline, ports and pin places and order must be release 1.1's; cells, wires and the clock tree are laid out anew"
+
+# Table reads, counted at the macros against the requests' nonzero multiplier digits
+# It binds into the design, which the design's own bench may not do.
+[[extra_bench]]
+top = "dmu_tb"
+files = ["$grade/src/tb/dmu_model_pkg.sv", "$grade/src/tb/dmu_tb.sv", "$grade/src/tb/dmu_read_check.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_f5 +seed=8 +period_ns=1.0", "+test=random +seed=11 +period_ns=1.0"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmu_1000/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmu_1000/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each released through its own two-flop synchronizer"
+
+# Between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.request", "u_ring.acknowledge", "u_ring.lane_enable"]
+reason = "the counter handshake's request and acknowledge, and each lane enable bit, cross through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.held_jobs", "u_counters.held_exceptions", "u_counters.held_lane"]
+to = ["u_ring.snapshot_jobs", "u_ring.snapshot_exceptions", "u_ring.snapshot_lane"]
+reason = "the holding registers, the lane field's among them, stay still while the synchronized request is high, and the snapshot's clock gate opens only on that request"
+
+# Output structure
+[[allow]]
+what = "constant_output"
+names = ["res_product[1]"]
+reason = "the product's sign nibble is C (1100) or D (1101), or zero after an exception, so its bit 1 is always 0"
+
+# Hand-off views of the grade, committed and rebuilt by make dmu_1000-views
+[[rebuilt]]
+committed = "views/dmu_1000/dmu.lef"
+built = "$grade/views/dmu.lef"
+
+[[rebuilt]]
+committed = "views/dmu_1000/dmu_*.lib"
+built = "$grade/views/dmu_*.lib"
+
+# ECO 1's field dropped, and the review cases of the release, caught by the bench at 1.000 ns
+[[fault]]
+patch = "tests/faults/eco1_lane_field_dropped.patch"
+build = "make dmu_1000-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stall_slot_r1.patch"
+build = "make dmu_1000-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stall_word_r2.patch"
+build = "make dmu_1000-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/back_to_back_r3.patch"
+build = "make dmu_1000-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_reset_r4.patch"
+build = "make dmu_1000-src"
+fails = "bench"
+
+# Own checks on the grade's layout, each on a damaged copy of its input
+[[fault]]
+name = "grade_broken_chain"
+build = "make dmu_1000-run-plant-fault FAULT=broken_chain"
+command = "make dmu_1000-run-scan-shift SCAN_STAGE=6_final"
+says = "SCAN FAIL"
