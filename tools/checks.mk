@@ -22,6 +22,8 @@ check_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcar
 CHECK_KIT_MODELS = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 CHECK_OWN_MODELS = models/ICGx1_ASAP7_75t_L.sv models/fakeregfile_64x64.sv
 CHECK_DESIGN ?= design.json
+# Plusargs of every four-state and late-reset run, such as a grade's +period_ns
+CHECK_PLUSARGS ?=
 CHECK_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))
 
 # Run-time cell models, never committed
@@ -77,7 +79,7 @@ XCHECK_DIR = $(CHECKS_DIR)/xcheck
 XCHECK_ORDERS ?= ring overlap
 
 # Runs the bench on sources $(1) with reset order $(2) and options $(4), logging to $(3)
-xcheck_run = timeout $(CHECK_TIMEOUT) $(POPPY) sim $(4) --threads $(CHECK_THREADS) --timescale 1ns/1ps --top xcheck_tb $(1) tests/xcheck/xcheck_tb.sv +first=$(2) > $(3) 2>&1 && grep -q '^XCHECK PASS' $(3) && ! grep -q 'XCHECK FAIL' $(3)
+xcheck_run = timeout $(CHECK_TIMEOUT) $(POPPY) sim $(4) --threads $(CHECK_THREADS) --timescale 1ns/1ps --top xcheck_tb $(1) tests/xcheck/xcheck_tb.sv +first=$(2) $(CHECK_PLUSARGS) > $(3) 2>&1 && grep -q '^XCHECK PASS' $(3) && ! grep -q 'XCHECK FAIL' $(3)
 
 .PHONY: xcheck xcheck-fails
 xcheck: $(CHECK_CELLS) $(XCHECK_NETLIST)
@@ -123,7 +125,7 @@ RESET_ORDER_ENABLES ?= 32
 
 # Runs the bench on RTL files $(1) at seed $(2) with plusargs $(3), logging to $(4)
 reset_order_sim = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top reset_order_tb \
-  --seed $(2) --two-state=random:$(2) --two-state-module dmu $(CHECK_OWN_MODELS) $(1) $(RESET_ORDER_FILES) $(3) > $(4) 2>&1
+  --seed $(2) --two-state=random:$(2) --two-state-module dmu $(CHECK_OWN_MODELS) $(1) $(RESET_ORDER_FILES) $(3) $(CHECK_PLUSARGS) > $(4) 2>&1
 
 # Prints the result line of run $(1) from log $(2) after exit status $(3); fails unless it passed
 reset_order_result = \
