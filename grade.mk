@@ -26,7 +26,8 @@ $(GRADE_DESIGN): $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
 # The release's rules on the grade's folder
 GRADE_VARS = BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) CHECK_DESIGN=$(GRADE_DESIGN) \
   SYNTH_SDC=$(GRADE_SDC_DIR)/flow.sdc LAYOUT_SDC=$(GRADE_SDC_DIR)/flow.sdc MODE_SDC_DIR=$(GRADE_SDC_DIR) \
-  TIMING_SDC=$(GRADE_SDC_DIR)/func.sdc GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) VIEW_TRIAL_VIEWS=$(GRADE_VIEWS)
+  TIMING_SDC=$(GRADE_SDC_DIR)/func.sdc GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) VIEW_TRIAL_VIEWS=$(GRADE_VIEWS) \
+  CHECK_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS)
 
 .PHONY: $(GRADE)-src $(GRADE)-synth $(GRADE) $(GRADE)-views update-$(GRADE)-views $(GRADE)-own-checks
 $(GRADE)-src: $(GRADE_DESIGN)
@@ -56,3 +57,8 @@ update-$(GRADE)-views: $(GRADE)-views
 # Own checks on the grade's layout
 $(GRADE)-own-checks: $(GRADE)-views
 	@$(MAKE) --no-print-directory own-checks $(GRADE_VARS)
+
+# Routed picture of the grade, committed under doc/images
+.PHONY: $(GRADE)-image
+$(GRADE)-image: $(GRADE)
+	@$(MAKE) --no-print-directory routed-image $(GRADE_VARS) ROUTED_IMAGE=doc/images/$(GRADE)_layout.png

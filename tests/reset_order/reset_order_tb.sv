@@ -8,7 +8,7 @@ module reset_order_tb;
   localparam int LANES = dmu_pkg::LANES;
   localparam int LANE_BITS = dmu_pkg::LANE_BITS;
   localparam logic [LANES-1:0] ALL_LANES = '1;
-  localparam real CLK_PERIOD = 1.111;
+  real clk_period = 1.111;
   localparam real RING_PERIOD = 10.0;
 
   // Sequence
@@ -77,7 +77,11 @@ module reset_order_tb;
     .scan_out(scan_out)
   );
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // Core clock, at a grade's period when +period_ns is given
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2) clk = ~clk;
+  end
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
   // Observed inside the design
@@ -365,7 +369,7 @@ module reset_order_tb;
     if ($value$plusargs("pick=%d", pick_start)) begin
       force dut.u_front.u_credit.pick_lane = LANE_BITS'(pick_start);
     end
-    #(CLK_PERIOD / 4);
+    #(clk_period / 4);
     release dut.u_ring_reset_sync.stage;
     release dut.u_ring_reset_sync.rst_sync_n;
     release dut.u_ring.lane_enable;
@@ -377,7 +381,7 @@ module reset_order_tb;
     int drain_cycles;
     bit late_requests;
     $timeformat(-9, 3, " ns", 0);
-    #(CLK_PERIOD / 2);
+    #(clk_period / 2);
     $display("power-up: ring enables %b, pick %0d, core reset synchronizer %b", ring_enables, pick, dut.rst_sync_n);
 
     // Core reset alone, the ring left in its power-up state

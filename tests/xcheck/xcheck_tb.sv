@@ -3,7 +3,7 @@
 
 module xcheck_tb;
 
-  localparam real CLK_PERIOD = 1.111;
+  real clk_period = 1.111;
   localparam real RING_PERIOD = 10.0;
   localparam int RESET_CYCLES = 10;
   localparam int SETTLE_CYCLES = 200;
@@ -62,7 +62,11 @@ module xcheck_tb;
     .scan_out(scan_out)
   );
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // Core clock, at a grade's period when +period_ns is given
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2) clk = ~clk;
+  end
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
   // Which domains have seen their reset
@@ -152,7 +156,7 @@ module xcheck_tb;
         end
         @(posedge clk);
       end
-      #(CLK_PERIOD / 4);
+      #(clk_period / 4);
       req_valid = 1'b0;
     end
   endtask
