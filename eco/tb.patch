@@ -418,7 +418,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
        while (release_edges < READY_AFTER_RESET_EDGES + HANDSHAKE_RESTART_CYCLES + R4_STEP_CYCLES * round) begin
          @(posedge clk);
        end
-@@ -2060,6 +2173,414 @@
+@@ -2060,6 +2173,434 @@
      test_hold_reset_r4();
    endtask
  
@@ -583,11 +583,23 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +    end
 +    for (int round = 0; round < captures; round++) begin
 +      ring_idle(round % FIELD_GAP_PERIODS);
-+      ring_read(1'b0);
++      fork
++        ring_read(1'b0);
++        stream_at_capture(round);
++      join
 +    end
 +    drain(4000);
 +    alternating = 1'b0;
 +    read_field();
++  endtask
++
++  // The captures are paced by the ring clock and the stream by clk, so check that products are
++  // still coming when each capture is made
++  task automatic stream_at_capture(int round);
++    wait (capture_active);
++    if (stimulus.size() == 0 && !presenting) begin
++      fail($sformatf("testbench stream of products ended before capture %0d", round));
++    end
 +  endtask
 +
 +  // rst_n alone with results in flight, released just before a ring_clk edge that captures
@@ -602,7 +614,6 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +    if (pending.size() == 0) begin
 +      fail("testbench has no result in flight at the reset");
 +    end
-+    ring_wait();
 +
 +    clock_reset_remaining = 1_000_000;
 +    cycles(10 + source.below(10));
@@ -634,16 +645,16 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +    auto_traffic = 1'b1;
 +    cycles(200 + source.below(100));
 +    stop_traffic();
-+    if (pending.size() == 0) begin
-+      fail("testbench has no result in flight at the ring reset");
-+    end
-+    ring_wait();
 +
 +    // The queue runs in step with the reset count
 +    ring_reset_remaining = 10;
 +    ring_idle(10 + RING_ACTING_EDGE - 1);
 +    ring_push(1'b0, 1'b1, 1'b0, source.word() & 1);
 +    ring_write(source.ring_value(LANE_MASK | (~LANE_MASK & 8'(source.word()))));
++    wait (ring_rst_n === 1'b0);
++    if (pending.size() == 0) begin
++      fail("testbench has no result in flight at the ring reset");
++    end
 +    ring_wait();
 +    if (capture_active) begin
 +      fail("capture read-out did not complete");
@@ -658,7 +669,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +
 +  // Overlapping resets
 +  localparam int OVERLAP_LONG_RING_PERIODS = 100;
-+  localparam int OVERLAP_STOP_PERIODS = 5;
++  localparam int OVERLAP_STOP_CYCLES = 45;
 +  localparam int OVERLAP_CORE_DELAY_CYCLES = 9;
 +  localparam int OVERLAP_CAPTURE_EDGE = 6;
 +  localparam int OVERLAP_CORE_LEAD_CYCLES = 27;
@@ -732,6 +743,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +  // the capture at the sixth ring edge after the release falls while rst_n is still low.
 +  task automatic field_overlap_ring_first(int lane, int next_lane);
 +    int checked_before;
++    real release_due;
 +
 +    overlap_traffic(lane);
 +    checked_before = captures_checked;
@@ -742,14 +754,22 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 +    ring_push(1'b0, 1'b1, 1'b0, source.word() & 1);
 +    ring_write(source.ring_value(LANE_MASK | (~LANE_MASK & 8'(source.word()))));
 +
-+    // Requests stop shortly before the release and their results are still in flight at rst_n
-+    while (ring_reset_remaining > OVERLAP_STOP_PERIODS) begin
++    // Requests stop shortly before the release and their results are still in flight at rst_n.
++    // The stop is counted in clk cycles back from the release, which comes one ring period after
++    // the count runs out, so the same work is left at rst_n at any clk period.
++    wait (ring_reset_remaining < OVERLAP_LONG_RING_PERIODS);
++    release_due = $realtime + (ring_reset_remaining + 1) * RING_PERIOD_NS;
++    while ($realtime < release_due - OVERLAP_STOP_CYCLES * clock_period_ns) begin
 +      @(posedge clk);
 +    end
 +    stop_traffic();
 +    wait (ring_rst_n === 1'b1);
 +    if ($realtime > ring_release_time) begin
 +      fail("testbench stopped the requests after the ring release");
++    end
++    if (ring_release_time < release_due - 0.001 || ring_release_time > release_due + 0.001) begin
++      fail($sformatf("ring released at %0.3f ns, the testbench counted on %0.3f ns",
++                     ring_release_time, release_due));
 +    end
 +    cycles(OVERLAP_CORE_DELAY_CYCLES);
 +    if (pending.size() == 0) begin
@@ -833,7 +853,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    // Common end: idle port, exact counters
    task automatic finish_test();
      auto_traffic = 1'b0;
-@@ -2087,6 +2608,40 @@
+@@ -2087,6 +2628,40 @@
      finish_run();
    end
  
@@ -874,7 +894,7 @@ diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
    // Main sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2104,24 +2659,7 @@
+@@ -2104,24 +2679,7 @@
      end
      cycles(8);
  

@@ -82,6 +82,12 @@ patch = "tests/faults/eco1_lane_field_dropped.patch"
 build = "make dmu_1000-src"
 fails = "bench"
 
+# Row E5: a snapshot lane bit that the ring reset reaches only during a copy
+[[fault]]
+patch = "tests/faults/eco1_snapshot_lane_reset.patch"
+build = "make dmu_1000-src"
+fails = "bench"
+
 [[fault]]
 patch = "tests/faults/stall_slot_r1.patch"
 build = "make dmu_1000-src"

@@ -114,6 +114,12 @@ patch = "tests/faults/eco1_lane_field_dropped.patch"
 build = "make eco1-src"
 fails = "bench"
 
+# Row E5: a snapshot lane bit that the ring reset reaches only during a copy
+[[fault]]
+patch = "tests/faults/eco1_snapshot_lane_reset.patch"
+build = "make eco1-src"
+fails = "bench"
+
 # Review cases of the release, planted under the ECO's patch and caught by the patched bench
 [[fault]]
 patch = "tests/faults/stall_slot_r1.patch"
