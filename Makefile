@@ -76,7 +76,10 @@ STAGE_INPUTS = $(call hashes,$(LAYOUT_SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_SDC) 
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(call hashes,flow/floorplan.tcl $(LAYOUT_NETLIST)) $(STAGE_INPUTS)
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
 
-$(LAYOUT_DIR)/2_2_grid.odb: $(call hashes,flow/grid.tcl $(LAYOUT_DIR)/2_1_floorplan.odb) $(STAGE_INPUTS)
+# A grade's grid stage also reads the LEF that it copies its pins from
+GRID_INPUTS ?=
+
+$(LAYOUT_DIR)/2_2_grid.odb: $(call hashes,flow/grid.tcl $(LAYOUT_DIR)/2_1_floorplan.odb $(GRID_INPUTS)) $(STAGE_INPUTS)
 	$(call run_stage,flow/grid.tcl,2_2_grid)
 
 $(LAYOUT_DIR)/2_3_scan_swap.odb: $(call hashes,flow/scan_swap.tcl $(LAYOUT_DIR)/2_2_grid.odb) $(STAGE_INPUTS)

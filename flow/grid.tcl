@@ -26,7 +26,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name macros -macro -cells [list $macro_master] -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M9 -width $macro_strap_width -pitch $macro_strap_pitch \
   -offset $macro_strap_offset
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch $stack_cut_pitch
+set macro_connect_options {}
+if {[llength $macro_stack_excluded_vias] > 0} {
+  lappend macro_connect_options -dont_use_vias "^([join $macro_stack_excluded_vias |])\$"
+}
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch $stack_cut_pitch \
+  {*}$macro_connect_options
 pdngen -skip_trim -dont_add_pins
 pdngen -reset
 
@@ -148,8 +153,33 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Signal pins
-# They go into the floorplan's regions only now, so that the pin placer keeps them clear of
-# the via stacks on the outermost rails.
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A grade takes every signal pin's layer, place and size from release 1.1's committed LEF, so
+# that either macro fits the same slot of the top. The release places its pins into the
+# floorplan's regions, only now, so that the pin placer keeps them clear of the via stacks on
+# the outermost rails.
+if {$pin_reference_lef ne ""} {
+  set lef [open $pin_reference_lef]
+  set pin_name ""
+  set placed 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin_name [expr {$name in {VDD VSS} ? "" : $name}]
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set pin_layer $name
+    } elseif {$pin_name ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      place_pin -pin_name $pin_name -layer $pin_layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+      incr placed
+      set pin_name ""
+    }
+  }
+  close $lef
+  set signal_pins [expr {[llength [$block getBTerms]] - 2}]
+  if {$placed != $signal_pins} {
+    error "$pin_reference_lef places $placed pins of the $signal_pins signal pins"
+  }
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 save_stage 2_2_grid

@@ -20,6 +20,8 @@ set result_pin_span 60.0
 # Pin layers
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# A LEF whose signal pins are copied in place of the pin placer's, for a grade in another's slot
+set pin_reference_lef ""
 
 # Taps
 set tap_distance 25
@@ -40,6 +42,10 @@ set m8_min_via_clearance 0.5
 set macro_strap_width 0.96
 set macro_strap_pitch 4.0
 set macro_strap_offset 1.0
+# Via rules left out of the macros' stacks from M4 to M9. The M6_M5 rule only fits a
+# minimum-width M5, so its via has one cut. Without it the stack takes the kit's VIA56 in a
+# row of two cuts, as on every other level.
+set macro_stack_excluded_vias {}
 
 # Scan
 set scan_core_chains 8
