@@ -6,10 +6,12 @@ SIGNOFF_CONFIG := signoff/dmu.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED = $(LAYOUT_DIR)/3_3_place_detail
 
-.PHONY: ci ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
+  ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan
 
 ci:
-	@bash scripts/ci_steps.sh ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan
+	@bash scripts/ci_steps.sh ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
+	  ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan
 
 # Bench and mutants on the RTL
 ci-function:
@@ -54,3 +56,11 @@ ci-floorplan: check-floorplan check-floorplan-fails
 .PHONY: fault-patches
 fault-patches:
 	$(PYTHON) scripts/fault_patches.py --check
+
+# The 1,000 MHz grade: bench at 1.0 ns and mutants on its copy, synthesis and layout through
+# placement with the same checks, on its own folder
+ci-dmu_1000-function: dmu_1000-src
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/dmu_1000_function -j 8
+
+ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan: ci-dmu_1000-%: dmu_1000-synth
+	@$(MAKE) --no-print-directory ci-$* $(GRADE_VARS) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG)
