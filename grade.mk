@@ -47,7 +47,7 @@ $(GRADE)-run-%: $(GRADE_DESIGN)
 # The LEF and both Liberty models are committed under views/dmu_1000.
 $(GRADE)-views: $(GRADE)
 	@$(MAKE) --no-print-directory views $(GRADE_VARS)
-	sed -i "1s/'make views'/'make $(GRADE)-views'/; 1s/the routed layout/the routed layout of the 1,000 MHz grade/" \
+	sed -i "1{/'make views'/{s/'make views'/'make $(GRADE)-views'/; s/the routed layout/the routed layout of the 1,000 MHz grade/}}" \
 	  $(addprefix $(GRADE_DIR)/views/,$(COMMITTED_VIEWS))
 
 update-$(GRADE)-views: $(GRADE)-views
