@@ -15,6 +15,22 @@ dmu,setup_slack_ns,0.181793
 dmu,synth_cells,31552
 dmu,timed_endpoints,33756
 dmu,wire_length_um,278482
+dmu_1000,bench_block_interval_cycles,3.196
+dmu_1000,bench_lane_interval_cycles,15.98
+dmu_1000,bench_latency_cycles,31
+dmu_1000,cell_area_um2,5767.31
+dmu_1000,core_area_um2,14371.2
+dmu_1000,die_area_um2,14371.2
+dmu_1000,excepted_endpoints,304
+dmu_1000,exceptions,9
+dmu_1000,hold_slack_ns,0.010039
+dmu_1000,max_delays_ns,1
+dmu_1000,period_ns,1
+dmu_1000,power_mw,94.8244
+dmu_1000,setup_slack_ns,0.090453
+dmu_1000,synth_cells,31787
+dmu_1000,timed_endpoints,33816
+dmu_1000,wire_length_um,287079
 dmu_eco1,bench_block_interval_cycles,3.196
 dmu_eco1,bench_lane_interval_cycles,15.98
 dmu_eco1,bench_latency_cycles,31
