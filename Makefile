@@ -308,16 +308,18 @@ OWN_CHECKS = check-floorplan scan-shift xcheck reset-order check-vt check-clock 
 OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
                  LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
 
-# Release 1.0 first, then ECO 1 on its database. Both whole runs and both sets of own checks
-# run before the verdicts are read.
+# Release 1.0 first, then ECO 1 on its database, then the 1,000 MHz grade. Every whole run and
+# every set of own checks runs before the verdicts are read.
 .PHONY: signoff own-checks
-signoff: gds views eco1-views
+signoff: gds views eco1-views dmu_1000-views
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu
 	-$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu_eco1
+	-$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(GRADE)
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco1-own-checks || status=1; \
-	for name in dmu dmu_eco1; do \
+	$(MAKE) $(GRADE)-own-checks || status=1; \
+	for name in dmu dmu_eco1 $(GRADE); do \
 	  $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print(sys.argv[2], "verdict:", r["verdict"]); sys.exit(r["verdict"] != "PASS")' \
 	    $(BUILD)/signoff/$$name/report.json $$name || status=1; \
 	done; \
