@@ -114,3 +114,39 @@ name = "grade_broken_chain"
 build = "make dmu_1000-run-plant-fault FAULT=broken_chain"
 command = "make dmu_1000-run-scan-shift SCAN_STAGE=6_final"
 says = "SCAN FAIL"
+
+[[fault]]
+name = "grade_flipped_macro"
+build = "make dmu_1000-run-plant-fault FAULT=flipped_macro"
+command = "make dmu_1000-run-check-floorplan"
+says = "orientation MY"
+
+[[fault]]
+name = "grade_untapped_row"
+build = "make dmu_1000-run-plant-fault FAULT=untapped_row"
+command = "make dmu_1000-run-check-floorplan"
+says = "every row within 30 um of a tap"
+
+[[fault]]
+name = "grade_shifted_pair"
+build = "make dmu_1000-run-plant-fault FAULT=shifted_pair"
+command = "make dmu_1000-run-check-floorplan"
+says = "lane 2 pair on the centre line"
+
+[[fault]]
+name = "grade_all_slvt"
+build = "make dmu_1000-run-plant-fault FAULT=all_slvt"
+command = "make dmu_1000-run-check-vt VT_DEF=build/dmu_1000/layout/6_final.def"
+says = "FAIL SLVT share"
+
+[[fault]]
+name = "grade_no_clock_tree"
+build = "make dmu_1000-run-plant-fault FAULT=no_clock_tree"
+command = "make dmu_1000-run-check-clock CLOCK_DEF=build/dmu_1000/layout/6_final.def CLOCK_SPEF=build/dmu_1000/views/dmu.spef"
+says = "FAIL no clock tree"
+
+[[fault]]
+name = "grade_lane4_accumulator"
+build = "make dmu_1000-run-plant-fault FAULT=lane4_accumulator"
+command = "make dmu_1000-run-loop-report LOOP_DEF=build/dmu_1000/layout/6_final.def LOOP_SPEF=build/dmu_1000/views/dmu.spef"
+says = "FAIL lane 4"
