@@ -6,7 +6,8 @@ Rows F1 to F11 are faults of the first plan, each shown by a concrete case
 before any design work. Rows A1 to A6 are later changes that touched the
 architecture, reviewed the same way. Rows R1 to R4 come from a second reading
 of the plan, rows L1 to L7 from a review of the change to five lanes, and rows
-E1 to E5 from a review of ECO 1 in release 1.1. Each
+E1 to E5 from a review of ECO 1 in release 1.1, and rows G1 to G3 from a
+review of the 1,000 MHz grade. Each
 row gives the severity, the fix that the specification now carries and the test
 or run that covers it. Tests named ``test=...`` are runs of the top-level
 testbench. Where a row's fix was later replaced, the row says so.
@@ -489,7 +490,10 @@ the design check allows twelve runs and the release already had twelve.
        edge that acts. Each capture must come from the window of either row,
        with a lane held beside its counts. A snapshot lane bit that resets
        only with the copy's gate open passes every other run and fails this
-       one. Each order is run at one timing only. Pass.
+       one, in the ``rst_n``-first order, at 1.111 ns and at 1.0 ns. It is a
+       sign-off fault of release 1.1 and of the 1,000 MHz grade
+       (``tests/faults/eco1_snapshot_lane_reset.patch``). Each order is run
+       at one timing only. Pass.
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +529,92 @@ the design check allows twelve runs and the release already had twelve.
    * - An update with a nonzero value in bits 7:5
      - ``test=lane_field``: the enables follow bits 4:0, the ring keeps the
        value written, and the next capture reads the true field. Pass.
+
+1,000 MHz grade review
+----------------------
+
+Rows G1 to G3 come from a review of the grade's plan (release 1.1's function
+at a 1.000 ns core clock in the same outline and pins) against the budgets and
+at mode changes. The review also worked through the cases in the second table
+and found them sound. Figures are from the grade's sign-off run on run 12
+(``runs/13_grade_1000.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.1 drops 11.5 mV. Scaled by 1000/900, as the register files'
+       power is, that is about 12.8 mV, over the 12.6 mV of 2% of the
+       slow-corner 0.63 V.
+     - breaks a limit
+     - The limit is 1.8% of the 0.7 V at which sign-off computes the drop,
+       which is the specification's 12.6 mV. The grade aims at release 1.1's
+       11.5 mV, so that the top's share in the integration notes stays.
+     - Sign-off ``ir`` on the grade: 1.83% (12.8 mV) on run 11 with release
+       1.1's grid, which failed, and 1.56% (10.9 mV) on run 12. Pass.
+   * - G2
+     - The drop follows each register file's current through its M4 to M9
+       via stacks (four and five lanes both measured 11.5 mV), and a finer M9
+       pitch would move every supply pin of the LEF.
+     - blocks a requirement
+     - Two cuts at every level of the macros' stacks, with no change to the
+       M8 and M9 geometry. The M5 to M6 level had one cut, because the kit's
+       ``M6_M5`` rule fits only minimum-width metal. The grade leaves that
+       rule out of the macros' stacks, so the level takes the kit's two-cut
+       ``VIA56``.
+     - Sign-off ``ir`` as above, and ``frozen`` on the grade (ports, pins,
+       pin order and outline of release 1.1, 4 of 4). The grade's LEF equals
+       release 1.1's below its title line, supply pins included. 740 stacks
+       have two cuts at each of V4 to V8. Pass.
+   * - G3
+     - With release 1.1's testbench at ``+period_ns=1.0``, the run
+       ``+test=latency,lane_field +seed=2`` fails with "testbench has no
+       result in flight at the reset". The ring-first overlap step stops the
+       requests 5 ring periods before the release, 68 cycles of drain at
+       1.0 ns against 62 at 1.111 ns, and the last lane's backlog is gone.
+       That run is the only latency run and the only one that catches row
+       E5's fault.
+     - blocks a requirement
+     - In ``eco/tb.patch`` the step stops the requests 45 ``clk`` cycles
+       before the ring release that it predicts, and fails if the release
+       comes at another time. The in-flight checks of the single-reset steps
+       now sit at the resets themselves, and the alternating captures check
+       that the product stream still runs. No check was removed or loosened.
+     - Every bench run at 1.0 ns in the grade's sign-off (bench 16 of 16,
+       gate-level runs, coverage and mutants), every run at 1.111 ns in
+       release 1.1's, and row E5's fault caught at both periods (``faults``
+       in both configurations). Pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case worked through and found sound
+     - Covered by
+   * - Timing at 1.000 ns, every path from about +71 ps
+     - Sign-off ``slack`` on the grade: +90.5 ps setup at SS, +287.1 ps at
+       FF. Pass.
+   * - Accumulate loop, about +413 ps
+     - ``make dmu_1000-run-loop-report``: +379.4 ps setup at SS in lane 4,
+       +20.2 ps hold at FF in lane 2. Pass.
+   * - Request inputs with 522 ps and result outputs with 467 ps of path
+     - Sign-off ``slack`` and ``clocks`` on the grade, with release 1.1's
+       absolute budgets; port skew at SS 18.1 ps on ``clk``. Pass.
+   * - The 64-cycle handshake wait, 6.4 ring periods at 10:1
+     - The grade's section of the specification gives every rule that counts
+       ``clk`` cycles against ring periods at 10:1, and the bench's ring and
+       reset tests run at 1.0 ns. Pass.
+   * - Scan shift
+     - ``make dmu_1000-run-scan-shift SCAN_STAGE=6_final``: four chains of
+       970, four of 971, ring chain 147; ``shift`` mode +853.4 ps setup. Pass.
+   * - Hold
+     - Sign-off: +10.0 ps at FF, +31.3 ps at SS. Pass.
+   * - The register file's read time at 1 GHz
+     - The table read to accumulator paths in the loop report, +379.4 ps at
+       SS. The register file has a typical-only view, so this is an estimate.

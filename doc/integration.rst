@@ -12,17 +12,48 @@ data flow of the strip.
 Views
 -----
 
-``make views`` builds every view from the routed layout under ``build/views``.
-The LEF and the two Liberty models are also committed under ``views/``, and the
-sign-off run compares them with the ones just built. Each committed view names
-the make target and script that wrote it on its first line.
+Each level of the macro has hand-off views of its own, built from its own
+routed layout. The LEF and the two Liberty models of each level are committed,
+and its sign-off run compares them with the ones just built. Each committed
+view names the make target and script that wrote it on its first line.
 
-Release 1.1 (ECO 1) has views of its own. ``make eco1-views`` builds them from
-the ECO's layout under ``build/eco1/views``, and its LEF and Liberty models are
-committed under ``views/eco1``. They hold the same kinds of data as release
-1.0's, listed below. The LEF equals release 1.0's but for its first line,
-because the ECO kept every pin, so a top laid out with 1.0's LEF takes 1.1
-without a change. The timing models and the GDS are 1.1's own.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Level
+     - Built by
+     - Under
+     - Committed under
+   * - Release 1.0
+     - ``make views``
+     - ``build/views``
+     - ``views/``
+   * - Release 1.1 (ECO 1)
+     - ``make eco1-views``
+     - ``build/eco1/views``
+     - ``views/eco1/``
+   * - 1,000 MHz grade (``dmu_1000``)
+     - ``make dmu_1000-views``
+     - ``build/dmu_1000/views``
+     - ``views/dmu_1000/``
+
+Release 1.1's LEF equals release 1.0's but for its first line, because the
+ECO kept every pin, so a top laid out with 1.0's LEF takes 1.1 without a
+change. The 1,000 MHz grade is release 1.1's function laid out again for a
+1.000 ns core clock, as the specification describes. Its LEF has release 1.1's
+pins, with the same names, places, layers and order, and the same outline and
+supply pins. The grade's sign-off checks its ports, pin places, pin order and
+outline against release 1.1's layout. The two macros are therefore
+pin-compatible, and either one fits the same slot of the top. Both LEFs name
+the macro ``dmu``, so a top reads the views of one level only.
+
+The timing models, the netlist, the SPEF and the GDS are each level's own. The
+grade's Liberty models are written with ``clk`` at 1.000 ns, so their arcs,
+their minimum period and the setup arcs of the resets differ from release
+1.1's. A top must be timed with the models of the macro that it places.
+
+Every level's views hold the same kinds of data:
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +102,12 @@ carry these arcs:
 Early delays stand in the arcs with an ``sdf_cond``, late ones in the others.
 ``res_product[1]`` is always 0 and has no arc. ``scan_en`` has none either,
 because it is a constant in each mode. ``rst_n`` and ``ring_rst_n`` have only a
-setup arc, from the block's 1.111 ns bound on asynchronous inputs. Each is
+setup arc, from the block's bound on asynchronous inputs of one core period
+(1.111 ns, and 1.000 ns in the 1,000 MHz grade). Each is
 released through a synchronizer inside the macro, so the top times them as
 asynchronous inputs. The models were written from the block's constraints
 without their input drivers, so that the top's own drivers are counted once.
-The area is the macro's footprint, 14,371.2 µm².
+The area is the macro's footprint, 14,371.2 µm², at every level.
 
 Scan shift is not in the models. In ``shift`` mode the block was signed off
 with every port at 4 ns each way against the 10 ns shift clock and 0 ns for
@@ -137,12 +169,15 @@ west at the same pitch. The top connects its grid to the M9 straps. On the
 full-rate workload at the typical corner the macro draws 85.7 mW: 10.8 mW in
 the standard cells and 74.8 mW in the ten SRAMs. Sign-off adds the specification's 2.5
 mW for each SRAM to the power of their timing view, so the SRAM share is
-pessimistic.
+pessimistic. The 1,000 MHz grade takes 2.78 mW for each SRAM, and its macro
+draws 94.8 mW on the same workload at 1.0 ns, 83.0 mW of it in the SRAMs.
 
 The static IR-drop limit is split between the levels. The macro keeps its own
 drop within 2% of the supply, measured from its M9 pins to its cells and SRAMs.
 The drop of the top's grid up to those pins adds to it, so the top must hold
-the drop of its grid to the chip's budget less the macro's 2%.
+the drop of its grid to the chip's budget less the macro's 2%. The 1,000 MHz
+grade keeps its own drop within the same 12.6 mV, so the top's share does not
+change with the grade it places.
 
 Clocks
 ------
@@ -155,9 +190,10 @@ Clocks
      - Frequency
      - Source
    * - ``clk``
-     - 900 MHz
-     - the core clock, locked to one eighth of the DDR5-7200 transfer rate. The
-       load-store unit and the store queue run on the same clock.
+     - 900 MHz (1,000 MHz in the grade)
+     - the core clock, locked to one eighth of the DDR5-7200 transfer rate, or
+       of DDR5-8000 for the grade. The load-store unit and the store queue run
+       on the same clock.
    * - ``ring_clk``
      - 100 MHz
      - the chip's configuration ring clock, asynchronous to ``clk``
@@ -167,7 +203,9 @@ Clocks
 
 Both clocks enter as ports and the macro makes no divided or generated clock.
 The Liberty views carry the insertion delay of the internal trees. The port
-budgets count from the mean clock arrival at the macro's port registers.
+budgets count from the mean clock arrival at the macro's port registers. They
+are the same in ps for every level, so in the 1,000 MHz grade the outside
+keeps the same time and the macro's side gets 111 ps less.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +301,10 @@ chain's polarity, order and length must be taken from the final netlist. The
 four flops of the two reset synchronizers are not on any chain. The SRAMs are
 not covered by scan, but their read registers are on the chains.
 
+These lengths are release 1.0's. Release 1.1 has four ``clk`` chains of 970
+flops, four of 971 and a ring chain of 147, and so has the 1,000 MHz grade.
+The final netlist of each level gives its own.
+
 Status
 ------
 
@@ -275,6 +317,12 @@ Status
 * The macro is 239.76 µm by 59.94 µm, 5.67 µm taller than the four-lane macro
   that came first, so the strip between the load-store unit and the store
   queue must allow for that height.
+* The views of the 1,000 MHz grade are built from the routed layout of run
+  12, rebuilt from a clean clone of commit fd14a66, which passed the whole
+  sign-off run and the release run (``runs/13_grade_1000.rst``). The trial top
+  with its committed views routed every signal pin with no violation. Its
+  power on the workload is 94.8 mW and its static drop 1.56% (10.9 mV) on the
+  worse rail.
 * The SRAM model has a typical view only, and the figures that rest on it are
   estimates.
 * The SRAMs have no memory test.

@@ -2,6 +2,118 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 adds a 1,000 MHz grade, the level ``dmu_1000``, beside release
+1.1 (commit 3df2fe4). The grade is release 1.1's function, from ``rtl/`` with
+ECO 1's ``eco/rtl.patch``, synthesized and laid out anew for a 1.000 ns core
+clock in the same outline, with the same pins, pin order and register-file
+places, so that a top can place either macro in the same slot. Releases 1.0
+and 1.1 are unchanged: ``make`` rebuilds both to the same final DEFs, byte for
+byte, and their sign-off runs still pass.
+
+The grade differs from release 1.1 in its implementation only. Synthesis and
+every repair run at 1,000 ps, the signal pins are copied from release 1.1's
+LEF, and the register files' supply via stacks have two cuts at every level
+(review row G2). The request and result budgets keep their absolute 445 ps
+and 500 ps, the crossing bound is one core period, and each register file is
+taken as 2.78 mW. The grade's section of the specification gives the limits
+and every rule that counts ``clk`` cycles against ring periods at 10:1.
+
+The testbench patch of ECO 1 changed for the grade (review row G3). Its
+ring-first overlap step now counts the stop before the ring release in
+``clk`` cycles, so the same results are in flight at 1.0 and 1.111 ns, and
+row E5's fault is now a sign-off fault of both release 1.1 and the grade.
+Release 1.1's database does not depend on the testbench and is unchanged.
+
+Views
+-----
+
+``make dmu_1000-views`` builds the GDS, LEF, SS and FF Liberty, netlist,
+SPEF and the SDC of both modes under ``build/dmu_1000/views``. The LEF and
+both Liberty files are committed under ``views/dmu_1000`` and compared with
+the rebuilt ones at sign-off. The LEF equals release 1.1's below its first
+line, so the two macros are pin-compatible. The timing models are the
+grade's own, with ``clk`` at 1.000 ns.
+
+Signed-off figures
+------------------
+
+``make signoff`` on a clean clone of commit fd14a66 rebuilt release 1.0,
+ECO 1 and the grade, and gave SIGNOFF PASS on ``signoff/dmu.toml``,
+``signoff/dmu_eco1.toml`` and ``signoff/dmu_1000.toml`` (31, 32 and 32
+checks passed), with all own checks passing on the three layouts, in 48 min.
+Releases 1.0 and 1.1 rebuilt to the same final DEFs as before. ``signoff run signoff/dmu_1000.toml --release``
+passed as well (``runs/13_grade_1000.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Target
+     - 1,000 MHz grade
+   * - Setup slack, ``clk`` at SS
+     - 1,000 ps, 5% OCV, 33 ps uncertainty
+     - +90.5 ps (+287.1 ps at FF)
+   * - Hold slack
+     - met at SS and FF, 8 ps uncertainty
+     - +10.0 ps at FF, +31.3 ps at SS
+   * - ``shift`` mode
+     - 10 ns on both clocks
+     - +853.4 ps setup, +10.0 ps hold
+   * - Port skew at SS, ``clk`` and ``ring_clk``
+     - within sign-off's bar for each clock
+     - 18.1 ps and 4.1 ps
+   * - Frozen against release 1.1
+     - ports, pins, pin order, outline
+     - unchanged
+   * - Cells
+     - at most 96,000
+     - 31,787 synthesized, 36,679 placed, 5,767.3 µm²
+   * - SLVT share
+     - at most 25% of cells
+     - 1.6%
+   * - Power, typical corner
+     - none
+     - 94.8 mW, register files at 2.78 mW each
+   * - Static IR drop
+     - at most 1.8% of 0.7 V (12.6 mV)
+     - 1.56% (10.9 mV)
+   * - Lane and block interval, latency
+     - at most 16, 3.2 and 32 cycles
+     - 15.98 and 3.196 cycles, 31 cycles
+   * - Coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 100% and 100%, 30 and 20
+   * - Scan chains
+     - balanced, no chain mixes clocks
+     - eight of 970 or 971 flops, ring chain of 147
+   * - Accumulate loop
+     - one cycle
+     - +379.4 ps setup at SS, +20.2 ps hold at FF
+
+Open items
+----------
+
+* The open items of release 1.1 still stand for the grade, since its
+  function and testbench are release 1.1's.
+* The grade's setup margin, +90.5 ps, is a placement outcome. The first
+  layout with the release's pin placer gave +54.1 ps on the same path.
+* The rail stacks keep one cut at M5 to M6. Only the register files' stacks
+  were doubled, since they set the drop.
+
+Not checked
+-----------
+
+Release 1.0's list applies to the grade too. DRC ran on sign-off's sampled
+windows. The wider M5 pads of the doubled stacks were checked by the kit's
+deck on the grid alone, where they add markers of a class that release 1.0
+already has at every V5 and V7 cut, and the routed layout has no router
+violation. Power and the drop rest on the register files' typical view and
+their stated 2.78 mW, so they are estimates.
+
 Release 1.1
 ===========
 
@@ -65,9 +177,9 @@ release 1.0's final DEF and goals on its figures.
    * - ``shift`` mode
      - 10 ns on both clocks
      - +980.2 ps setup, +9.7 ps hold
-   * - Port skew, ``clk`` at SS
-     - within sign-off's bar
-     - 10.8 ps
+   * - Port skew at SS, ``clk`` and ``ring_clk``
+     - within sign-off's bar for each clock
+     - 10.8 ps and 18.3 ps (1.0: 10.4 ps and 18.0 ps)
    * - Frozen
      - ports, pins, pin order, outline, placement
      - unchanged, with the three removed gates listed
@@ -189,9 +301,12 @@ same committed views with no router violation.
    * - ``shift`` mode
      - 10 ns on both clocks
      - +980.3 ps setup, +9.7 ps hold
-   * - Clock skew, port skew
-     - within sign-off's bars
-     - 26.7 ps, 18.0 ps
+   * - Clock skew
+     - within sign-off's bar
+     - 26.7 ps
+   * - Port skew at SS, ``clk`` and ``ring_clk``
+     - within sign-off's bar for each clock
+     - 10.4 ps and 18.0 ps
    * - Lane and block interval
      - at most 16 and 3.2 cycles
      - 15.98 and 3.196 cycles

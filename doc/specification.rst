@@ -4,7 +4,8 @@ Decimal multiply unit
 
 The decimal multiply unit, ``dmu``, multiplies a packed-decimal operand of up
 to 31 digits by one of up to 15 digits and returns the 47-digit packed product.
-It is hardened in ASAP7 as one flat macro and runs at 900 MHz. The work is
+It is hardened in ASAP7 as one flat macro and runs at 900 MHz. A second grade
+of the same macro runs at 1,000 MHz (see `1,000 MHz grade`_). The work is
 spread over five identical lanes. A lane builds the nine multiples of its
 multiplicand into a table held in two 64x64 two-port SRAMs, then walks the
 multiplier from its least significant digit and adds one table word a cycle
@@ -56,9 +57,11 @@ The limits, the constraints and the sign-off configuration use these names.
    * - Item
      - Name
    * - Level
-     - ``dmu``, flat, the only level, configured by ``signoff/dmu.toml``
+     - ``dmu``, flat, configured by ``signoff/dmu.toml``, and ``dmu_1000``
+       for the 1,000 MHz grade, configured by ``signoff/dmu_1000.toml``
    * - Clocks
-     - ``clk`` (1.111 ns in ``func``), ``ring_clk`` (10 ns)
+     - ``clk`` (1.111 ns in ``func``, 1.000 ns in ``dmu_1000``), ``ring_clk``
+       (10 ns)
    * - Resets
      - ``rst_n`` for the ``clk`` domain, ``ring_rst_n`` for the ``ring_clk``
        domain, both active low
@@ -674,7 +677,7 @@ maximum delay of one core period, 1.111 ns, and give them no hold check. In
 Timing budgets
 --------------
 
-``dmu`` is the only level, so sign-off times the whole block at once and no
+``dmu`` is flat, so sign-off times the whole block at once and no
 flat-timing script across a hierarchy is needed. As built, the lane adder's
 carry tree, not the accumulate loop, is the worst setup path in every routed
 run (``runs/README.rst``).
@@ -822,3 +825,219 @@ single cuts. The grid script allows up to two cuts a level in these stacks,
 which would halve that, and the measured 11.5 mV lies between the two. The SRAMs set the
 drop, and a single strap of each rail would double their part, so every macro
 gets two.
+
+1,000 MHz grade
+---------------
+
+The level ``dmu_1000`` is release 1.1 laid out again for a 1.000 ns core
+clock. Its function is release 1.1's, from the same RTL with ECO 1 applied,
+and so are its ports, its pins (names, places, layers and order), its outline
+and the places of its SRAMs. A top can therefore take either macro in the same
+slot. Only the implementation differs, that is the synthesis, the placement of
+the standard cells, the clock tree, the routing and the via stacks of the
+SRAMs' supply. The core clock of 1,000 MHz is one eighth of the DDR5-8000
+transfer rate, as 900 MHz is of DDR5-7200.
+
+Limits
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - 1,000 MHz grade
+   * - ``clk`` in ``func``
+     - 1.111 ns (900 MHz)
+     - 1.000 ns (1,000 MHz)
+   * - Uncertainty, every clock
+     - 33 ps setup, 8 ps hold
+     - 33 ps setup, 8 ps hold
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+   * - Every clock in ``shift``
+     - 10 ns
+     - 10 ns
+   * - Request inputs and ``res_ready``
+     - arrive 445 ps after ``clk`` (40% of the period)
+     - arrive 445 ps after ``clk`` (44.5%)
+   * - ``req_ready`` and result outputs
+     - leave 500 ps to the outside (45%)
+     - leave 500 ps to the outside (50%)
+   * - Ring ports in ``func``, every port in ``shift``
+     - 4 ns each way
+     - 4 ns each way
+   * - Crossings and asynchronous inputs
+     - 1.111 ns
+     - 1.000 ns
+   * - Power of each SRAM, added to its view
+     - 2.5 mW
+     - 2.78 mW
+   * - Static IR drop, worse rail
+     - 2% of 0.63 V (12.6 mV)
+     - 12.6 mV, checked as 1.8% of 0.7 V
+   * - Lane interval, block interval, latency
+     - 16, 3.2 and 32 ``clk`` cycles
+     - 16, 3.2 and 32 ``clk`` cycles
+   * - Outline
+     - 239.76 µm by 59.94 µm
+     - 239.76 µm by 59.94 µm
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+The request and result budgets keep release 1.1's absolute figures, which are
+a larger share of the shorter period. The 111 ps that the faster clock takes
+away therefore all come off the macro's side. A request input has 555 ps
+instead of 666 ps from the pin to its input register, and a result output has
+500 ps instead of 611 ps from the output register to the pin, both before
+uncertainty. The uncertainties stay at 33 ps and 8 ps. The ring clock and the
+shift clock do not change, and neither do the 4 ns budgets of the ring and
+shift ports.
+
+Crossings and the asynchronous reset inputs are bounded by one core period, as
+in the release, which is now 1.000 ns. Because the bound follows the core
+period, a value that crosses into ``clk`` still settles within one cycle, and
+the rules below that count ``clk`` edges keep their counts.
+
+Each SRAM is taken as 2.78 mW on top of the power of its view. This is the
+release's 2.5 mW at 900 MHz scaled with the clock (2.5 x 1000/900).
+
+IR drop
+~~~~~~~
+
+The budget is still 2% of the slow-corner 0.63 V, which is 12.6 mV. Sign-off
+computes the drop at 0.7 V, where 12.6 mV is 1.8%, so the grade's limit is
+written as 1.8%.
+
+Release 1.1 measured 11.5 mV. Scaled with the clock, as the SRAM power is, the
+same grid would drop about 11.5 x 1000/900 = 12.8 mV, which is over the limit.
+The SRAMs set the drop (see `Power grid and IR drop`_), and the estimate for
+their M4 to M9 stacks through single cuts grows from 15 mV to about 16.7 mV.
+The grade therefore aims at release 1.1's 11.5 mV and puts a second cut at
+every level of the via stacks of the SRAMs' supply, which halves that part.
+Sign-off measured 1.83% (12.8 mV) on the grade's first layout, whose stacks
+still had one cut from M5 to M6, and 1.56% (10.9 mV) with two (runs 11 and 12,
+``runs/13_grade_1000.rst``).
+The limit at the macro's M9 pins is unchanged, so the top's share of the
+chip's drop budget stays as it is for release 1.1.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade uses the release's synthesis settings and flow. Synthesis gave +26.8
+ps at 1,000 ps with its 15% late derate, and placement with the release's
+settings +59.2 ps at SS before the clock tree and +79.1 ps at global route, so
+no margin, density or Vt setting needed to change. What differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Setting
+     - Grade
+     - Reason
+   * - Core period and crossing bound
+     - 1,000 ps
+     - ``constraints/dmu_1000/period.sdc``, read by synthesis, layout and
+       sign-off alike
+   * - Detailed-route entry bound
+     - -20 ps
+     - 2% of the period, as the release's -22 ps
+   * - Signal pins
+     - copied from ``views/eco1/dmu.lef``
+     - the pin placer follows the netlist, and a new synthesis moved 411 of
+       437 pins
+   * - Macros' via stacks
+     - ``M6_M5`` rule left out
+     - two cuts at M5 to M6, as at every other level (see IR drop above)
+
+Cycle rules at 10:1
+~~~~~~~~~~~~~~~~~~~
+
+The clock ratio goes from 9:1 to 10:1, so every wait that the RTL counts in
+``clk`` cycles takes less time and covers fewer ``ring_clk`` periods. The
+table lists every rule of this specification and of the interface
+specification that counts ``clk`` cycles against ``ring_clk`` periods, with
+its figures at both ratios.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Rule (where stated)
+     - 9:1, 900 MHz
+     - 10:1, 1,000 MHz
+     - Why it holds at 10:1
+   * - Each reset is held for at least 8 cycles of its own clock (both
+       documents, Resets)
+     - ``rst_n`` 8.9 ns, ``ring_rst_n`` 80 ns
+     - ``rst_n`` 8.0 ns, ``ring_rst_n`` 80 ns
+     - Each reset counts only its own clock.
+   * - At power-up ``rst_n`` is held for at least 8 ``clk`` cycles after the
+       first rising ``ring_clk`` edge at which ``ring_rst_n`` is asserted
+       (both documents, Resets)
+     - 8.9 ns, 0.89 ring periods
+     - 8.0 ns, 0.80 ring periods
+     - The count runs in ``clk`` edges from a ring edge, and the enables
+       reach the ``clk`` side through crossings bounded by one core period.
+   * - Releasing ``rst_n`` no earlier than ``ring_rst_n`` meets the rule above
+       (both documents, Resets)
+     - at least 70 ns, 63 ``clk`` cycles
+     - at least 70 ns, 70 ``clk`` cycles
+     - ``ring_rst_n`` lasts at least 7 ring periods after its first edge,
+       far more than 8 ``clk`` cycles at either ratio.
+   * - After ``rst_n`` the ``clk`` side waits 64 ``clk`` cycles, more than six
+       ``ring_clk`` periods, before it loads the holding register again
+       (specification, Configuration ring)
+     - 71.1 ns, 7.1 ring periods
+     - 64.0 ns, 6.4 ring periods
+     - Still more than six. A copy that the ring side had started lands at
+       most two ring edges after the request falls at the first edge in
+       reset, and the wait begins only after the reset and its synchronizer.
+   * - A capture at or before 64 ``clk`` periods plus 2 ``ring_clk`` periods
+       after the synchronized release of ``rst_n`` still reads the snapshot
+       from before the reset (interface, Counters and the snapshot's age)
+     - 91.1 ns, 9.1 ring periods
+     - 84.0 ns, 8.4 ring periods
+     - This says how long the old snapshot is still seen and asks nothing of
+       the design. The testbench computes it from its core period, so
+       ``test=reset_f5`` captures inside the shorter time.
+   * - T is 16 ``ring_clk`` periods in the window of a captured pair, normally
+       and after ``ring_rst_n`` (interface, Counters and the snapshot's age)
+     - 160 ns, 144 ``clk`` cycles
+     - 160 ns, 160 ``clk`` cycles
+     - A handshake round takes about six ring periods and six ``clk`` cycles.
+       Its ``clk`` part shrinks from 6.7 ns to 6.0 ns, so the oldest pair
+       that a capture can return is younger than at 9:1.
+   * - The window reaches back before ``rst_n`` while it is asserted and up to
+       24 ``ring_clk`` periods after its release (interface, Counters and the
+       snapshot's age)
+     - 240 ns, 216 ``clk`` cycles
+     - 240 ns, 240 ``clk`` cycles
+     - The first load after the release comes about 66 ``clk`` cycles after
+       the pin rises (the synchronizer and the 64-cycle wait), 73.3 ns at 9:1
+       and 66.0 ns at 10:1, so its copy lands earlier.
+   * - Requests accepted after the fourth rising ``clk`` edge that follows an
+       update edge are placed by the new enables, and after ``ring_rst_n``
+       alone disabled lanes take requests from the fourth edge after the
+       enables were set (interface, Operations and Resets)
+     - 4.4 ns, 0.44 ring periods
+     - 4.0 ns, 0.40 ring periods
+     - The count runs in ``clk`` edges from the ring edge, and each enable bit
+       crosses within one core period into its synchronizer.
+   * - After an update that clears all enables, no request is accepted at or
+       after the sixth rising ``clk`` edge that follows the update edge
+       (interface, Operations)
+     - 6.7 ns, 0.67 ring periods
+     - 6.0 ns, 0.60 ring periods
+     - As for the fourth edge above.
+
+No rule breaks at 10:1. The rules that count ``clk`` edges from a ``ring_clk``
+edge keep their counts, and the rules set in ``ring_clk`` periods get more
+room, because the ``clk`` part of the handshake behind them gets shorter. The
+one figure that moves the other way is the restart wait counted in ring
+periods, from 7.1 to 6.4, and it is still well over the two ring periods that
+it must cover.

@@ -165,6 +165,24 @@ typical-only timing view, so those paths are estimates.
      - 0
      - 36,142, 5,725.2 um2
      - `12_eco1.rst`
+   * - 11, grade
+     - GDS and whole sign-off of the 1,000 MHz grade with the release's pin placer and grid: pins, drop and one bench run fail
+     - +33.4 / +54.1
+     - 0
+     - +10.5 / +10.0
+     - not read
+     - 0
+     - 36,976, 5,820.4 um2
+     - `13_grade_1000.rst`
+   * - 12, grade
+     - GDS with release 1.1's pins and two-cut macro stacks; ``make signoff`` on a clean clone of fd14a66: SIGNOFF PASS on the three layouts
+     - +80.1 / +90.5
+     - 0
+     - +10.6 / +10.0
+     - 2 tracks at global route, none left in detailed routing
+     - 0
+     - 36,679, 5,767.3 um2
+     - `13_grade_1000.rst`
 
 Runs 1 to 5 are the four-lane design, kept as history. Sign-off figures that the
 command records itself are in ``runs/signoff.csv``.
