@@ -182,7 +182,10 @@ DEFs of release 1.0 and ECO 1 were the same as before the grade, byte for
 byte (SHA-256 05894bbd... and dbefec99...), and the grade's equalled run 12's
 (5c299833...), with the same figures. ``signoff run signoff/dmu_1000.toml
 --release`` on that build gave ``SIGNOFF PASS dmu_1000: 32 passed`` in 11 min
-42 s.
+42 s. ``.ci/run`` with an empty HOME on a clean clone of f231bef, which adds
+only documents, passed 13 of 13 steps in 13 min 51 s, the grade's five
+(bench, coverage and mutants at 1.0 ns in 169 s, placement 60 s, equivalence
+7 s, early sign-off 66 s, floorplan 19 s) among them.
 
 Not checked
 -----------
