@@ -1,0 +1,158 @@
+include = "signoff/dmu_compact.limits.toml"
+design = "build/dmu_compact/design.json"
+
+# Release 1.1's sources, synthesis and layout of the derivative, all under one folder
+[vars]
+compact = "build/dmu_compact"
+
+[files]
+synth = "$compact/synth/dmu.v"
+def = "$compact/layout/6_final.def"
+gds = "$compact/layout/6_final.gds"
+
+# Release 1.1's ports
+# The derivative takes release 1.1's place in the top's netlist, in a shorter slot of its own.
+[frozen]
+start = "build/eco1/layout/6_final.def"
+keep = ["ports"]
+reason = "the derivative must connect to the top's netlist exactly as release 1.1 does, so its port names, widths and directions are release 1.1's; outline, pin places, cells, wires and the clock tree are its own"
+
+# Table reads, counted at the macros against the requests' nonzero multiplier digits
+# It binds into the design, which the design's own bench may not do.
+[[extra_bench]]
+top = "dmu_tb"
+files = ["$compact/src/tb/dmu_model_pkg.sv", "$compact/src/tb/dmu_tb.sv", "$compact/src/tb/dmu_read_check.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_f5 +seed=8", "+test=random +seed=11"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each released through its own two-flop synchronizer"
+
+# Between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.request", "u_ring.acknowledge", "u_ring.lane_enable"]
+reason = "the counter handshake's request and acknowledge, and each lane enable bit, cross through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.held_jobs", "u_counters.held_exceptions", "u_counters.held_lane"]
+to = ["u_ring.snapshot_jobs", "u_ring.snapshot_exceptions", "u_ring.snapshot_lane"]
+reason = "the holding registers, the lane field's among them, stay still while the synchronized request is high, and the snapshot's clock gate opens only on that request"
+
+# Output structure
+[[allow]]
+what = "constant_output"
+names = ["res_product[1]"]
+reason = "the product's sign nibble is C (1100) or D (1101), or zero after an exception, so its bit 1 is always 0"
+
+# Hand-off views of the derivative, committed and rebuilt by make dmu_compact-views
+[[rebuilt]]
+committed = "views/dmu_compact/dmu.lef"
+built = "$compact/views/dmu.lef"
+
+[[rebuilt]]
+committed = "views/dmu_compact/dmu_*.lib"
+built = "$compact/views/dmu_*.lib"
+
+# ECO 1's field dropped, and the review cases of the release, caught by the bench
+[[fault]]
+patch = "tests/faults/eco1_lane_field_dropped.patch"
+build = "make dmu_compact-src"
+fails = "bench"
+
+# Row E5: a snapshot lane bit that the ring reset reaches only during a copy
+[[fault]]
+patch = "tests/faults/eco1_snapshot_lane_reset.patch"
+build = "make dmu_compact-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stall_slot_r1.patch"
+build = "make dmu_compact-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stall_word_r2.patch"
+build = "make dmu_compact-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/back_to_back_r3.patch"
+build = "make dmu_compact-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_reset_r4.patch"
+build = "make dmu_compact-src"
+fails = "bench"
+
+# Own checks on the derivative's layout, each on a damaged copy of its input
+[[fault]]
+name = "compact_broken_chain"
+build = "make dmu_compact-run-plant-fault FAULT=broken_chain"
+command = "make dmu_compact-run-scan-shift SCAN_STAGE=6_final"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "compact_flipped_macro"
+build = "make dmu_compact-run-plant-fault FAULT=flipped_macro"
+command = "make dmu_compact-run-check-floorplan"
+says = "orientation MY"
+
+[[fault]]
+name = "compact_untapped_row"
+build = "make dmu_compact-run-plant-fault FAULT=untapped_row"
+command = "make dmu_compact-run-check-floorplan"
+says = "every row within 30 um of a tap"
+
+[[fault]]
+name = "compact_shifted_pair"
+build = "make dmu_compact-run-plant-fault FAULT=shifted_pair"
+command = "make dmu_compact-run-check-floorplan"
+says = "lane 2 pair on the centre line"
+
+[[fault]]
+name = "compact_all_slvt"
+build = "make dmu_compact-run-plant-fault FAULT=all_slvt"
+command = "make dmu_compact-run-check-vt VT_DEF=build/dmu_compact/layout/6_final.def"
+says = "FAIL SLVT share"
+
+[[fault]]
+name = "compact_no_clock_tree"
+build = "make dmu_compact-run-plant-fault FAULT=no_clock_tree"
+command = "make dmu_compact-run-check-clock CLOCK_DEF=build/dmu_compact/layout/6_final.def CLOCK_SPEF=build/dmu_compact/views/dmu.spef"
+says = "FAIL no clock tree"
+
+[[fault]]
+name = "compact_lane4_accumulator"
+build = "make dmu_compact-run-plant-fault FAULT=lane4_accumulator"
+command = "make dmu_compact-run-loop-report LOOP_DEF=build/dmu_compact/layout/6_final.def LOOP_SPEF=build/dmu_compact/views/dmu.spef"
+says = "FAIL lane 4"
+
+[[fault]]
+name = "compact_removed_spares"
+build = "make dmu_compact-run-plant-fault FAULT=removed_spares"
+command = "make dmu_compact-run-check-floorplan"
+says = "spare group within"
