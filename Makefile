@@ -73,20 +73,26 @@ endef
 # Stages
 STAGE_INPUTS = $(call hashes,$(LAYOUT_SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_SDC) $(sort $(wildcard constraints/*.sdc $(MODE_SDC_DIR)/*.sdc)) $(LAYOUT_LEFS) $(LAYOUT_LIBS))
 
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(call hashes,flow/floorplan.tcl $(LAYOUT_NETLIST)) $(STAGE_INPUTS)
-	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
+# Stage scripts that a level may replace with its own
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+GRID_SCRIPT ?= flow/grid.tcl
+PLACE_GLOBAL_SCRIPT ?= flow/global_place.tcl
+PLACE_GLOBAL_INPUTS ?=
+
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(call hashes,$(FLOORPLAN_SCRIPT) $(LAYOUT_NETLIST)) $(STAGE_INPUTS)
+	$(call run_stage,$(FLOORPLAN_SCRIPT),2_1_floorplan)
 
 # A grade's grid stage also reads the LEF that it copies its pins from
 GRID_INPUTS ?=
 
-$(LAYOUT_DIR)/2_2_grid.odb: $(call hashes,flow/grid.tcl $(LAYOUT_DIR)/2_1_floorplan.odb $(GRID_INPUTS)) $(STAGE_INPUTS)
-	$(call run_stage,flow/grid.tcl,2_2_grid)
+$(LAYOUT_DIR)/2_2_grid.odb: $(call hashes,$(GRID_SCRIPT) $(LAYOUT_DIR)/2_1_floorplan.odb $(GRID_INPUTS)) $(STAGE_INPUTS)
+	$(call run_stage,$(GRID_SCRIPT),2_2_grid)
 
 $(LAYOUT_DIR)/2_3_scan_swap.odb: $(call hashes,flow/scan_swap.tcl $(LAYOUT_DIR)/2_2_grid.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/scan_swap.tcl,2_3_scan_swap)
 
-$(LAYOUT_DIR)/3_1_place_global.odb: $(call hashes,flow/global_place.tcl $(LAYOUT_DIR)/2_3_scan_swap.odb) $(STAGE_INPUTS)
-	$(call run_stage,flow/global_place.tcl,3_1_place_global)
+$(LAYOUT_DIR)/3_1_place_global.odb: $(call hashes,$(PLACE_GLOBAL_SCRIPT) $(PLACE_GLOBAL_INPUTS) $(LAYOUT_DIR)/2_3_scan_swap.odb) $(STAGE_INPUTS)
+	$(call run_stage,$(PLACE_GLOBAL_SCRIPT),3_1_place_global)
 
 $(LAYOUT_DIR)/3_2_scan_stitch.odb: $(call hashes,flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_DIR)/3_1_place_global.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/scan_stitch.tcl,3_2_scan_stitch)
@@ -150,12 +156,16 @@ define floorplan_case
 	grep -q '^FAIL.*$(2)' $(CHECK_DIR)/$(1).log || { echo "$(1): no FAIL line on $(2)"; exit 1; }
 endef
 
-# A flipped macro, a row beside a macro with one tap left, and a pair moved into the centre column
+# A flipped macro, a row beside a macro with one tap left, and a pair moved into the centre column,
+# and on a level with spare cells, a spare group taken out of lane 2
+SPARE_CELLS ?=
+
 check-floorplan-fails: $(LAYOUT_DIR)/3_3_place_detail.odb
 	@mkdir -p $(CHECK_DIR)
 	$(call floorplan_case,flipped_macro,orientation MY)
 	$(call floorplan_case,untapped_row,every row within 30 um of a tap)
 	$(call floorplan_case,shifted_pair,lane 2 pair on the centre line)
+	$(if $(SPARE_CELLS),$(call floorplan_case,removed_spares,lane 2 has a spare group within))
 
 # Faults for sign-off's fault runs
 # Each damages the input of one own check in sign-off's copy of the project, and the check
@@ -166,7 +176,7 @@ FINAL_NETLIST = $(CHECKS_DIR)/6_final.v
 plant-fault: $(if $(filter broken_chain,$(FAULT)),$(FINAL_NETLIST))
 	@mkdir -p $(CHECK_DIR)
 	@case "$(FAULT)" in \
-	  flipped_macro|untapped_row|shifted_pair) \
+	  flipped_macro|untapped_row|shifted_pair|removed_spares) \
 	    CASE_INPUT=$(LAYOUT_DIR)/3_3_place_detail.def CASE_OUTPUT=$(CHECK_DIR)/$(FAULT).def \
 	      openroad -no_splash -exit tests/cases/$(FAULT).tcl > $(CHECK_DIR)/$(FAULT)_case.log 2>&1 && \
 	    cp $(CHECK_DIR)/$(FAULT).def $(LAYOUT_DIR)/3_3_place_detail.def ;; \
@@ -332,3 +342,4 @@ own-checks: $(FINAL_DEF) $(FINAL_SPEF)
 include ci.mk
 include eco.mk
 include grade.mk
+include compact.mk

@@ -1,24 +1,28 @@
 # Holds a layout stage and the flow's settings to the floorplan and scan targets
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
-
 # Targets
-set utilization_target 53.0
-set utilization_tolerance 1.0
+# A level's own settings file may replace them: the compact derivative has a fixed height
+# and a ceiling on the area in place of the 4:1 outline, and spare cells.
+set utilization_min 52.0
+set utilization_max 54.0
 set aspect_target 4.0
 set aspect_tolerance 0.01
+set core_area_max ""
 set lane_target 5
 set macros_per_lane 2
 set min_pin_side_halo 3.0
 set max_m9_pitch 20.0
 set lane_tolerance 1.0
 set synchronizer_flops 4
+set spare_reach ""
 
 # Sign-off's well-tap distance for ASAP7, measured along the row
 set max_tap_reach 30.0
 
 # Room for the hold buffers of a macro's inputs in the rows beside its pins
 set min_row_beside_pins 5.0
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # The count and the first few entries of a list of faults, for a verdict line
 proc faults {list} {
@@ -119,18 +123,26 @@ if {$::env(CHECK_STAGE) eq "swap"} {
   set utilization [expr {100.0 * $cell_area / $core_area}]
   puts [format "utilization %.1f%% (%.0f um2 of cells and macros in %.0f um2 of core)" \
     $utilization $cell_area $core_area]
-  verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "utilization %.1f%% within %.1f of %.1f%%" $utilization $utilization_tolerance $utilization_target]
+  verdict [expr {$utilization >= $utilization_min - 1e-6 && $utilization <= $utilization_max + 1e-6}] \
+    [format "utilization %.2f%% from %.1f%% to %.1f%%" $utilization $utilization_min $utilization_max]
   verdict [expr {$lanes > 0}] "register file macros found in $lanes lanes"
 
-  # The 4:1 outline that this netlist would fill to the target
-  set target_rows [expr {round(sqrt($cell_area / ($utilization_target / 100.0) / $aspect_target) / $row_height)}]
-  set target_sites [expr {round($aspect_target * $target_rows * $row_height / $site_width)}]
+  # The outline that this netlist would fill to the middle of the range: 4:1, or of the
+  # fixed height at the lowest utilization
+  set target [expr {($utilization_min + $utilization_max) / 200.0}]
+  if {$aspect_target ne ""} {
+    set target_rows [expr {round(sqrt($cell_area / $target / $aspect_target) / $row_height)}]
+    set target_sites [expr {round($aspect_target * $target_rows * $row_height / $site_width)}]
+  } else {
+    set target [expr {$utilization_min / 100.0}]
+    set target_rows $core_rows
+    set target_sites [expr {int(floor($cell_area / $target / ($core_rows * $row_height) / $site_width))}]
+  }
   set target_width [expr {$target_sites * $site_width}]
   set target_centre [expr {$target_width - $lanes * $lane_width}]
-  puts [format "outline at %.0f%%: %d rows of %d sites (%.2f x %.2f um), centre column %.2f um beside %d lanes of %.2f um" \
-    $utilization_target $target_rows $target_sites $target_width [expr {$target_rows * $row_height}] \
-    $target_centre $lanes $lane_width]
+  puts [format "outline at %.1f%%: %d rows of %d sites (%.3f x %.2f um, %.1f um2), centre column %.3f um beside %d lanes of %.3f um" \
+    [expr {100.0 * $target}] $target_rows $target_sites $target_width [expr {$target_rows * $row_height}] \
+    [expr {$target_width * $target_rows * $row_height}] $target_centre $lanes $lane_width]
   puts "$failures failed"
   exit [expr {$failures > 0}]
 } elseif {$::env(CHECK_STAGE) ne "placed"} {
@@ -142,8 +154,13 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 verdict [expr {[$die xMin] == [$core xMin] && [$die yMin] == [$core yMin] && [$die xMax] == [$core xMax] && [$die yMax] == [$core yMax]}] \
   "core fills the die"
-verdict [expr {abs($width / $height - $aspect_target) <= $aspect_target * $aspect_tolerance}] \
-  [format "outline %.3f x %.3f um is 4:1" $width $height]
+if {$aspect_target ne ""} {
+  verdict [expr {abs($width / $height - $aspect_target) <= $aspect_target * $aspect_tolerance}] \
+    [format "outline %.3f x %.3f um is %g:1" $width $height $aspect_target]
+} else {
+  verdict [expr {$width * $height <= $core_area_max}] \
+    [format "outline %.3f x %.3f um, %.1f um2, at most %.1f um2" $width $height [expr {$width * $height}] $core_area_max]
+}
 verdict [expr {abs($height - $core_rows * $row_height) < 1e-6}] "height of $core_rows rows"
 verdict [expr {abs($width - $core_sites * $site_width) < 1e-6}] "width of $core_sites sites"
 
@@ -699,6 +716,138 @@ foreach name [dict keys $scan_flops] {
   }
 }
 verdict [expr {$missing == 0}] "every scan flop on a chain ($missing left)"
+
+# Spare cells
+# A group is named spare_PLACE and each of its cells PLACE_CELL_INDEX, with the gates' inputs
+# and the flops' D on the group's tie net. Every row point of each lane and of the centre
+# column must lie within reach of a group of its own, and the groups of each together must hold
+# enough flops and gates for a change of ECO 1's size.
+if {$spare_reach ne ""} {
+  set spare_groups [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(spare_.*)_tie$} $name -> group] || [regexp {^(spare_.*)_[A-Za-z0-9]+_\d+$} $name -> group]} {
+      dict lappend spare_groups $group $inst
+    }
+  }
+  set expected_cells [dict create]
+  foreach {master_name count} $spare_group_cells {
+    dict set expected_cells $master_name $count
+  }
+
+  set content_errors {}
+  set tie_errors {}
+  set region_groups [dict create]
+  set ring_flops 0
+  foreach group [dict keys $spare_groups] {
+    set x 0.0
+    set y 0.0
+    set flops 0
+    set gates 0
+    set masters [dict create]
+    foreach inst [dict get $spare_groups $group] {
+      set master_name [[$inst getMaster] getName]
+      set box [$inst getBBox]
+      set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      set y [expr {$y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+      dict incr masters $master_name
+      if {[regexp {^TIE} $master_name]} {
+        continue
+      }
+      set flop [regexp {^SDF} $master_name]
+      if {$flop} {
+        incr flops
+      } else {
+        incr gates
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$flop && $pin ne "D"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne "${group}_tie_lo"} {
+          lappend tie_errors "[$inst getName]/$pin"
+        }
+      }
+    }
+    set count [llength [dict get $spare_groups $group]]
+    set centroid [list [expr {$x / $count}] [expr {$y / $count}]]
+    if {[regexp {^spare_lane(\d+)_} $group -> lane]} {
+      set region $lane
+    } elseif {[regexp {^spare_centre_} $group]} {
+      set region centre
+    } elseif {$group eq "spare_ring"} {
+      set region ring
+    } else {
+      lappend content_errors "$group in no lane or column"
+      continue
+    }
+    if {$region eq "ring"} {
+      foreach inst [dict get $spare_groups $group] {
+        if {[regexp {^SDF} [[$inst getMaster] getName]] && [clock_of $inst] eq $scan_ring_clock} {
+          incr ring_flops
+        }
+      }
+    } else {
+      dict for {master_name expected} $expected_cells {
+        set found [expr {[dict exists $masters $master_name] ? [dict get $masters $master_name] : 0}]
+        if {$found < $expected} {
+          lappend content_errors "$group has $found $master_name"
+        }
+      }
+    }
+    dict lappend region_groups $region [list $group $centroid $flops $gates]
+  }
+  puts [format "spare cells: %d groups, %d cells" [dict size $spare_groups] \
+    [tcl::mathop::+ 0 {*}[lmap group [dict keys $spare_groups] {llength [dict get $spare_groups $group]}]]]
+  verdict [expr {[dict size $spare_groups] > 0 && [llength $content_errors] == 0}] \
+    "every spare group holds its gates, clock gate and flops[faults $content_errors]"
+  verdict [expr {[dict size $spare_groups] > 0 && [llength $tie_errors] == 0}] \
+    "spare gate inputs and spare flop D pins on their group's tie net[faults $tie_errors]"
+  verdict [expr {$ring_flops >= $spare_ring_flops}] \
+    "$ring_flops spare flops on $scan_ring_clock, at least $spare_ring_flops"
+
+  # Reach over the rows of each lane and of the centre column
+  set centre_right [lane_left $lanes_west]
+  set regions [list centre [expr {$centre_right - $centre_width}] $centre_right]
+  foreach lane $lane_list {
+    lappend regions $lane [lane_left $lane] [expr {[lane_left $lane] + $lane_width}]
+  }
+  foreach {region left right} $regions {
+    set groups [expr {[dict exists $region_groups $region] ? [dict get $region_groups $region] : {}}]
+    set flops [tcl::mathop::+ 0 {*}[lmap group $groups {lindex $group 2}]]
+    set gates [tcl::mathop::+ 0 {*}[lmap group $groups {lindex $group 3}]]
+    set farthest 0.0
+    set farthest_at ""
+    foreach row $rows {
+      set box [$row getBBox]
+      set row_y [expr {[um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+      set from [expr {max([um [$box xMin]], $left)}]
+      set to [expr {min([um [$box xMax]], $right)}]
+      for {set point_x $from} {$point_x <= $to} {set point_x [expr {$point_x + 1.0}]} {
+        set nearest 1e9
+        foreach group $groups {
+          lassign [lindex $group 1] group_x group_y
+          set nearest [expr {min($nearest, hypot($point_x - $group_x, $row_y - $group_y))}]
+        }
+        if {$nearest > $farthest} {
+          set farthest $nearest
+          set farthest_at [format "x %.1f y %.1f" $point_x $row_y]
+        }
+      }
+    }
+    set name [expr {$region eq "centre" ? "centre column" : "lane $region"}]
+    verdict [expr {[llength $groups] > 0 && $farthest <= $spare_reach}] \
+      [format "%s has a spare group within %.0f um of every row point (%d groups, farthest %.1f um at %s)" \
+        $name $spare_reach [llength $groups] $farthest $farthest_at]
+    verdict [expr {$flops >= $spare_min_flops && $gates >= $spare_min_gates}] \
+      [format "%s spares hold at least %d flops and %d gates (%d and %d)" $name $spare_min_flops $spare_min_gates $flops $gates]
+  }
+}
 
 puts "$failures failed"
 exit [expr {$failures > 0}]
