@@ -135,8 +135,13 @@ final: $(LAYOUT_DIR)/6_final.odb
 CHECK_DIR := $(LAYOUT_DIR)/check
 CHECK_RUN = openroad -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-fails
+.PHONY: check-floorplan check-floorplan-defs check-floorplan-fails
 check-floorplan: $(LAYOUT_DIR)/2_3_scan_swap.odb $(LAYOUT_DIR)/3_3_place_detail.odb
+	@$(MAKE) --no-print-directory check-floorplan-defs
+
+# The same check on the two DEFs as they stand, without remaking them. Sign-off's fault runs use
+# it, since their copy of a large build holds only the files that they read or name.
+check-floorplan-defs:
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_STAGE=swap CHECK_DEF=$(LAYOUT_DIR)/2_3_scan_swap.def $(CHECK_RUN) > $(CHECK_DIR)/swap.log 2>&1; swap=$$?; \
 	CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/3_3_place_detail.def $(CHECK_RUN) > $(CHECK_DIR)/placed.log 2>&1; placed=$$?; \

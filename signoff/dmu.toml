@@ -87,23 +87,28 @@ patch = "tests/faults/hold_reset_r4.patch"
 fails = "bench"
 
 # Own checks, each on a damaged copy of its input
+# A build of four levels is too large for sign-off to copy whole into a fault's copy, so each
+# fault names the built files over 1 MB that it reads beyond the run's own.
 [[fault]]
 name = "flipped_macro"
 build = "make plant-fault FAULT=flipped_macro"
-command = "make check-floorplan"
+command = "make check-floorplan-defs"
 says = "orientation MY"
+needs = ["build/layout/2_3_scan_swap.def", "build/layout/3_3_place_detail.def"]
 
 [[fault]]
 name = "untapped_row"
 build = "make plant-fault FAULT=untapped_row"
-command = "make check-floorplan"
+command = "make check-floorplan-defs"
 says = "every row within 30 um of a tap"
+needs = ["build/layout/2_3_scan_swap.def", "build/layout/3_3_place_detail.def"]
 
 [[fault]]
 name = "shifted_pair"
 build = "make plant-fault FAULT=shifted_pair"
-command = "make check-floorplan"
+command = "make check-floorplan-defs"
 says = "lane 2 pair on the centre line"
+needs = ["build/layout/2_3_scan_swap.def", "build/layout/3_3_place_detail.def"]
 
 [[fault]]
 name = "broken_chain"
@@ -128,9 +133,11 @@ name = "no_clock_tree"
 build = "make plant-fault FAULT=no_clock_tree"
 command = "make check-clock CLOCK_DEF=build/layout/6_final.def CLOCK_SPEF=build/views/dmu.spef"
 says = "FAIL no clock tree"
+needs = ["build/layout/3_3_place_detail.def", "build/views/dmu.spef"]
 
 [[fault]]
 name = "lane4_accumulator"
 build = "make plant-fault FAULT=lane4_accumulator"
 command = "make loop-report LOOP_DEF=build/layout/6_final.def LOOP_SPEF=build/views/dmu.spef"
 says = "FAIL lane 4"
+needs = ["build/views/dmu.spef"]

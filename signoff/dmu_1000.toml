@@ -109,6 +109,8 @@ build = "make dmu_1000-src"
 fails = "bench"
 
 # Own checks on the grade's layout, each on a damaged copy of its input
+# A build of four levels is too large for sign-off to copy whole into a fault's copy, so each
+# fault names the built files over 1 MB that it reads beyond the run's own.
 [[fault]]
 name = "grade_broken_chain"
 build = "make dmu_1000-run-plant-fault FAULT=broken_chain"
@@ -118,20 +120,23 @@ says = "SCAN FAIL"
 [[fault]]
 name = "grade_flipped_macro"
 build = "make dmu_1000-run-plant-fault FAULT=flipped_macro"
-command = "make dmu_1000-run-check-floorplan"
+command = "make dmu_1000-run-check-floorplan-defs"
 says = "orientation MY"
+needs = ["build/dmu_1000/layout/2_3_scan_swap.def", "build/dmu_1000/layout/3_3_place_detail.def"]
 
 [[fault]]
 name = "grade_untapped_row"
 build = "make dmu_1000-run-plant-fault FAULT=untapped_row"
-command = "make dmu_1000-run-check-floorplan"
+command = "make dmu_1000-run-check-floorplan-defs"
 says = "every row within 30 um of a tap"
+needs = ["build/dmu_1000/layout/2_3_scan_swap.def", "build/dmu_1000/layout/3_3_place_detail.def"]
 
 [[fault]]
 name = "grade_shifted_pair"
 build = "make dmu_1000-run-plant-fault FAULT=shifted_pair"
-command = "make dmu_1000-run-check-floorplan"
+command = "make dmu_1000-run-check-floorplan-defs"
 says = "lane 2 pair on the centre line"
+needs = ["build/dmu_1000/layout/2_3_scan_swap.def", "build/dmu_1000/layout/3_3_place_detail.def"]
 
 [[fault]]
 name = "grade_all_slvt"
@@ -144,9 +149,11 @@ name = "grade_no_clock_tree"
 build = "make dmu_1000-run-plant-fault FAULT=no_clock_tree"
 command = "make dmu_1000-run-check-clock CLOCK_DEF=build/dmu_1000/layout/6_final.def CLOCK_SPEF=build/dmu_1000/views/dmu.spef"
 says = "FAIL no clock tree"
+needs = ["build/dmu_1000/layout/3_3_place_detail.def", "build/dmu_1000/views/dmu.spef"]
 
 [[fault]]
 name = "grade_lane4_accumulator"
 build = "make dmu_1000-run-plant-fault FAULT=lane4_accumulator"
 command = "make dmu_1000-run-loop-report LOOP_DEF=build/dmu_1000/layout/6_final.def LOOP_SPEF=build/dmu_1000/views/dmu.spef"
 says = "FAIL lane 4"
+needs = ["build/dmu_1000/views/dmu.spef"]
