@@ -172,6 +172,13 @@ check-floorplan-fails: $(LAYOUT_DIR)/3_3_place_detail.odb
 	$(call floorplan_case,shifted_pair,lane 2 pair on the centre line)
 	$(if $(SPARE_CELLS),$(call floorplan_case,removed_spares,lane 2 has a spare group within))
 
+# Cell area of each lane, by logic and by place, on a layout's DEF
+LANE_DEF ?= $(LAYOUT_DIR)/6_final.def
+
+.PHONY: lane-cells
+lane-cells:
+	@LANE_DEF=$(LANE_DEF) openroad -no_splash -exit scripts/lane_cells.tcl 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^license\|^$$'
+
 # Faults for sign-off's fault runs
 # Each damages the input of one own check in sign-off's copy of the project, and the check
 # must then fail with the line that signoff/dmu.toml names.
@@ -293,6 +300,7 @@ views-trial-fails:
 # routed one shows the macros and the two upper signal layers.
 LAYOUT_IMAGE := doc/images/dmu_placed.png
 ROUTED_IMAGE := doc/images/dmu_layout.png
+ROUTED_IMAGE_WIDTH ?= 800
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/save_image.tcl
 IMAGE_COLOURS = convert - -colors 16 PNG8:-
 
@@ -309,7 +317,7 @@ $(LAYOUT_IMAGE): $(LAYOUT_DIR)/3_3_place_detail.odb flow/save_image.tcl
 
 $(ROUTED_IMAGE): $(LAYOUT_DIR)/6_final.odb flow/save_image.tcl
 	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
-	IMAGE_DEF=$(LAYOUT_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 IMAGE_LAYERS='M6 M7' \
+	IMAGE_DEF=$(LAYOUT_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) IMAGE_LAYERS='M6 M7' \
 	  $(IMAGE_RUN) > $(LAYOUT_DIR)/logs/routed_image.log 2>&1
 	@test $$(stat -c %s $@) -lt 300000 || (echo "$@ is over 300 KB"; rm $@; false)
 
@@ -323,18 +331,20 @@ OWN_CHECKS = check-floorplan scan-shift xcheck reset-order check-vt check-clock 
 OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
                  LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
 
-# Release 1.0 first, then ECO 1 on its database, then the 1,000 MHz grade. Every whole run and
-# every set of own checks runs before the verdicts are read.
+# Release 1.0 first, then ECO 1 on its database, then the 1,000 MHz grade and the compact
+# derivative. Every whole run and every set of own checks runs before the verdicts are read.
 .PHONY: signoff own-checks
-signoff: gds views eco1-views dmu_1000-views
+signoff: gds views eco1-views dmu_1000-views dmu_compact-views
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu
 	-$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu_eco1
 	-$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(GRADE)
+	-$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(COMPACT)
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco1-own-checks || status=1; \
 	$(MAKE) $(GRADE)-own-checks || status=1; \
-	for name in dmu dmu_eco1 $(GRADE); do \
+	$(MAKE) $(COMPACT)-own-checks || status=1; \
+	for name in dmu dmu_eco1 $(GRADE) $(COMPACT); do \
 	  $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print(sys.argv[2], "verdict:", r["verdict"]); sys.exit(r["verdict"] != "PASS")' \
 	    $(BUILD)/signoff/$$name/report.json $$name || status=1; \
 	done; \

@@ -7,11 +7,13 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED = $(LAYOUT_DIR)/3_3_place_detail
 
 .PHONY: ci ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
-  ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan
+  ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
+  ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan
 
 ci:
 	@bash scripts/ci_steps.sh ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
-	  ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan
+	  ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
+	  ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan
 
 # Bench and mutants on the RTL
 ci-function:
@@ -64,3 +66,9 @@ ci-dmu_1000-function: dmu_1000-src
 
 ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan: ci-dmu_1000-%: dmu_1000-synth
 	@$(MAKE) --no-print-directory ci-$* $(GRADE_VARS) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG)
+
+# The compact derivative: synthesis and layout through placement with the same checks, on its own
+# folder. Its bench runs the same sources at the same period as ECO 1's, so ci-eco1-function
+# covers it.
+ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan: ci-dmu_compact-%: dmu_compact-synth
+	@$(MAKE) --no-print-directory ci-$* $(COMPACT_VARS) SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG)

@@ -54,7 +54,7 @@ update-$(COMPACT)-views: $(COMPACT)-views
 $(COMPACT)-own-checks: $(COMPACT)-views
 	@$(MAKE) --no-print-directory own-checks $(COMPACT_VARS)
 
-# Routed picture of the derivative, committed under doc/images
+# Routed picture of the derivative, committed under doc/images, at the release's scale
 .PHONY: $(COMPACT)-image
 $(COMPACT)-image: $(COMPACT)
-	@$(MAKE) --no-print-directory routed-image $(COMPACT_VARS) ROUTED_IMAGE=doc/images/$(COMPACT)_layout.png
+	@$(MAKE) --no-print-directory routed-image $(COMPACT_VARS) ROUTED_IMAGE=doc/images/$(COMPACT)_layout.png ROUTED_IMAGE_WIDTH=674

@@ -175,3 +175,6 @@ if {$ring_count == 0} {
 incr spare_cells [add_spare_group spare_ring [expr {$ring_x / $ring_count}] [expr {$ring_y / $ring_count}] \
   [list SDFHx1_ASAP7_75t_L $spare_ring_flops] ring_clk]
 puts "spare cells: $spare_cells"
+
+# Supply pins of the new cells
+global_connect
