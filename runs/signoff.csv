@@ -31,6 +31,22 @@ dmu_1000,setup_slack_ns,0.090453
 dmu_1000,synth_cells,31787
 dmu_1000,timed_endpoints,33816
 dmu_1000,wire_length_um,287079
+dmu_compact,bench_block_interval_cycles,3.196
+dmu_compact,bench_lane_interval_cycles,15.98
+dmu_compact,bench_latency_cycles,31
+dmu_compact,cell_area_um2,5777.65
+dmu_compact,core_area_um2,12115.2
+dmu_compact,die_area_um2,12115.2
+dmu_compact,excepted_endpoints,304
+dmu_compact,exceptions,9
+dmu_compact,hold_slack_ns,0.010296
+dmu_compact,max_delays_ns,1.111
+dmu_compact,period_ns,1.111
+dmu_compact,power_mw,85.7535
+dmu_compact,setup_slack_ns,0.126054
+dmu_compact,synth_cells,31540
+dmu_compact,timed_endpoints,34016
+dmu_compact,wire_length_um,271328
 dmu_eco1,bench_block_interval_cycles,3.196
 dmu_eco1,bench_lane_interval_cycles,15.98
 dmu_eco1,bench_latency_cycles,31
