@@ -19,8 +19,9 @@ set strap_edge_clearance 0.1
 set place_density 0.72
 
 # Accumulator rows
-# A lane of 35 um holds 16 flops a row, so each digit bit of the accumulator takes two rows,
-# even digits in the upper one. The low product register spans the whole lane in one row a bit.
+# A row of a 35 um lane holds 24 flops, too few for the 31 digits of a bit, so each digit bit
+# of the accumulator takes two rows, even digits in the upper one. The low product register
+# spans the whole lane in one row a bit.
 set accumulator_rows_per_bit 2
 
 # Spare cells, placed after global placement
