@@ -5,12 +5,12 @@ Design review
 Rows F1 to F11 are faults of the first plan, each shown by a concrete case
 before any design work. Rows A1 to A6 are later changes that touched the
 architecture, reviewed the same way. Rows R1 to R4 come from a second reading
-of the plan, rows L1 to L7 from a review of the change to five lanes, and rows
-E1 to E5 from a review of ECO 1 in release 1.1, and rows G1 to G3 from a
-review of the 1,000 MHz grade. Each
-row gives the severity, the fix that the specification now carries and the test
-or run that covers it. Tests named ``test=...`` are runs of the top-level
-testbench. Where a row's fix was later replaced, the row says so.
+of the plan, rows L1 to L7 from a review of the change to five lanes, rows E1
+to E5 from a review of ECO 1 in release 1.1, rows G1 to G3 from a review of the
+1,000 MHz grade, and rows C1 to C5 from a review of the compact derivative's
+plan. Each row gives the severity, the fix that the specification now carries
+and the test or run that covers it. Tests named ``test=...`` are runs of the
+top-level testbench. Where a row's fix was later replaced, the row says so.
 
 All twelve testbench runs pass on the current RTL at five lanes. The whole
 sign-off run passed on the routed layout of run 9, the current layout, from a
@@ -618,3 +618,137 @@ and found them sound. Figures are from the grade's sign-off run on run 12
    * - The register file's read time at 1 GHz
      - The table read to accumulator paths in the loop report, +379.4 ps at
        SS. The register file has a typical-only view, so this is an estimate.
+
+Compact derivative review
+-------------------------
+
+Rows C1 to C5 come from a review of the compact derivative's plan (release
+1.1's function at 900 MHz in a slot of at most 12,130 µm², with spare cells for
+metal-only changes) against the layout flow, the library and the floorplan
+check. The review also worked through the cases in the second table and found
+them sound. Figures are from the derivative's layout runs 13 to 15
+(``runs/14_compact.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan makes every spare cell ``dont_touch``. The scan stitch cannot
+       connect the scan input of a ``dont_touch`` flop and stops.
+       Spare flops added after the stitch stop the tree builder and the scan
+       reorder in the same way.
+     - blocks sign-off
+     - Only the spare gates and clock gates, their tie cells and their tie
+       nets are ``dont_touch``. The spare flops are free, so the stitch, the
+       tree builder and the reorder connect them like any other scan flop.
+     - The derivative's layout runs through the clock tree and the scan
+       reorder (runs 14 and 15), and ``make dmu_compact-run-scan-shift
+       SCAN_STAGE=6_final`` shifts through its chains of 982 and 983 flops and
+       its ring chain of 151. Pass.
+   * - C2
+     - At a 35 µm lane, lane 0's pair sits at about 9.1 µm to 25.8 µm, and the
+       row segment west of it is about 6.1 µm wide. Release 1.1's M9 straps
+       run every 10.8 µm for each rail, ground at an offset of 2.7 µm and
+       power 5.4 µm further on, so that segment lies under a ground strap
+       only and the power rails of its rows have no feed. The segment east of
+       lane 4's pair has the same fault.
+     - blocks sign-off
+     - The derivative's M9 straps alternate between the rails, 4.1 µm to
+       5.4 µm apart, and are placed from the row segments beside the macros,
+       so that every segment holds two neighbouring straps, one of each rail.
+       The floorplan check requires every row segment beside the macros to lie
+       under a strap of each rail. Run 13 put the two straps of a segment
+       2.7 µm apart, and the grid generator dropped the second strap of each
+       such pair. ``VDD`` straps then stood up to 102.5 µm apart, and the
+       floorplan check failed. The generator keeps pairs 3.8 µm or more apart
+       and dropped them at 3.5 µm and 3.6 µm, hence the minimum of 4.1 µm.
+     - The grid stage's power-grid check and ``make
+       dmu_compact-run-check-floorplan`` (every segment fed, each rail's
+       straps at most 10.8 µm apart) pass. Sign-off ``grid`` and ``ir`` on
+       run 15: 9.75 mV on ``VDD``.
+   * - C3
+     - The release puts the 31 digits of each accumulator bit in one row of
+       the lane, and already ran about 2.5 µm a row past its 44 µm lane. A
+       35 µm row holds about 24 ``SDFHx1`` of 1.35 µm, so 31 do not fit, and
+       the low product's 15 digits do not fit under half a lane either.
+     - costs margin
+     - Two rows for each digit bit. The digits run west to east across the
+       whole lane at a 1.065 µm pitch, the even ones in the upper row and the
+       odd ones in the lower, so each flop has its neighbours within one row
+       and 2.2 µm. The carries take two rows the same way, and the low
+       product register four rows, one a bit, with its 15 digits across the
+       whole lane at 2.2 µm.
+     - The floorplan check's lane rule (every read register and accumulator
+       flop inside its own lane) passes on every lane. The loop report on run
+       15 (``make dmu_compact-run-loop-report``): +525.5 ps setup at SS
+       and +22.3 ps hold at FF in the worst lane.
+   * - C4
+     - In the plan the spare flops stay off the chains. A metal-only fix that
+       uses one then also edits a chain: the scan enable is moved, the chain
+       is cut and linked again, and the new hop needs hold buffers. The plan
+       has no spare flop on ``ring_clk``, and the floorplan check allows
+       exactly four flops off the chains, the synchronizers.
+     - blocks a requirement
+     - The spare flops are stitched into the balanced chains by location as
+       the layout is built, with ``SE`` on ``scan_en`` and only ``D`` tied.
+       Four spare flops on ``ring_clk`` sit by the ring logic, on the ring
+       chain.
+     - ``make dmu_compact-run-scan-shift SCAN_STAGE=6_final`` through every
+       chain, the floorplan check's chain rules (every scan flop on a chain,
+       the ``clk`` chains balanced at 982 to 983 flops) and the chain figures
+       in the specification. Pass.
+   * - C5
+     - The 7.5-track LVT library has no 2:1 multiplexer, so a spare list
+       written from the plan stops at the missing cell. With no spare clock
+       gate, a register with its own enable needs an ``AO22`` and an inverter
+       for each bit as a hold multiplexer.
+     - costs margin
+     - ``AO22x1`` stands in for the multiplexer, and every group holds one
+       ``ICGx1`` with its inputs tied.
+     - The spare list in the specification, and the floorplan check's group
+       rule on the placed design (every group holds its gates, clock gate and
+       flops, with their inputs on the group's tie net). Pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case worked through and found sound
+     - Covered by
+   * - Outline of 3,747 sites (202.338 µm, 12,128 µm²) at 63.0%
+     - The floorplan check measures 62.95% there, so 3,743 sites were taken
+       (63.02%, 202.122 µm, 12,115.2 µm²), as the specification derives.
+       Its swap stage prints 222 rows of 3,743 sites. Pass.
+   * - Request span at a 35 µm lane, 39.6 µm against the 39.3 µm needed
+     - 39.38 µm at 3,743 sites. The floorplan check's pin sides, the request
+       pins placed from 63.95 µm to 100.72 µm, and the trial top's 437 routed
+       pins. Pass.
+   * - Hold-buffer rows of 6.1 µm by 28 µm beside the outer macros
+     - The floorplan check (rows of at least 5 µm beside every macro pin edge,
+       shortest 6.10 µm). Pass.
+   * - Taps in the 6.1 µm segments
+     - The floorplan check (a tap at each end of every segment, farthest row
+       point 24.89 µm from a tap). Pass.
+   * - Lane density of 68% with the plan's 85% of the cells in the lanes,
+       against 49% in release 1.1
+     - ``make lane-cells``: 82% of the cells in the lanes, 65.6% on average at
+       35 µm. Placed 52.7% to 75.1% by column on run 15, routed with no
+       violations. Pass.
+   * - Drop, about 3.2 mV to 4.0 mV in the cells' part and about 8 mV in the
+       SRAMs' part with two cuts
+     - Sign-off ``ir`` on run 15: 1.39% (9.75 mV) on
+       ``VDD``, 9.04 mV on ``VSS``.
+   * - Timing at 1.111 ns
+     - Sign-off ``slack`` on run 15: +126.1 ps setup at SS,
+       +10.3 ps hold at FF.
+   * - About 330 spare cells and 60 µm²
+     - The floorplan check: 25 groups, 437 cells, every group complete. The
+       spares take 72.2 µm². Pass.
+   * - A ``frozen`` table that keeps only ``ports``
+     - Sign-off ``frozen`` on run 15, against release 1.1's final layout.

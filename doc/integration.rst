@@ -6,8 +6,9 @@ Integrating the dmu macro
 chip. It sits in the strip between the load-store unit to the north and the
 store queue to the south, takes requests on its north edge and returns results
 on its south edge. The macro is 239.76 µm by 59.94 µm, an outline fixed at RTL
-freeze. It is placed unrotated and unmirrored, because its pin sides follow the
-data flow of the strip.
+freeze. A compact derivative of the same function fits a slot of 202.122 µm in
+the same strip (see `Compact derivative`_). The macro is placed unrotated and
+unmirrored, because its pin sides follow the data flow of the strip.
 
 Views
 -----
@@ -37,6 +38,10 @@ view names the make target and script that wrote it on its first line.
      - ``make dmu_1000-views``
      - ``build/dmu_1000/views``
      - ``views/dmu_1000/``
+   * - Compact derivative (``dmu_compact``)
+     - ``make dmu_compact-views``
+     - ``build/dmu_compact/views``
+     - ``views/dmu_compact/``
 
 Release 1.1's LEF equals release 1.0's but for its first line, because the
 ECO kept every pin, so a top laid out with 1.0's LEF takes 1.1 without a
@@ -45,8 +50,12 @@ change. The 1,000 MHz grade is release 1.1's function laid out again for a
 pins, with the same names, places, layers and order, and the same outline and
 supply pins. The grade's sign-off checks its ports, pin places, pin order and
 outline against release 1.1's layout. The two macros are therefore
-pin-compatible, and either one fits the same slot of the top. Both LEFs name
-the macro ``dmu``, so a top reads the views of one level only.
+pin-compatible, and either one fits the same slot of the top. The compact
+derivative keeps release 1.1's ports but has its own outline, pin places and
+supply straps, so it needs a slot of its own. The first line of each of its
+views names ``make dmu_compact-views`` and the routed layout of the compact
+derivative. Every level's LEF names the macro ``dmu``, so a top reads the views
+of one level only.
 
 The timing models, the netlist, the SPEF and the GDS are each level's own. The
 grade's Liberty models are written with ``clk`` at 1.000 ns, so their arcs,
@@ -107,7 +116,8 @@ setup arc, from the block's bound on asynchronous inputs of one core period
 released through a synchronizer inside the macro, so the top times them as
 asynchronous inputs. The models were written from the block's constraints
 without their input drivers, so that the top's own drivers are counted once.
-The area is the macro's footprint, 14,371.2 µm², at every level.
+The area is the macro's footprint, 14,371.2 µm² at every level but the
+compact derivative, whose models give its 12,115.2 µm².
 
 Scan shift is not in the models. In ``shift`` mode the block was signed off
 with every port at 4 ns each way against the 10 ns shift clock and 0 ns for
@@ -303,7 +313,66 @@ not covered by scan, but their read registers are on the chains.
 
 These lengths are release 1.0's. Release 1.1 has four ``clk`` chains of 970
 flops, four of 971 and a ring chain of 147, and so has the 1,000 MHz grade.
-The final netlist of each level gives its own.
+The compact derivative has four of 982, four of 983 and a ring chain of 151,
+because its spare flops are on the chains. The final netlist of each level
+gives its own.
+
+Compact derivative
+------------------
+
+The compact derivative, ``dmu_compact``, is release 1.1's function laid out
+again for a shorter slot in the same strip, with spare cells for metal-only
+changes. The specification describes it in a section of the same name. Its
+clocks, port budgets, resets and ring are release 1.1's, and its Liberty models
+carry the same arcs, taken from its own layout. This section gives what differs
+for a top.
+
+The outline is 202.122 µm by 59.94 µm (12,115.2 µm²), the area in its Liberty
+models. The pin sides are release 1.1's, but the pin places and their order are
+the derivative's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Edge
+     - Pins
+     - Place
+   * - North
+     - the 207 request pins on M5
+     - 63.95 µm to 100.72 µm from the west edge
+   * - South
+     - the 202 result pins on M5
+     - 53.68 µm to 113.48 µm from the west edge
+   * - West
+     - the 28 clock, reset, ring and scan pins on M4
+     - 0.78 µm to 59.15 µm from the south edge
+   * - East
+     - none
+     -
+
+A top laid out for release 1.1 must therefore place the macro again and
+reroute to its pins, although the top's netlist does not change. The ports
+keep release 1.1's names, widths and directions, which sign-off's ``frozen``
+check holds against release 1.1's layout. The pins sit on the M4 and M5 tracks
+as in the release, so the origin rule of `Pins`_ applies. ``make
+dmu_compact-run-views-trial`` places the derivative at (32.4, 21.6) µm in a top
+of its own and routes a net to each of the 437 signal pins with no violation.
+
+The M8 and M9 supply straps are the derivative's own. Its M9 straps alternate
+between ``VSS`` and ``VDD`` from west to east, 4.1 µm to 5.4 µm apart, and the
+straps of each rail are at most 10.8 µm apart, so the top connects its grid to
+them where the LEF places them. On the full-rate workload at the typical
+corner the derivative draws 85.75 mW. Its own drop has the same limit of
+12.6 mV, so the top's share of the drop budget does not change.
+
+The scan chains are longer than release 1.1's, because the spare flops are on
+them (see `Scan`_). The top's scan pattern generation must take the
+derivative's chain lengths, polarities and order from its final netlist.
+
+The spare cells need nothing from the top. Their inputs are tied inside the
+macro, and the spare flops are clocked by the macro's own trees and sit on its
+chains.
 
 Status
 ------
@@ -322,6 +391,11 @@ Status
   sign-off run and the release run (``runs/13_grade_1000.rst``). The trial top
   with its committed views routed every signal pin with no violation. Its
   power on the workload is 94.8 mW and its static drop 1.56% (10.9 mV) on the
+  worse rail.
+* The views of the compact derivative are built from the routed layout of run
+  15 (``runs/14_compact.rst``). The trial top with its committed views routed
+  every signal pin with no violation. Its power on the workload is
+  85.75 mW and its static drop 1.39% (9.75 mV) on the
   worse rail.
 * The SRAM model has a typical view only, and the figures that rest on it are
   estimates.

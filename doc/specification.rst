@@ -5,8 +5,10 @@ Decimal multiply unit
 The decimal multiply unit, ``dmu``, multiplies a packed-decimal operand of up
 to 31 digits by one of up to 15 digits and returns the 47-digit packed product.
 It is hardened in ASAP7 as one flat macro and runs at 900 MHz. A second grade
-of the same macro runs at 1,000 MHz (see `1,000 MHz grade`_). The work is
-spread over five identical lanes. A lane builds the nine multiples of its
+of the same macro runs at 1,000 MHz (see `1,000 MHz grade`_). A compact
+derivative has the same function and ports in a slot 15.7% smaller, with spare
+cells for metal-only changes (see `Compact derivative`_). The work is spread
+over five identical lanes. A lane builds the nine multiples of its
 multiplicand into a table held in two 64x64 two-port SRAMs, then walks the
 multiplier from its least significant digit and adds one table word a cycle
 into a carry-save decimal accumulator. With five lanes, each finishing a
@@ -57,8 +59,10 @@ The limits, the constraints and the sign-off configuration use these names.
    * - Item
      - Name
    * - Level
-     - ``dmu``, flat, configured by ``signoff/dmu.toml``, and ``dmu_1000``
-       for the 1,000 MHz grade, configured by ``signoff/dmu_1000.toml``
+     - ``dmu``, flat, configured by ``signoff/dmu.toml``, ``dmu_1000``
+       for the 1,000 MHz grade, configured by ``signoff/dmu_1000.toml``, and
+       ``dmu_compact`` for the compact derivative, configured by
+       ``signoff/dmu_compact.toml``
    * - Clocks
      - ``clk`` (1.111 ns in ``func``, 1.000 ns in ``dmu_1000``), ``ring_clk``
        (10 ns)
@@ -838,6 +842,11 @@ the standard cells, the clock tree, the routing and the via stacks of the
 SRAMs' supply. The core clock of 1,000 MHz is one eighth of the DDR5-8000
 transfer rate, as 900 MHz is of DDR5-7200.
 
+.. figure:: images/dmu_1000_layout.png
+   :width: 100%
+
+   Routed layout of the grade, M6 and M7 over the ten register files.
+
 Limits
 ~~~~~~
 
@@ -1041,3 +1050,538 @@ room, because the ``clk`` part of the handshake behind them gets shorter. The
 one figure that moves the other way is the restart wait counted in ring
 periods, from 7.1 to 6.4, and it is still well over the two ring periods that
 it must cover.
+
+Compact derivative
+------------------
+
+The level ``dmu_compact`` is release 1.1 laid out again for a shorter slot in
+the same strip. Its function, ports, clocks, port budgets, SRAM power, layers
+and Vt cap are release 1.1's, and so are its height and its pin sides. The
+outline is 202.122 µm wide instead of 239.76 µm, and the block carries spare
+cells for metal-only changes, which the release does not have. The sources are
+``rtl/`` with ``eco/rtl.patch`` and the testbench with ``eco/tb.patch``, copied
+and patched under ``build/dmu_compact/src`` by ``make dmu_compact-src``.
+Synthesis uses the release's script and settings and maps the same 31,540
+cells as for release 1.1. The constraints are release 1.1's files in
+``constraints/``, and the sign-off configuration ``signoff/dmu_compact.toml``
+includes the level's locked limits.
+
+Sign-off's ``frozen`` check holds only the ports (names, widths and directions)
+against release 1.1's final layout, so a top connects the derivative exactly as
+it connects release 1.1. The outline, the pin places, the cells, the wiring and
+the clock tree are the derivative's own. What this section leaves out is as the
+sections above describe it.
+
+.. figure:: images/dmu_compact_layout.png
+   :width: 84%
+
+   Routed layout of the compact derivative, M6 and M7 over the ten register
+   files, at the scale of the grade's picture.
+
+Limits against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - Compact derivative
+   * - Outline rule
+     - 4:1, starting utilization 53%
+     - die area at most 12,130 µm², die height 59.93 µm to 59.95 µm,
+       starting utilization at least 63%
+   * - Outline
+     - 239.76 µm by 59.94 µm (14,371.2 µm²)
+     - 202.122 µm by 59.94 µm (12,115.2 µm²)
+   * - ``clk``, ``ring_clk``, every clock in ``shift``
+     - 1.111 ns, 10 ns, 10 ns
+     - 1.111 ns, 10 ns, 10 ns
+   * - Port budgets and crossing bound
+     - 445 ps in and 500 ps out on ``clk``, 4 ns on ring ports and in
+       ``shift``, crossings 1.111 ns
+     - the same
+   * - Power of each SRAM, added to its view
+     - 2.5 mW
+     - 2.5 mW
+   * - Static IR drop, worse rail
+     - 2% of 0.63 V (12.6 mV)
+     - 12.6 mV, checked as 1.8% of 0.7 V
+   * - Lane interval, block interval, latency
+     - 16, 3.2 and 32 ``clk`` cycles
+     - 16, 3.2 and 32 ``clk`` cycles
+   * - Layers, SLVT share, cell ceiling
+     - M1 to M7 for signals, M8 and M9 for power, SLVT at most 25%, 96,000
+       cells
+     - the same
+   * - Ports
+     - its own
+     - release 1.1's names, widths and directions
+   * - Spare cells
+     - none
+     - at least 15 flops and 40 gates in each lane and in the centre column,
+       with a group within 20 µm of every row point
+
+Width of the outline
+~~~~~~~~~~~~~~~~~~~~
+
+The strip fixes the height at release 1.1's 222 rows (59.94 µm), so the area
+limit sets the width. 12,130 µm² over 59.94 µm is 202.37 µm, which allows at
+most 3,747 sites of 0.054 µm (202.338 µm, 12,128.1 µm²). Release 1.1's scan
+netlist measures 7,634.5 µm² of cells and macros after the scan swap, by the
+measure of `Lane count and area`_, and 2,340.8 µm² of that are the ten SRAMs.
+In 3,747 sites it fills only 62.95%, under the 63% that the limits ask for.
+Each site less adds about 0.017 points. 3,744 sites still give 62.999%, and
+3,743 sites (202.122 µm, 12,115.2 µm²) give 63.02%, so that is the widest
+outline at 63% or more. The core is 222 rows of 3,743 sites, and the die equals
+the core. Its area is 15.7% less than release 1.1's 14,371.2 µm². The floorplan
+check's swap stage measures 63.0% and prints this outline.
+
+Lane width
+~~~~~~~~~~
+
+The bounds of `Columns and lane width`_ now act on ``5 L + C`` = 202.122 µm:
+
+* The request span between the halos of the two macros that face the centre
+  column is ``L + C - 16.72 - 2 x 3`` µm. The 207 request pins need 39.3 µm, so
+  ``L + C >= 62.0`` µm, ``4 L <= 140.1`` µm and ``L <= 35.03`` µm.
+* The rows beside each pair must hold the macros' hold buffers, so
+  ``(L - 16.72) / 2 - 3 >= 5`` µm and ``L >= 32.72`` µm as before.
+
+A narrower lane only shortens the accumulate loop's wire. Between the two
+bounds the choice follows the density of the lanes against that of the centre
+column. We measured each lane's logic on release 1.1's placed cells with ``make
+lane-cells`` on its final layout. A gate belongs to a lane when every register
+or macro input that it feeds through gates alone is in that lane. Lanes 0 to 4
+hold 933.5, 928.6, 949.2, 945.6 and 941.8 µm², each about 485 µm² of registers
+and 444 µm² to 464 µm² of gates. The shared logic (front end, order queue,
+collector, counters, ring, clock tree, scan-path and port buffers) holds
+1,026.6 µm² of the 5,725.2 µm² in all. The lanes therefore hold 82% of the
+cells, where the plan assumed about 85%.
+
+A lane of width ``L`` has ``L x 59.94`` µm² of rows less the pair's keep-out,
+which is 22.72 µm wide (16.72 µm of macros and two 3 µm halos) and 29.1 µm
+tall, from the SRAMs' south halo to the north edge. That leaves about
+``59.94 L - 661`` µm², or 1,436 µm² at 35 µm, where ``make lane-cells`` counts
+1,432.9 µm² by sites. The centre column has 27.122 x 59.94 = 1,625.7 µm².
+
+At ``L`` = 35 µm an average lane is filled to 940 / 1,433 = 65.6% and the
+centre column to 1,026.6 / 1,625.7 = 63.1%. The two would be equal at about
+35.3 µm, just past what the pins allow. At 34 µm a lane would be 68% full and
+the centre column 53%. We take ``L`` = 35.0 µm, the widest lane that the
+request pins allow, which also nearly balances the lanes and the centre column.
+The centre column is then 27.122 µm wide, ``L + C`` is 62.122 µm and the
+request span 39.38 µm. By the same arithmetic release 1.1's lanes of 44.01 µm
+are filled to about 47% on average beside a centre column of 19.71 µm, and its
+placed lanes range from 35.5% to 65.6%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Column
+     - West edge (µm)
+     - East edge (µm)
+     - Macro pair (µm)
+   * - Lane 0
+     - 0
+     - 35
+     - 9.126 to 25.846
+   * - Lane 1
+     - 35
+     - 70
+     - 44.118 to 60.838
+   * - Centre column
+     - 70
+     - 97.122
+     -
+   * - Lane 2
+     - 97.122
+     - 132.122
+     - 106.218 to 122.938
+   * - Lane 3
+     - 132.122
+     - 167.122
+     - 141.210 to 157.930
+   * - Lane 4
+     - 167.122
+     - 202.122
+     - 176.256 to 192.976
+
+Rows and accumulator placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM pairs stand as `Macros and rows`_ describes, on each lane's centre
+line and flush with the north edge, with the same orientations and halos. The
+row segments beside the pairs are 6.10 µm wide at the outer edges of lanes 0
+and 4, 12.2 µm to 12.3 µm between two pairs and 39.3 µm across the centre
+column, as the floorplan check measures them. The tap rule is unchanged. Every
+segment has a tap at each end, because the tap cell is also the end cap, and
+the farthest row point lies 24.89 µm from a tap. The outer segments leave 6.10
+x 28 = 171 µm² of rows beside each outer macro for the hold buffers of its
+inputs, against the 40 µm² or so that they need.
+
+The release places the 31 digits of each accumulator bit in one row of its
+lane. A 35 µm lane holds about 24 scan flops of 1.35 µm in a row, so 31 do not
+fit, and neither do the low product's 15 digits under half a lane. The
+derivative gives every digit bit two rows. The digits run west to east in digit
+order across the whole lane at a pitch of 1.065 µm, the even digits in the
+upper of the bit's two rows and the odd digits in the lower one. Each flop
+then finds its neighbouring digits within one row and 2.2 µm. Bit 2 of digit
+6, for example, is centred 7.92 µm from the lane's west edge in the upper row
+of bit 2, and bit 2 of digit 7 at 8.99 µm in the row below it. The carries take
+the next two rows in the same way. The low product register takes the four
+rows below them, one for each bit, with its 15 digits across the whole lane at
+2.2 µm. That makes 14 rows, 3.78 µm, under the macros.
+
+The read registers are placed as in the release, in the rows beside their
+macro's pin edge from its bottom edge up, four flops a row. The flow anchors
+these 343 flops of each lane, 1,715 in all, before the first global placement
+and hands them to the legalizer after the second. The floorplan check's lane
+rule, that every read register and accumulator flop lies inside its own lane,
+passes on every lane.
+
+Pin regions
+~~~~~~~~~~~
+
+The pin sides are release 1.1's. The pin placer sets the places and the order
+within the regions below, after the grid, so that the pins clear the rail
+stacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 34 26 16
+
+   * - Edge
+     - Pins
+     - Region
+     - Placed
+     - Layer
+   * - North
+     - 207
+     - between the halos of lane 1's high macro and lane 2's low macro,
+       63.838 µm to 103.218 µm (39.38 µm)
+     - 63.95 µm to 100.72 µm
+     - M5
+   * - South
+     - 202
+     - 60 µm centred under the centre column, 53.56 µm to 113.56 µm
+     - 53.68 µm to 113.48 µm
+     - M5
+   * - West
+     - 28
+     - full height
+     - 0.78 µm to 59.15 µm
+     - M4
+   * - East
+     - none
+     -
+     -
+     -
+
+As in the release, the pin placer sets most request pins at the minimum
+spacing of 0.096 µm, two M5 tracks. The trial top (``make
+dmu_compact-run-views-trial``, on ``views/dmu_compact``) routes a net to each of
+the 437 signal pins with no violation.
+
+Supply straps and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rails, the M8 straps and the straps over the macros are as in `Power grid
+and IR drop`_. The macros' via stacks have two cuts at every level, as in the
+grade (see `IR drop`_). Only the M9 straps over the rows are placed
+differently.
+
+At release 1.1's regular pitch a 6.1 µm segment beside an outer macro is
+crossed by one rail only. Beside lane 0 the ground strap at 2.7 µm falls in the
+segment, but the power strap at 8.1 µm falls in the macro's halo, and the power
+rails of the 104 rows beside the macro would have no feed. The derivative's M9
+straps therefore alternate between ground and power from west to east, at
+least 4.1 µm and at most 5.4 µm apart, so that the straps of each rail are at
+most 10.8 µm apart. The grid script ``flow/compact/grid.tcl`` places them from
+the row segments beside the macros. Each segment holds two neighbouring
+straps, one of each rail, with at least 0.1 µm between a strap's edge and the
+segment's end, and the straps in between are spread within those spacings.
+The grid has 41 straps, 21 of them on ``VSS`` and 20 on ``VDD``. The west
+segment has ground at 0.92 µm and power at 5.18 µm, and the east segment power
+at 196.94 µm and ground at 201.20 µm. Over the macros the straps end at the
+macros' south halo.
+
+Two limits of the grid generator shaped this. It drops the second of two straps
+that lie too close together. In run 13 it dropped them 2.7 µm apart, and it
+keeps pairs 3.8 µm or more apart but not 3.5 µm or 3.6 µm, so the spacing is
+at least 4.1 µm. It centres a strap on its offset but refuses one whose offset
+plus width passes the core's east edge, so the easternmost strap of a rail is
+made as the second of a pair with the rail's strap before it.
+
+The standard cells draw the same current as in release 1.1, but over shorter
+rows. The macros and halos remove the same 12,269 µm of rows, which leaves 222
+x 202.122 - 12,269 = 32,602 µm against 40,958 µm. The current for each
+micrometre of followpin rises by 26%, and the accumulator rows' part of the
+estimate in `Power grid and IR drop`_ from 3.2 mV to about 4.0 mV, since the
+straps of each rail are still at most 10.8 µm apart. The SRAMs' part, with two
+cuts in every level of their stacks, is about 8 mV, as in the grade. Neither
+reaches the 12.6 mV limit. Sign-off on run 15 measured 1.39%
+(9.75 mV) on ``VDD`` and 9.04 mV on ``VSS``, at
+85.75 mW of workload power (``runs/14_compact.rst``).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells let a change of ECO 1's size, 15 flops and about 40 gates, be
+made in the metal layers alone. ``flow/spares.tcl`` adds them right after the
+first global placement, before the scan stitch, in 25 groups of 437 cells in
+all. They take 72.2 µm², 1.25% of the placed cell area and 0.6% of the core.
+Every group in a lane or in the centre column holds the cells below, all LVT
+(``_ASAP7_75t_L``). Its 18 cells take 10.9 µm of row in three rows around the
+group's place and 2.95 µm².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``INVx1``
+     - 2
+     - tied
+   * - ``BUFx2``
+     - 2
+     - tied
+   * - ``NAND2x1``
+     - 2
+     - tied
+   * - ``NOR2x1``
+     - 2
+     - tied
+   * - ``AOI22x1``
+     - 1
+     - tied
+   * - ``OAI22x1``
+     - 1
+     - tied
+   * - ``XOR2x1``
+     - 1
+     - tied
+   * - ``AO22x1``
+     - 1
+     - tied. It stands in for a 2:1 multiplexer, which the library lacks.
+   * - ``ICGx1``
+     - 1
+     - all three tied
+   * - ``SDFHx1``
+     - 4
+     - ``D`` tied, ``CLK`` on ``clk``, ``SE`` on ``scan_en``, ``SI`` from the
+       scan stitch
+   * - ``TIELOx1``
+     - 1
+     - none. It drives the group's tie net.
+
+The gates, the clock gate, the tie cell and the tie net are ``dont_touch``, so
+no repair step removes or resizes them. The flops are not, because the scan
+stitch, the tree builder and the scan reorder must connect them. A cell is
+named after its group, cell and index, such as
+``spare_lane2_under_east_NAND2x1_1``, and the group's tie cell and tie net are
+``spare_lane2_under_east_tie`` and ``spare_lane2_under_east_tie_lo``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Group
+     - Place
+   * - ``spare_lane<N>_under_west``
+     - a quarter of the lane's width from its west edge, halfway down the
+       rows below the macros (y 15.96 µm)
+   * - ``spare_lane<N>_under_east``
+     - three quarters of the lane's width from its west edge, y 15.96 µm
+   * - ``spare_lane<N>_beside_low``
+     - the middle of the row segment beside the low macro, halfway up the
+       macros (y 45.92 µm)
+   * - ``spare_lane<N>_beside_high``
+     - the middle of the row segment beside the high macro, y 45.92 µm
+   * - ``spare_centre_0`` to ``spare_centre_3``
+     - on the centre column's centre line (x 83.53 µm) at y 7.49, 22.48,
+       37.46 and 52.45 µm
+   * - ``spare_ring``
+     - four ``SDFHx1`` on ``ring_clk`` and a tie cell, at the mean place of
+       the ring's registers (26.6 µm, 5.3 µm), near the ring pins
+
+Each lane and the centre column thus hold four groups with 16 spare flops and
+52 spare gates, 12 logic gates and a clock gate in each group, against ECO 1's
+15 flops and about 40 gates. The ring group's four flops compare with ECO 1's
+three ring flops. The floorplan check finds every row point of each lane within
+18.3 µm of a group of its own lane, and every point of the centre column within
+15.8 µm, against its bar of 20 µm. With lane 2's ``under_east`` group taken out
+(``tests/cases/removed_spares.tcl``), lane 2's farthest point is 31.0 µm away
+and the check fails. This is also one of the derivative's sign-off faults.
+
+The spare flops hang on the ``clk`` tree as free-running sinks, and the ring
+spares on ``ring_clk``. They are stitched into the chains by location with the
+other flops and reordered along the clock tree's leaves as `Test`_ describes,
+twelve to each ``clk`` chain and four to the ring chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Scan
+     - Release 1.1
+     - Compact derivative
+   * - Flops
+     - 7,915
+     - 8,015
+   * - ``clk`` chains (chains 0 to 7)
+     - four of 970, four of 971
+     - four of 982, four of 983
+   * - Ring chain (chain 8)
+     - 147
+     - 151, 147 and 4 spares
+   * - Off the chains
+     - the four synchronizer flops
+     - the four synchronizer flops
+
+A metal-only fix that needs a flop reconnects a spare flop's ``D`` and output,
+and the flop stays on its chain, so the block keeps full scan without a chain
+edit. A register with its own enable takes the group's spare clock gate.
+
+Settings that differ
+~~~~~~~~~~~~~~~~~~~~
+
+The flow is the release's with three scripts of the derivative's own. The grid
+is made by ``flow/compact/grid.tcl``. The anchors and the first global
+placement are made by ``flow/compact/global_place.tcl``, which then runs
+``flow/spares.tcl``. The settings file ``flow/dmu_compact.tcl`` is read after
+``flow/settings.tcl``. The floorplan script is the release's
+``flow/floorplan.tcl`` with the derivative's ``core_sites`` and ``lane_width``.
+Synthesis, the hold margin (10 ps), the detailed-route entry bound (-22 ps),
+the Vt settings and the clock tree settings are the release's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 24 32
+
+   * - Setting
+     - Release
+     - Derivative
+     - Reason
+   * - ``core_sites``
+     - 4,440
+     - 3,743
+     - the widest outline at 63% (`Width of the outline`_)
+   * - ``lane_width``
+     - 44.01 µm
+     - 35.0 µm
+     - the widest lane that the request pins allow (`Lane width`_)
+   * - ``macro_stack_excluded_vias``
+     - none
+     - ``M6_M5``
+     - two cuts at every level of the macros' stacks, as in the grade
+   * - M9 straps over the rows
+     - every 10.8 µm for each rail at an offset of 2.7 µm
+     - from the row segments, ``strap_max_spacing`` 10.8 µm,
+       ``strap_min_spacing`` 4.1 µm, ``strap_edge_clearance`` 0.1 µm
+     - a strap of each rail in every segment beside the macros
+   * - ``place_density``
+     - 0.62
+     - 0.72
+     - the cells fill 63% of the core at the start and about 57% of the free
+       rows before repair, and the placer reported a minimum feasible density
+       of about 0.57
+   * - ``accumulator_rows_per_bit``
+     - one row
+     - 2
+     - 31 flops do not fit in a row of a 35 µm lane
+   * - ``spare_group_cells``, ``spare_ring_flops``, ``spare_tie_cell``
+     - no spare cells
+     - the group above, 4 ring flops, ``TIELOx1_ASAP7_75t_L``
+     - metal-only changes (`Spare cells`_)
+   * - Floorplan check targets
+     - utilization 52% to 54%, 4:1
+     - utilization 63.0% to 65.0%, area at most 12,130 µm², spare reach
+       20 µm, at least 15 spare flops and 40 spare gates in each lane and in
+       the centre column
+     - the derivative's limits
+
+Placed and routed result
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placed density of each column, measured with ``make
+dmu_compact-run-lane-cells`` on run 15's final layout, is set against the
+arithmetic of `Lane width`_ and against release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Column
+     - Arithmetic at 35 µm
+     - Placed, run 15
+     - Release 1.1, placed
+   * - Lane 0
+     - 65.1%
+     - 61.1%
+     - 42.1%
+   * - Lane 1
+     - 64.8%
+     - 68.2%
+     - 59.6%
+   * - Centre column
+     - 63.1%
+     - 72.9%
+     - 56.4%
+   * - Lane 2
+     - 66.2%
+     - 75.1%
+     - 65.6%
+   * - Lane 3
+     - 66.0%
+     - 63.3%
+     - 53.7%
+   * - Lane 4
+     - 65.7%
+     - 52.7%
+     - 35.5%
+
+As in the release, the placer packs the shared logic into the inner lanes and
+the centre column. The inner columns therefore run up to about 10 points over
+the arithmetic's 65%, and the outer lanes under it. In run 15 the first global
+routes overflowed 501 tracks on 367 gcell edges, and none were left after the
+router's extra passes. The tightest area, at 109% of what detailed routing can
+fill, lies at x 68 µm to 71 µm and y 23 µm to 25 µm, on the boundary of lane 1
+and the centre column under the macros, and 0.7% of the die is above 100%.
+Detailed routing ended with no violations.
+
+Synthesis maps 31,540 cells, and the placed and routed block has 36,370, of
+which 437 are spares, against release 1.1's 36,142. About 1.3% of the cells
+are SLVT. Repair after the clock tree added 1,201 hold buffers and global
+routing 452 more, against 1,883 in all for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Compact derivative, run 15
+   * - Setup slack at SS
+     - +181.8 ps
+     - +126.1 ps
+   * - Hold slack at FF and SS
+     - +9.7 ps and +30.6 ps
+     - +10.3 ps and +30.8 ps
+   * - Accumulate loop, worst lane, setup at SS and hold at FF
+     - +524.1 ps and +18.6 ps
+     - +525.5 ps and +22.3 ps
+   * - Workload power at the typical corner
+     - 85.7 mW
+     - 85.75 mW
+   * - Static IR drop, worse rail
+     - 1.65% (11.5 mV)
+     - 1.39% (9.75 mV)
+
+Timing, power and drop come from sign-off and the loop report on run 15
+(``runs/14_compact.rst``). The figures that rest on the SRAMs' typical-only
+view, the loop report's among them, are estimates.
