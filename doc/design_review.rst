@@ -624,8 +624,8 @@ Compact derivative review
 
 Rows C1 to C5 come from a review of the compact derivative's plan (release
 1.1's function at 900 MHz in a slot of at most 12,130 µm², with spare cells for
-metal-only changes) against the layout flow, the library and the floorplan
-check. The review also worked through the cases in the second table and found
+metal-only changes), made with the requirements, the plan, the locked limits
+and the released project alone. The review also worked through the cases in the second table and found
 them sound. Figures are from the derivative's layout runs 13 to 15
 (``runs/14_compact.rst``).
 
@@ -671,7 +671,7 @@ them sound. Figures are from the derivative's layout runs 13 to 15
      - The grid stage's power-grid check and ``make
        dmu_compact-run-check-floorplan`` (every segment fed, each rail's
        straps at most 10.8 µm apart) pass. Sign-off ``grid`` and ``ir`` on
-       run 15: 9.75 mV on ``VDD``.
+       run 15: 9.75 mV on ``VDD``. Pass.
    * - C3
      - The release puts the 31 digits of each accumulator bit in one row of
        the lane, and already ran about 2.5 µm a row past its 44 µm lane. A
@@ -687,7 +687,7 @@ them sound. Figures are from the derivative's layout runs 13 to 15
      - The floorplan check's lane rule (every read register and accumulator
        flop inside its own lane) passes on every lane. The loop report on run
        15 (``make dmu_compact-run-loop-report``): +525.5 ps setup at SS
-       and +22.3 ps hold at FF in the worst lane.
+       and +22.3 ps hold at FF in the worst lane. Pass.
    * - C4
      - In the plan the spare flops stay off the chains. A metal-only fix that
        uses one then also edits a chain: the scan enable is moved, the chain
@@ -743,12 +743,13 @@ them sound. Figures are from the derivative's layout runs 13 to 15
    * - Drop, about 3.2 mV to 4.0 mV in the cells' part and about 8 mV in the
        SRAMs' part with two cuts
      - Sign-off ``ir`` on run 15: 1.39% (9.75 mV) on
-       ``VDD``, 9.04 mV on ``VSS``.
+       ``VDD``, 9.04 mV on ``VSS``. Pass.
    * - Timing at 1.111 ns
      - Sign-off ``slack`` on run 15: +126.1 ps setup at SS,
-       +10.3 ps hold at FF.
+       +10.3 ps hold at FF. Pass.
    * - About 330 spare cells and 60 µm²
      - The floorplan check: 25 groups, 437 cells, every group complete. The
        spares take 72.2 µm². Pass.
    * - A ``frozen`` table that keeps only ``ports``
-     - Sign-off ``frozen`` on run 15, against release 1.1's final layout.
+     - Sign-off ``frozen`` on run 15, against release 1.1's final layout: no
+       change to the ports. Pass.
