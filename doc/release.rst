@@ -2,6 +2,136 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 adds the compact derivative, the level ``dmu_compact``, beside
+releases 1.0, 1.1 and 1.2. The derivative is release 1.1's function, from
+``rtl/`` with ECO 1's patches, at release 1.1's 900 MHz and budgets, laid out
+anew in a shorter outline of the same height: 202.122 µm by 59.94 µm
+(12,115.2 µm², 15.7% less than release 1.1), which release 1.1's netlist fills
+to 63.0% at the start. Its ports are release 1.1's, and its pin sides too, but
+the pin places and order are its own, so a top connects it through the same
+netlist but must place it and route to it anew (see the integration notes).
+Releases 1.0, 1.1 and 1.2 are unchanged: ``make`` rebuilds their final DEFs
+byte for byte, and their sign-off runs still pass.
+
+The derivative differs from release 1.1 in its floorplan and grid. Its lanes
+are 35 µm wide, derived from each lane's placed cells in release 1.1, with the
+accumulator in two rows per digit bit (review row C3). Its M9 straps alternate
+between the rails from the row segments beside the register files, so that
+every segment gets a strap of each rail (C2), and the register files' via
+stacks have two cuts at every level, as in the grade. It also carries 25
+groups of spare cells, 437 cells in all, for metal-only changes: in every lane
+and in the centre column four groups of tied gates, a clock gate and scan
+flops within 20 µm of every row, and four ring-clock flops by the ring logic.
+The spare flops sit on the scan chains (C1, C4, C5).
+
+Views
+-----
+
+``make dmu_compact-views`` builds the GDS, LEF, SS and FF Liberty, netlist,
+SPEF and the SDC of both modes under ``build/dmu_compact/views``. The LEF and
+both Liberty files are committed under ``views/dmu_compact`` and compared with
+the rebuilt ones at sign-off. The LEF is the derivative's own and not
+pin-compatible with release 1.1's, while the ports are the same. The scan
+chains are longer by the spare flops: eight of 982 or 983 flops and a ring
+chain of 151.
+
+Signed-off figures
+------------------
+
+``make signoff`` on a clean clone of commit 54e388a rebuilt the four levels
+and gave SIGNOFF PASS on ``signoff/dmu.toml``, ``signoff/dmu_eco1.toml``,
+``signoff/dmu_1000.toml`` and ``signoff/dmu_compact.toml`` (31, 32, 32 and 32
+checks passed), with all own checks passing on the four layouts, in 74 min
+(``runs/14_compact.rst``). The final DEFs of releases 1.0, 1.1 and 1.2 came
+out byte for byte as before (SHA-256 05894bbd..., dbefec99... and
+5c299833...), and the derivative's equals run 15's (19f52ba4...).
+``signoff run signoff/dmu_compact.toml --release`` on the same build passed as
+well (32 checks). CI passed its 17 steps in 17 minutes on a clean clone of
+commit a3a1f42 with an empty HOME, the derivative's placement, equivalence,
+early run and floorplan check among them. The figures below come from the
+derivative's run 15, which that rebuild repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Target
+     - Compact derivative
+   * - Setup slack, ``clk`` at SS
+     - 1,111 ps, 5% OCV, 33 ps uncertainty
+     - +126.1 ps (+401.9 ps at FF)
+   * - Hold slack
+     - met at SS and FF, 8 ps uncertainty
+     - +10.3 ps at FF, +30.8 ps at SS
+   * - ``shift`` mode
+     - 10 ns on both clocks
+     - +975.7 ps setup, +10.3 ps hold
+   * - Port skew at SS, ``clk`` and ``ring_clk``
+     - within sign-off's bar for each clock
+     - 9.4 ps and 2.3 ps
+   * - Frozen against release 1.1
+     - ports
+     - unchanged
+   * - Outline
+     - at most 12,130 µm², 59.93 µm to 59.95 µm tall
+     - 12,115.2 µm², 202.122 µm by 59.94 µm, 63.0% at the start
+   * - Cells
+     - at most 96,000
+     - 31,540 synthesized, 36,370 placed (437 of them spares),
+       5,777.6 µm²
+   * - SLVT share
+     - at most 25% of cells
+     - 1.3%
+   * - Power, typical corner
+     - none
+     - 85.75 mW, register files at 2.5 mW each
+   * - Static IR drop
+     - at most 1.8% of 0.7 V (12.6 mV)
+     - 1.39% (9.75 mV) on ``VDD``, 1.29% (9.04 mV) on ``VSS``
+   * - Lane and block interval, latency
+     - at most 16, 3.2 and 32 cycles
+     - 15.98 and 3.196 cycles, 31 cycles
+   * - Coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 100% and 100%, 30 and 20
+   * - Scan chains
+     - balanced, no chain mixes clocks
+     - eight of 982 or 983 flops, ring chain of 151
+   * - Accumulate loop
+     - one cycle
+     - +525.5 ps setup at SS, +22.3 ps hold at FF
+   * - Lane density, placed
+     - routes clean
+     - 52.7% to 75.1% by column, no global-route overflow left, no
+       detailed-route violation
+
+Open items
+----------
+
+* The open items of release 1.1 still stand for the derivative, since its
+  function and testbench are release 1.1's.
+* No metal-only change has been made on the spare cells. The floorplan check
+  holds their contents, ties, chains and reach on the layout, and the count
+  follows ECO 1, but no ECO has used them yet.
+* The placed density runs up to 75.1% in lane 2 and 72.9% in the centre
+  column, about 10 points over the arithmetic, because the placer packs the
+  shared logic there. It routed clean, with the tightest global-route area at
+  109%.
+* Sign-off's fault runs copy only named files over 1 MB once the build passes
+  3 GB, so every own-check fault of the four levels names the files that it
+  reads. A fault added later must do the same.
+
+Not checked
+-----------
+
+Release 1.0's list applies to the derivative too. DRC ran on sign-off's
+sampled windows, with no violation. Power and the drop rest on the register
+files' typical view and their stated 2.5 mW, so they are estimates.
+
 Release 1.2
 ===========
 

@@ -183,6 +183,33 @@ typical-only timing view, so those paths are estimates.
      - 0
      - 36,679, 5,767.3 um2
      - `13_grade_1000.rst`
+   * - 13, compact
+     - GDS of the compact derivative's first floorplan (3,747 sites, M9 straps in pairs 2.7 um apart): the floorplan check fails on utilization (62.95%) and on VDD straps up to 102.5 um apart
+     - +132.2 at global route / not run
+     - 0
+     - +10.4 / not run
+     - none after repair
+     - 0
+     - 36,572, 5,797.2 um2
+     - `14_compact.rst`
+   * - 14, compact
+     - GDS at 3,743 sites with alternating M9 straps; whole sign-off: 30 passed, faults and record fail; the placed-design check finds 874 spare supply pins on no net
+     - +83.3 / +104.8
+     - 0
+     - +10.7 / +10.3
+     - 502 tracks at the first global routes, none after repair
+     - 0
+     - 36,376, 5,780.5 um2
+     - `14_compact.rst`
+   * - 15, compact
+     - GDS with the spares' supply connected; ``signoff run signoff/dmu_compact.toml --record``: SIGNOFF PASS; ``make signoff`` on a clean clone of 54e388a: SIGNOFF PASS on the four layouts
+     - +120.7 / +126.1
+     - 0
+     - +10.7 / +10.3
+     - 501 tracks at the first global routes, none after repair
+     - 0
+     - 36,370, 5,777.6 um2
+     - `14_compact.rst`
 
 Runs 1 to 5 are the four-lane design, kept as history. Sign-off figures that the
 command records itself are in ``runs/signoff.csv``.

@@ -6,40 +6,41 @@ Five lanes each build the nine multiples of their multiplicand into a table held
 two-port register files, then add one table word per multiplier digit into a carry-save decimal
 accumulator. A lane finishes a multiply every 16 cycles, so the unit takes a request every 3.2
 cycles. It is hardened in ASAP7 at 900 MHz as one flat macro, `dmu`, in a 4:1 strip between the
-load-store unit (north, requests) and the store queue (south, results), and a 1,000 MHz grade of
-the same function fits the same slot.
+load-store unit (north, requests) and the store queue (south, results). A 1,000 MHz grade of the
+same function fits the same slot, and a compact derivative fits a slot 15.7% shorter in a strip
+of the same height.
 
 ![Placed layout: five lanes with their register-file pairs flush with the north edge, lanes 0 and 1 west of the centre column that holds the front end and collector](doc/images/dmu_placed.png)
 
-**Status: release 1.2, which adds the 1,000 MHz grade `dmu_1000` to release 1.1 (commit
-3df2fe4), which added ECO 1 to release 1.0 (commit 3780f09).** The design
-has five lanes, the count whose first synthesis comes nearest the size estimate. The RTL is frozen
-as of commit 6859f21, which fixed the outline at 239.76 x 59.94 um (222 rows of 4,440 sites,
-14,371 um2); its RTL is that of 5100c36, and `rtl/` keeps it. Release 1.1 adds ECO 1, the lane of
-the last product in ring bits 7:5, as patches in `eco/` and an ECO stage (`flow/eco1.tcl`) on
-release 1.0's routed database.
+**Status: release 1.3, which adds the compact derivative `dmu_compact` to release 1.2 (commit
+9ec3a0b), which added the 1,000 MHz grade to release 1.1 (commit 3df2fe4), which added ECO 1 to
+release 1.0 (commit 3780f09).** The design has five lanes, the count whose first synthesis comes
+nearest the size estimate. The RTL is frozen as of commit 6859f21, which fixed the outline at
+239.76 x 59.94 um (222 rows of 4,440 sites, 14,371 um2); its RTL is that of 5100c36, and `rtl/`
+keeps it. Release 1.1 adds ECO 1, the lane of the last product in ring bits 7:5, as patches in
+`eco/` and an ECO stage (`flow/eco1.tcl`) on release 1.0's routed database.
 
 `make signoff` on a clean clone of commit 9dec24f, placed where the lock check applies, rebuilt
-release 1.0 and then ECO 1 and gave **SIGNOFF PASS** on both: `signoff/dmu.toml` (31 checks
-passed: lock, goals 9 of 9 items, record, rebuilt and faults among them) and
-`signoff/dmu_eco1.toml` (32 passed: lock, goals 14 of 14 items, frozen, record, rebuilt and faults
-among them). The project's own checks passed on both layouts, eight each.
-`signoff run signoff/dmu_eco1.toml --release` on the same build gave **SIGNOFF PASS** too. Release
-1.0 was signed off the same way on commit 15cd12d (`runs/11_release.rst`). The release notes
-(`doc/release.rst`) list the views, the figures, what is open and what was not checked for each
-release, and `runs/12_eco1.rst` records the ECO.
+release 1.0 and then ECO 1 and gave **SIGNOFF PASS** on both: `signoff/dmu.toml` and
+`signoff/dmu_eco1.toml`, with the project's own checks passing on both layouts and
+`signoff run signoff/dmu_eco1.toml --release` passing too. Release 1.0 was signed off the same
+way on commit 15cd12d (`runs/11_release.rst`, `runs/12_eco1.rst`). The 1,000 MHz grade is
+release 1.1's function synthesized and laid out anew for a 1.000 ns core clock in release 1.1's
+outline and pins (`grade.mk`); a clean clone of fd14a66 gave SIGNOFF PASS on the three levels
+(`runs/13_grade_1000.rst`).
 
-The 1,000 MHz grade is release 1.1's function, the same RTL with ECO 1's patch, synthesized and
-laid out anew for a 1.000 ns core clock in release 1.1's outline and pins (`grade.mk`,
-`constraints/dmu_1000`, `flow/dmu_1000.tcl`). `make signoff` on a clean clone of commit fd14a66
-rebuilt release 1.0, ECO 1 and the grade and gave **SIGNOFF PASS** on all three:
-`signoff/dmu.toml` (31 checks passed), `signoff/dmu_eco1.toml` (32) and `signoff/dmu_1000.toml`
-(32 passed: lock, goals 10 of 10 items, frozen against release 1.1's pins and outline, record,
-rebuilt and faults 13 of 13 among them). The own checks passed on the three layouts, eight each,
-and `signoff run signoff/dmu_1000.toml --release` on the same build gave **SIGNOFF PASS**
-(`runs/13_grade_1000.rst`). Releases 1.0 and 1.1 rebuilt to the same final DEFs as before.
-
-![Routed layout of the 1,000 MHz grade, M6 and M7 over the ten register files](doc/images/dmu_1000_layout.png)
+The compact derivative is release 1.1's function at 900 MHz laid out anew in 202.122 x 59.94 um
+(12,115.2 um2, which release 1.1's netlist fills to 63.0%), with release 1.1's ports and pin
+sides, pins of its own, and 437 spare cells for metal-only changes (`compact.mk`,
+`flow/dmu_compact.tcl`, `flow/compact`, `flow/spares.tcl`). `make signoff` on a clean clone of
+commit 54e388a rebuilt the four levels and gave **SIGNOFF PASS** on `signoff/dmu.toml`,
+`signoff/dmu_eco1.toml`, `signoff/dmu_1000.toml` and `signoff/dmu_compact.toml` (31, 32, 32 and
+32 checks passed; the derivative's include lock, goals 6 of 6 items, frozen ports, record, rebuilt
+and faults 14 of 14), and the own checks passed on the four layouts, eight each, in 74 minutes.
+`signoff run signoff/dmu_compact.toml --release` on the same build gave **SIGNOFF PASS**
+(`runs/14_compact.rst`). CI (`make ci`) passes its 17 steps in about 17 minutes on a clean clone.
+Releases 1.0, 1.1 and 1.2 rebuilt to the same final DEFs as before. The release notes (`doc/release.rst`) list the views, the
+figures, what is open and what was not checked for each release.
 
 Open: the four-state check in the reset order outside the power-up rule stays in
 `signoff/pending` as pessimism, and the weaknesses listed in the release notes.
@@ -48,29 +49,30 @@ Open: the four-state check in the reset order outside the power-up rule stays in
 
 Release 1.0's figures come from the layout of run 9 as rebuilt from commit 15cd12d
 (`runs/11_release.rst`), release 1.1's from the ECO 1 layout as rebuilt from commit 9dec24f
-(`runs/12_eco1.rst`), and the 1,000 MHz grade's from run 12 as rebuilt from commit fd14a66
-(`runs/13_grade_1000.rst`), unless the row names another run. The grade's limits differ where
-its column says so.
+(`runs/12_eco1.rst`), the 1,000 MHz grade's from run 12 as rebuilt from commit fd14a66
+(`runs/13_grade_1000.rst`), and the compact derivative's from run 15 as rebuilt from commit
+54e388a (`runs/14_compact.rst`), unless the row names another run. The grade's and the
+derivative's limits differ where their columns say so.
 
-| Target | Specification | Release 1.0 (15cd12d) | Release 1.1 (9dec24f) | 1,000 MHz grade (fd14a66) | Source |
-|---|---|---|---|---|---|
-| Core clock `clk` | 1,111 ps at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +181.8 ps | +181.8 ps; +716.7 ps at the ECO's registers | 1,000 ps: +90.5 ps | sign-off, func, SS; `make eco1-endpoints` |
-| Hold | met at SS and FF, 8 ps uncertainty | +9.7 ps at FF, +30.6 ps at SS | the same; +13.2 ps at FF at the ECO's registers | +10.0 ps at FF, +31.3 ps at SS | sign-off, func and shift |
-| `ring_clk` and scan shift | 10 ns, asynchronous to `clk` | met in both modes | met in both modes | met in both modes | sign-off slack |
-| Accumulate loop | one cycle, no multicycle path | worst lane +524.2 ps setup at SS, +18.6 ps hold at FF | +524.1 ps, +18.6 ps | +379.4 ps, +20.2 ps | `make loop-report` |
-| Throughput | one multiply per 16 cycles per lane, 3.2 cycles at the block | 15.98 and 3.196 cycles | 15.98 and 3.196 cycles | 15.98 and 3.196 cycles at 1.0 ns | bench `test=workload` |
-| Latency | at most 32 cycles | 31 cycles | 31 cycles | 31 cycles | bench `test=latency` |
-| Size | about 48,000 cells (an estimate), two 64x64 SRAMs a lane | 31,552 cells synthesized, 36,093 placed; ten SRAMs | 31,540 synthesized, 36,142 placed | 31,787 synthesized, 36,679 placed (ceiling 96,000) | synthesis, sign-off |
-| ECO 1 change | ports, pins, pin order, outline and placement kept | | unchanged; 52 cells added, 3 removed, 0 moved, 102 nets rerouted | ports, pins, pin order and outline of release 1.1 kept; laid out anew | sign-off frozen and goals |
-| Vt mix | SLVT at most 25% of cells | 1.0% | 1.0% | 1.6% | `make check-vt` |
-| Outline | 4:1, 53% at RTL freeze, then 14,371.0 to 14,371.5 um2, 239.75 to 239.77 x 59.93 to 59.95 um | 14,371.2 um2, 239.76 x 59.94 um, 53.1% | the same | the same | sign-off goals, `make check-floorplan` |
-| Layers | M1 to M7 signals, M8 and M9 power | as specified | as specified | as specified | sign-off routing |
-| Static IR drop | at most 2% per rail, SRAMs at 2.5 mW | 1.65% (11.5 mV) at 85.7 mW | 1.65% (11.5 mV) at 85.7 mW | 1.56% (10.9 mV) at 94.8 mW, SRAMs at 2.78 mW; limit 1.8% of 0.7 V (12.6 mV) | sign-off ir (typical corner) |
-| DRC and LVS | no class beyond a stock block's | DRC: 0 violations in the sampled windows. LVS: the sign-off lvs check passes, which traces the GDS's metal and vias to every pin and holds each cell to its library layout, with no device extraction (ASAP7 has no LVS deck) | the same | the same | sign-off drc, lvs |
-| Scan | full scan, balanced chains that never mix clocks | eight chains of 969, ring chain of 144 | four chains of 970, four of 971, ring chain of 147 | four chains of 970, four of 971, ring chain of 147 | `make scan-shift`, `make eco1-own-checks` |
-| Port skew at SS | within sign-off's bar for each clock | `clk` 10.4 ps, `ring_clk` 18.0 ps | `clk` 10.8 ps, `ring_clk` 18.3 ps | `clk` 18.1 ps, `ring_clk` 4.1 ps | sign-off clocks |
-| Hand-off views | LEF and Liberty as built | rebuilt views equal the committed ones; a trial top routes all 437 signal pins with no violation | the same, for `views/eco1` | the same, for `views/dmu_1000`; its LEF equals release 1.1's below the title line | sign-off rebuilt, `make views-trial` |
-| Hold buffers | as few as the clock tree allows | 1,883, against 5,751 with chains stitched by location | 1,899 | 1,592 at the clock tree's repair (1.1: 1,498 there) | flow reports (`runs/09_scan_order.rst`, `runs/12_eco1.rst`) |
+| Target | Specification | Release 1.0 (15cd12d) | Release 1.1 (9dec24f) | 1,000 MHz grade (fd14a66) | Compact derivative (54e388a) | Source |
+|---|---|---|---|---|---|---|
+| Core clock `clk` | 1,111 ps at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +181.8 ps | +181.8 ps; +716.7 ps at the ECO's registers | 1,000 ps: +90.5 ps | 1,111 ps: +126.1 ps | sign-off, func, SS; `make eco1-endpoints` |
+| Hold | met at SS and FF, 8 ps uncertainty | +9.7 ps at FF, +30.6 ps at SS | the same; +13.2 ps at FF at the ECO's registers | +10.0 ps at FF, +31.3 ps at SS | +10.3 ps at FF, +30.8 ps at SS | sign-off, func and shift |
+| `ring_clk` and scan shift | 10 ns, asynchronous to `clk` | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack |
+| Accumulate loop | one cycle, no multicycle path | worst lane +524.2 ps setup at SS, +18.6 ps hold at FF | +524.1 ps, +18.6 ps | +379.4 ps, +20.2 ps | +525.5 ps, +22.3 ps | `make loop-report` |
+| Throughput | one multiply per 16 cycles per lane, 3.2 cycles at the block | 15.98 and 3.196 cycles | 15.98 and 3.196 cycles | 15.98 and 3.196 cycles at 1.0 ns | 15.98 and 3.196 cycles | bench `test=workload` |
+| Latency | at most 32 cycles | 31 cycles | 31 cycles | 31 cycles | 31 cycles | bench `test=latency` |
+| Size | about 48,000 cells (an estimate), two 64x64 SRAMs a lane | 31,552 cells synthesized, 36,093 placed; ten SRAMs | 31,540 synthesized, 36,142 placed | 31,787 synthesized, 36,679 placed (ceiling 96,000) | 31,540 synthesized, 36,370 placed, 437 of them spares | synthesis, sign-off |
+| ECO 1 change | ports, pins, pin order, outline and placement kept | | unchanged; 52 cells added, 3 removed, 0 moved, 102 nets rerouted | ports, pins, pin order and outline of release 1.1 kept; laid out anew | ports of release 1.1 kept; pins and outline its own | sign-off frozen and goals |
+| Vt mix | SLVT at most 25% of cells | 1.0% | 1.0% | 1.6% | 1.3% | `make check-vt` |
+| Outline | 4:1, 53% at RTL freeze, then 14,371.0 to 14,371.5 um2, 239.75 to 239.77 x 59.93 to 59.95 um | 14,371.2 um2, 239.76 x 59.94 um, 53.1% | the same | the same | at most 12,130 um2, 59.93 to 59.95 um tall: 12,115.2 um2, 202.122 x 59.94 um, 63.0% | sign-off goals, `make check-floorplan` |
+| Layers | M1 to M7 signals, M8 and M9 power | as specified | as specified | as specified | as specified | sign-off routing |
+| Static IR drop | at most 2% per rail, SRAMs at 2.5 mW | 1.65% (11.5 mV) at 85.7 mW | 1.65% (11.5 mV) at 85.7 mW | 1.56% (10.9 mV) at 94.8 mW, SRAMs at 2.78 mW; limit 1.8% of 0.7 V (12.6 mV) | 1.39% (9.75 mV) at 85.75 mW; limit 1.8% of 0.7 V (12.6 mV) | sign-off ir (typical corner) |
+| DRC and LVS | no class beyond a stock block's | DRC: 0 violations in the sampled windows. LVS: the sign-off lvs check passes, which traces the GDS's metal and vias to every pin and holds each cell to its library layout, with no device extraction (ASAP7 has no LVS deck) | the same | the same | the same | sign-off drc, lvs |
+| Scan | full scan, balanced chains that never mix clocks | eight chains of 969, ring chain of 144 | four chains of 970, four of 971, ring chain of 147 | four chains of 970, four of 971, ring chain of 147 | four chains of 982, four of 983, ring chain of 151, with the spare flops | `make scan-shift`, `make eco1-own-checks` |
+| Port skew at SS | within sign-off's bar for each clock | `clk` 10.4 ps, `ring_clk` 18.0 ps | `clk` 10.8 ps, `ring_clk` 18.3 ps | `clk` 18.1 ps, `ring_clk` 4.1 ps | `clk` 9.4 ps, `ring_clk` 2.3 ps | sign-off clocks |
+| Hand-off views | LEF and Liberty as built | rebuilt views equal the committed ones; a trial top routes all 437 signal pins with no violation | the same, for `views/eco1` | the same, for `views/dmu_1000`; its LEF equals release 1.1's below the title line | the same, for `views/dmu_compact`, with pins of its own | sign-off rebuilt, `make views-trial` |
+| Hold buffers | as few as the clock tree allows | 1,883, against 5,751 with chains stitched by location | 1,899 | 1,592 at the clock tree's repair (1.1: 1,498 there) | 1,653 (1,201 at the clock tree's repair) | flow reports (`runs/09_scan_order.rst`, `runs/12_eco1.rst`) |
 
 Paths through the register files rest on their typical-only timing view, and their power on
 the 2.5 mW that the specification gives, so those figures are estimates. The four-lane design
@@ -90,7 +92,8 @@ netlist with the RTL, the early sign-off run and the floorplan check, and closes
 passed and failed steps. It then runs the bench, coverage and mutants on ECO 1's patched copy, and
 for the 1,000 MHz grade the bench, coverage and mutants at 1.0 ns, synthesis and layout through
 placement with the placed-design check, equivalence of its placed netlist, its early sign-off run
-and the floorplan check.
+and the floorplan check. The compact derivative gets the same layout steps; its bench is ECO 1's
+patched copy at the same period, which the ECO 1 step already runs.
 Other targets:
 
 | Target | What it does |
@@ -100,7 +103,7 @@ Other targets:
 | `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of both modes under `build/views/` |
 | `make views-trial` | a top of its own reads the committed LEF and slow Liberty, places the macro and routes a net to each signal pin |
 | `make update-views` | copies the rebuilt LEF and Liberty files to `views/`, where they are committed and compared at sign-off |
-| `make signoff` | clean rebuild of release 1.0, ECO 1 and the 1,000 MHz grade to GDS and the views, the three whole sign-off runs and the project's own checks on the three layouts |
+| `make signoff` | clean rebuild of release 1.0, ECO 1, the 1,000 MHz grade and the compact derivative to GDS and the views, the four whole sign-off runs and the project's own checks on the four layouts |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make bench`, `make bench-fails` | every bench run in the simulator (`BENCH_TESTS=...` for some), and each review case's test on its planted fault |
 | `make scan-shift`, `make xcheck`, `make reset-order`, `make check-vt`, `make check-clock`, `make loop-report` | the project's own checks (each has a `-fails` target that plants a fault) |
@@ -115,6 +118,11 @@ Other targets:
 | `make update-dmu_1000-views`, `make dmu_1000-image` | copies the grade's rebuilt LEF and Liberty files to `views/dmu_1000/`, and draws its routed picture |
 | `make dmu_1000-own-checks` | the own checks on the grade's layout, at 1.0 ns where they simulate |
 | `make dmu_1000-run-TARGET` | any release target on the grade's folders, constraints and settings |
+| `make dmu_compact-src`, `make dmu_compact-synth` | the compact derivative's patched copy under `build/dmu_compact/src`, and its synthesis |
+| `make dmu_compact`, `make dmu_compact-views` | the derivative's layout to GDS under `build/dmu_compact/layout`, and its views under `build/dmu_compact/views` |
+| `make update-dmu_compact-views`, `make dmu_compact-image` | copies the derivative's rebuilt LEF and Liberty files to `views/dmu_compact/`, and draws its routed picture |
+| `make dmu_compact-own-checks` | the own checks on the derivative's layout, with the spare groups' checks in the floorplan check |
+| `make dmu_compact-run-TARGET` | any release target on the derivative's folders and settings, such as `lane-cells`, the cell area of each lane by logic and by place |
 
 `build/` may be a link to a scratch folder. Each layout stage reruns only when its inputs change
 by content.
@@ -133,8 +141,8 @@ process kit is ASAP7 as installed with the flow scripts (`$FLOW_HOME/platforms/a
 - `doc/interface.rst`: ports, handshakes, ring registers and resets, as seen from outside
 - `doc/integration.rst`: what chip integration needs, and what each hand-off view holds
 - `doc/release.rst`: the release notes
-- `views/`: the committed LEF abstract and Liberty models, with ECO 1's under `views/eco1/` and the
-  1,000 MHz grade's under `views/dmu_1000/`
+- `views/`: the committed LEF abstract and Liberty models, with ECO 1's under `views/eco1/`, the
+  1,000 MHz grade's under `views/dmu_1000/` and the compact derivative's under `views/dmu_compact/`
 - `eco/`: the RTL and testbench patches of ECO 1
 - `doc/design_review.rst`: the review findings and the test that covers each
 - `runs/`: the table of layout runs and a record of each run that decided something
