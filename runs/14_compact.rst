@@ -37,8 +37,14 @@ global route. The floorplan check failed it twice::
     FAIL utilization 62.95% from 63.0% to 65.0%
     FAIL VDD M9 straps at most 20 um apart (widest 102.5)
 
-The outline was 0.05 points short of 63%. The grid generator had dropped the
-second strap of every pair without a message, so most power straps were
+The outline was 0.05 points short of 63%. The check's other new outline rule,
+the area ceiling, fails on release 1.1's own placed design when it is held to
+the derivative's targets (``make dmu_compact-run-check-floorplan-defs
+LAYOUT_DIR=build/layout``)::
+
+    FAIL outline 239.760 x 59.940 um, 14371.2 um2, at most 12130.0 um2
+
+The grid generator had dropped the second strap of every pair without a message, so most power straps were
 missing below the macros. A scratch grid on the same floorplan showed that it
 centres a strap on its offset, drops the second of two straps of the two rails
 that lie 2.7 to 3.6 µm apart, keeps both from 3.8 µm, and refuses a strap
