@@ -44,8 +44,8 @@ LAYOUT_DIR=build/layout``)::
 
     FAIL outline 239.760 x 59.940 um, 14371.2 um2, at most 12130.0 um2
 
-The grid generator had dropped the second strap of every pair without a message, so most power straps were
-missing below the macros. A scratch grid on the same floorplan showed that it
+The grid generator had dropped the second strap of every pair without a
+message, so most power straps were missing below the macros. A scratch grid on the same floorplan showed that it
 centres a strap on its offset, drops the second of two straps of the two rails
 that lie 2.7 to 3.6 µm apart, keeps both from 3.8 µm, and refuses a strap
 whose offset and width together pass the core's east edge. It also adds straps
