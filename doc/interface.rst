@@ -133,7 +133,8 @@ Ports
      - in
      - 1
      - ``ring_clk``
-     - copy ring bits 4:0 into the enable register
+     - copy ring bits 4:0 into the enable register, unless they are all zero
+       (from ECO 2)
    * - ``scan_en``
      - in
      - 1
@@ -466,7 +467,8 @@ one edge, only the one of highest priority acts.
      - 2
      - copies ring bits 4:0 into the enable register. Bits 7:5 and the counter
        fields are read only and ignored here, and the ring register keeps its
-       contents.
+       contents. From ECO 2 (release 1.4), an update whose bits 4:0 are all
+       zero leaves the enable register as it is.
    * - ``ring_shift``
      - 3
      - moves bit i+1 into bit i for i = 0 to 70 and ``ring_in`` into bit 71
@@ -488,17 +490,26 @@ three bits sent next land in the lane field and are ignored by the update.
 An update reaches the lane choice through a two-flop synchronizer on each bit.
 Requests accepted after the fourth rising ``clk`` edge that follows the update
 edge are placed by the new enables. A lane whose enable falls takes no new job
-and finishes the ones it holds, and their results are delivered in order. When
-an update clears all enables, no request is accepted at or after the sixth
-rising ``clk`` edge that follows the update edge, until a later update sets an
-enable again.
+and finishes the ones it holds, and their results are delivered in order.
+
+An update with all five enable bits at zero would leave no lane enabled, and
+the unit would then accept no request. ECO 2 of release 1.4 drops such an
+update: the enable register keeps its value, every lane that was enabled goes
+on taking requests, and a later capture reads the old enables in bits 4:0. An
+update with any enable bit set acts as above. In releases 1.0 to 1.3 an update
+of all zeros clears every enable, and no request is accepted at or after the
+sixth rising ``clk`` edge that follows the update edge, until a later update
+sets an enable again.
 
 Counters and the snapshot's age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The job counter counts all result transfers on the result port, exception
-results included. The exception counter counts the transfers with
-``res_exception`` high. Both are 32 bits, count a transfer at the ``clk`` edge
+The job counter counts the products, that is the result transfers on the
+result port with ``res_exception`` low. The exception counter counts the
+transfers with ``res_exception`` high, so the two counts add up to the results
+delivered. This rule is ECO 2 of release 1.4. In releases 1.0 to 1.3 the job
+counter counts every transfer, exception results included. Both counters are
+32 bits, count a transfer at the ``clk`` edge
 after it, wrap from 2^32-1 to 0 and are cleared by ``rst_n``. ``ring_rst_n``
 does not touch them.
 
@@ -540,8 +551,7 @@ ECO 1 adds this field in release 1.1. A lane register on ``clk`` holds the
 number of the lane that produced the most recent product delivered on the
 result port, that is the last transfer with ``res_exception`` low. It is
 loaded at the ``clk`` edge after the transfer, the same edge at which the job
-counter counts it. An exception result counts as a job but leaves the lane
-register as it was. ``rst_n`` sets the register to 7, which no lane has, and it
+counter counts it. An exception result leaves the lane register as it was. ``rst_n`` sets the register to 7, which no lane has, and it
 holds 7 until the first product after the release is counted. The register
 does not depend on the counter values, so it keeps its lane when either
 counter wraps.
@@ -565,8 +575,9 @@ product, and more than 24 ``ring_clk`` periods after the release of ``rst_n``,
 reads 8'h44 in bits 7:0 (lane 2 in bits 7:5 and the enable 5'h04), 3 in the
 job counter and 0 in the exception counter. If an exception result follows, a
 capture made more than T after it is counted reads the same lane field with a
-job count of 4 and an exception count of 1. A capture made earlier may still
-read 3 and 0 with lane 2.
+job count of 3 and an exception count of 1. A capture made earlier may still
+read 3 and 0 with lane 2. In releases 1.0 to 1.3 the job counter counts the
+exception result too, so the later capture reads a job count of 4.
 
 Resets
 ------
