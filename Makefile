@@ -205,6 +205,9 @@ plant-fault: $(if $(filter broken_chain,$(FAULT)),$(FINAL_NETLIST))
 	  lane4_accumulator) \
 	    sed -i 's/g_lane\\\[4\\\]\.u_lane\.u_accumulator\./g_lane\\[4\\].u_lane.lost_accumulator./g' $(FINAL_DEF) && \
 	    ! grep -q 'g_lane\\\[4\\\]\.u_lane\.u_accumulator\.' $(FINAL_DEF) ;; \
+	  unlisted_spare) \
+	    CASE_INPUT=$(SPARES_USED) CASE_OUTPUT=$(CHECK_DIR)/unlisted_spare.tcl tclsh tests/cases/unlisted_spare.tcl && \
+	    cp $(CHECK_DIR)/unlisted_spare.tcl $(SPARES_USED) ;; \
 	  *) echo "FAIL unknown fault '$(FAULT)'"; false ;; \
 	esac
 
@@ -331,20 +334,23 @@ OWN_CHECKS = check-floorplan scan-shift xcheck reset-order check-vt check-clock 
 OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
                  LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
 
-# Release 1.0 first, then ECO 1 on its database, then the 1,000 MHz grade and the compact
-# derivative. Every whole run and every set of own checks runs before the verdicts are read.
+# Release 1.0 first, then ECO 1 on its database, then the 1,000 MHz grade, the compact
+# derivative and ECO 2 on the derivative's database. Every whole run and every set of own checks
+# runs before the verdicts are read.
 .PHONY: signoff own-checks
-signoff: gds views eco1-views dmu_1000-views dmu_compact-views
+signoff: gds views eco1-views dmu_1000-views dmu_compact-views dmu_compact_eco2-views
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu
 	-$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu_eco1
 	-$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(GRADE)
 	-$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(COMPACT)
+	-$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(ECO2)
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco1-own-checks || status=1; \
 	$(MAKE) $(GRADE)-own-checks || status=1; \
 	$(MAKE) $(COMPACT)-own-checks || status=1; \
-	for name in dmu dmu_eco1 $(GRADE) $(COMPACT); do \
+	$(MAKE) $(ECO2)-own-checks || status=1; \
+	for name in dmu dmu_eco1 $(GRADE) $(COMPACT) $(ECO2); do \
 	  $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print(sys.argv[2], "verdict:", r["verdict"]); sys.exit(r["verdict"] != "PASS")' \
 	    $(BUILD)/signoff/$$name/report.json $$name || status=1; \
 	done; \
@@ -358,3 +364,4 @@ include ci.mk
 include eco.mk
 include grade.mk
 include compact.mk
+include eco2.mk

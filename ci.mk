@@ -8,12 +8,13 @@ PLACED = $(LAYOUT_DIR)/3_3_place_detail
 
 .PHONY: ci ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
   ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
-  ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan
+  ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan ci-dmu_compact_eco2-function
 
 ci:
 	@bash scripts/ci_steps.sh ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
 	  ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
-	  ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan
+	  ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan \
+	  ci-dmu_compact_eco2-function
 
 # Bench and mutants on the RTL
 ci-function:
@@ -72,3 +73,8 @@ ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan: ci-
 # covers it.
 ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan: ci-dmu_compact-%: dmu_compact-synth
 	@$(MAKE) --no-print-directory ci-$* $(COMPACT_VARS) SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG)
+
+# ECO 2: bench, coverage and mutants on its patched copy. The ECO itself needs the derivative's
+# routed database, so it runs in make signoff.
+ci-dmu_compact_eco2-function: dmu_compact_eco2-src
+	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/dmu_compact_eco2_function -j 8

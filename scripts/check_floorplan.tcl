@@ -721,8 +721,39 @@ verdict [expr {$missing == 0}] "every scan flop on a chain ($missing left)"
 # A group is named spare_PLACE and each of its cells PLACE_CELL_INDEX, with the gates' inputs
 # and the flops' D on the group's tie net. Every row point of each lane and of the centre
 # column must lie within reach of a group of its own, and the groups of each together must hold
-# enough flops and gates for a change of ECO 1's size.
+# enough flops and gates for a change of ECO 1's size. After a metal-only change the spares that
+# it used are listed: they are off the tie rule and out of the counts and the reach, while the
+# contents rule still counts every group's masters.
 if {$spare_reach ne ""} {
+  set used_spares [dict create]
+  if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    source $::env(SPARES_USED)
+    foreach {name function} $spares_used {
+      dict set used_spares $name $function
+    }
+  }
+  set listed_errors {}
+  dict for {name function} $used_spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_} $name] || [regexp {^(SDF|TIE)} [[$inst getMaster] getName]]} {
+      lappend listed_errors "$name is no spare gate"
+      continue
+    }
+    set off_tie 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![regexp {_tie_lo$} [[$iterm getNet] getName]]} {
+        set off_tie 1
+      }
+    }
+    if {!$off_tie} {
+      lappend listed_errors "$name has every input on its tie net"
+    }
+  }
+  if {[dict size $used_spares] > 0} {
+    verdict [expr {[llength $listed_errors] == 0}] \
+      "[dict size $used_spares] listed spares are spare gates in use[faults $listed_errors]"
+  }
+
   set spare_groups [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -745,12 +776,17 @@ if {$spare_reach ne ""} {
     set flops 0
     set gates 0
     set masters [dict create]
+    set used 0
     foreach inst [dict get $spare_groups $group] {
       set master_name [[$inst getMaster] getName]
+      dict incr masters $master_name
+      if {[dict exists $used_spares [$inst getName]]} {
+        incr used
+        continue
+      }
       set box [$inst getBBox]
       set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
       set y [expr {$y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-      dict incr masters $master_name
       if {[regexp {^TIE} $master_name]} {
         continue
       }
@@ -774,8 +810,11 @@ if {$spare_reach ne ""} {
         }
       }
     }
-    set count [llength [dict get $spare_groups $group]]
+    set count [expr {[llength [dict get $spare_groups $group]] - $used}]
     set centroid [list [expr {$x / $count}] [expr {$y / $count}]]
+    if {$used > 0} {
+      puts [format "spare group %s: %d cells used, %d flops and %d gates left" $group $used $flops $gates]
+    }
     if {[regexp {^spare_lane(\d+)_} $group -> lane]} {
       set region $lane
     } elseif {[regexp {^spare_centre_} $group]} {

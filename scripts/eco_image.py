@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draw an ECO's new cells over its final layout: macros, the other cells in grey, new cells as
-red markers, and the start cells that the ECO removed as blue ones."""
+red markers, and the start cells that the ECO removed as blue ones. For a metal-only ECO, the
+spares that it used are the red markers and the spares left are green."""
 
 import argparse
 import re
@@ -28,11 +29,22 @@ def components(path):
     return found, units, die
 
 
+def spares_used(path):
+    """Cell names of a spare list, a Tcl list of cell and function pairs."""
+    with open(path) as stream:
+        body = re.search(r"set spares_used \{(.*?)\}", stream.read(), re.S)
+    if body is None:
+        raise SystemExit(f"eco image: no spare list in {path}")
+    words = body.group(1).split()
+    return set(words[0::2])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--spares", help="list of the spares used, for a metal-only ECO")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--macro-size", nargs=2, type=float, default=[8.36, 28.0],
                         help="width and height of the register file macro, in um, from its LEF")
@@ -42,11 +54,19 @@ def main():
     final, units, die = components(args.final)
     added = [name for name in final if name not in start]
     removed = [name for name in start if name not in final]
+    spare_marks = []
+    if args.spares:
+        used = spares_used(args.spares)
+        missing = used - set(final)
+        if missing:
+            raise SystemExit(f"eco image: listed spares not in the layout: {' '.join(sorted(missing))}")
+        added = sorted(used)
+        spare_marks = [name for name in final if name.startswith("spare_") and name not in used]
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("eco")
-    layers = {name: layout.layer(index, 0) for index, name in enumerate(["die", "macro", "cell", "added", "removed"])}
+    layers = {name: layout.layer(index, 0) for index, name in enumerate(["die", "macro", "cell", "spare", "added", "removed"])}
     top.shapes(layers["die"]).insert(db.Box(die[0], die[1], die[2], die[3]))
     marker = 2 * units
     for name, (master, x, y) in final.items():
@@ -55,6 +75,8 @@ def main():
             top.shapes(layers["macro"]).insert(db.Box(x, y, x + width, y + height))
         elif name in added:
             top.shapes(layers["added"]).insert(db.Box(x - marker, y - marker, x + marker, y + marker))
+        elif name in spare_marks:
+            top.shapes(layers["spare"]).insert(db.Box(x, y, x + units // 2, y + units // 2))
         else:
             top.shapes(layers["cell"]).insert(db.Box(x, y, x + units // 4, y + units // 4))
     for name in removed:
@@ -67,7 +89,7 @@ def main():
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.select_cell(view.cellview(index).layout().cell("eco").cell_index(), index)
-    styles = {"die": ("#000000", 1), "macro": ("#8080c0", 0), "cell": ("#c8c8c8", 0),
+    styles = {"die": ("#000000", 1), "macro": ("#8080c0", 0), "cell": ("#c8c8c8", 0), "spare": ("#00a000", 0),
               "added": ("#e00000", 0), "removed": ("#0040ff", 0)}
     for name, (colour, outline_only) in styles.items():
         properties = lay.LayerPropertiesNode()
@@ -80,7 +102,10 @@ def main():
     view.zoom_fit()
     height = int(args.width * (die[3] - die[1]) / (die[2] - die[0])) + 20
     view.save_image(args.output, args.width, height)
-    print(f"eco image: {len(added)} new cells, {len(removed)} removed, written to {args.output}")
+    if args.spares:
+        print(f"eco image: {len(added)} spares used, {len(spare_marks)} left, written to {args.output}")
+    else:
+        print(f"eco image: {len(added)} new cells, {len(removed)} removed, written to {args.output}")
 
 
 if __name__ == "__main__":
