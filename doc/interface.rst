@@ -551,8 +551,9 @@ ECO 1 adds this field in release 1.1. A lane register on ``clk`` holds the
 number of the lane that produced the most recent product delivered on the
 result port, that is the last transfer with ``res_exception`` low. It is
 loaded at the ``clk`` edge after the transfer, the same edge at which the job
-counter counts it. An exception result leaves the lane register as it was. ``rst_n`` sets the register to 7, which no lane has, and it
-holds 7 until the first product after the release is counted. The register
+counter counts it. An exception result leaves the lane register as it was.
+``rst_n`` sets the register to 7, which no lane has, and it holds 7 until the
+first product after the release is counted. The register
 does not depend on the counter values, so it keeps its lane when either
 counter wraps.
 
