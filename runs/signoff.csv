@@ -47,6 +47,22 @@ dmu_compact,setup_slack_ns,0.126054
 dmu_compact,synth_cells,31540
 dmu_compact,timed_endpoints,34016
 dmu_compact,wire_length_um,271328
+dmu_compact_eco2,bench_block_interval_cycles,3.196
+dmu_compact_eco2,bench_lane_interval_cycles,15.98
+dmu_compact_eco2,bench_latency_cycles,31
+dmu_compact_eco2,cell_area_um2,5777.65
+dmu_compact_eco2,core_area_um2,12115.2
+dmu_compact_eco2,die_area_um2,12115.2
+dmu_compact_eco2,excepted_endpoints,304
+dmu_compact_eco2,exceptions,9
+dmu_compact_eco2,hold_slack_ns,0.010296
+dmu_compact_eco2,max_delays_ns,1.111
+dmu_compact_eco2,period_ns,1.111
+dmu_compact_eco2,power_mw,85.754
+dmu_compact_eco2,setup_slack_ns,0.126053
+dmu_compact_eco2,synth_cells,31608
+dmu_compact_eco2,timed_endpoints,34016
+dmu_compact_eco2,wire_length_um,271479
 dmu_eco1,bench_block_interval_cycles,3.196
 dmu_eco1,bench_lane_interval_cycles,15.98
 dmu_eco1,bench_latency_cycles,31
