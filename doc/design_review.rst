@@ -7,8 +7,8 @@ before any design work. Rows A1 to A6 are later changes that touched the
 architecture, reviewed the same way. Rows R1 to R4 come from a second reading
 of the plan, rows L1 to L7 from a review of the change to five lanes, rows E1
 to E5 from a review of ECO 1 in release 1.1, rows G1 to G3 from a review of the
-1,000 MHz grade, and rows C1 to C5 from a review of the compact derivative's
-plan. Each row gives the severity, the fix that the specification now carries
+1,000 MHz grade, rows C1 to C5 from a review of the compact derivative's
+plan, and rows D1 to D3 from a review of metal-only ECO 2. Each row gives the severity, the fix that the specification now carries
 and the test or run that covers it. Tests named ``test=...`` are runs of the
 top-level testbench. Where a row's fix was later replaced, the row says so.
 
@@ -753,3 +753,98 @@ them sound. Figures are from the derivative's layout runs 13 to 15
    * - A ``frozen`` table that keeps only ``ports``
      - Sign-off ``frozen`` on run 15, against release 1.1's final layout: no
        change to the ports. Pass.
+
+Metal-only ECO 2 review
+-----------------------
+
+Rows D1 to D3 come from a review of the plan for ECO 2 (products only in the
+job counter, and no update that disables every lane, made in metal alone with
+the derivative's spares), made with the requirements, the plan, the locked
+limits, the released project and release 1.3's routed netlist. The review also
+worked through the cases in the second table and found them sound. Figures are
+from the ECO's runs 16 and 17 (``runs/15_eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ECO 1's make include applies ``eco/rtl.patch``, ``eco/tb.patch`` and
+       every other ``eco/*.patch`` to its own copy, the grade's and the
+       derivative's. An ECO 2 patch placed in ``eco/`` would apply cleanly to
+       all three, change their final layouts and views, and put ECO 2 into
+       the derivative's cells before the metal-only change starts.
+     - blocks sign-off
+     - ECO 2's patches and its planted faults live in ``eco/eco2``, which the
+       ``eco/*.patch`` list does not reach. ``make dmu_compact_eco2-src``
+       applies ECO 1's list and then ECO 2's own to a copy of its own.
+     - The final DEF hashes of releases 1.0 to 1.3 in ``make signoff`` on a
+       clean clone, and sign-off ``equiv`` and ``rtl`` of ECO 2's final
+       netlist against its patched RTL.
+   * - D2
+     - The floorplan check requires every spare gate input to be on its
+       group's tie net. ECO 2 moves 13 inputs off the tie nets, so the own
+       checks fail on its layout. Leaving the used spares out of every count
+       instead would make lane 0's eastern group show no ``NAND2`` and fail
+       the contents rule.
+     - blocks sign-off
+     - One committed list of the spares used (``flow/eco2/spares_used.tcl``),
+       read by the edit stage and by the check. Listed cells are exempt from
+       the tie rule and left out of each column's spare counts and reach,
+       while the contents rule still counts every group's masters. The edit
+       stage lifts ``dont_touch`` only on the listed cells and their tie nets.
+     - The floorplan check on ECO 2's final layout passes with the list and
+       fails without it (13 inputs). ``make
+       dmu_compact_eco2-run-check-floorplan-spares-fails`` leaves one used
+       spare off the list and the check fails on its input. The same case is
+       the sign-off fault ``eco2_unlisted_spare``.
+   * - D3
+     - ``delivered_seen`` sits at about (45.3 µm, 2.4 µm) and the nearest
+       spare group at (42.0 µm, 15.7 µm), so the enable's legs run up to the
+       group and back down to the gate's NAND2 at (46.4 µm, 2.7 µm): two gates
+       and about 33 µm of wire each way, not one gate and 20 µm.
+     - costs margin
+     - The plan states two gates and about 35 µm of added wire, and the run
+       record gives the clock-gate enable's slack at SS and FF before and
+       after.
+     - ``make dmu_compact_eco2-endpoints``: the routed change added 34 µm of
+       wire. Setup from the counter flops to the enable went from +838.6 ps to
+       +758.4 ps at SS, and the enable's worst setup, from the reset, from
+       +617.8 ps to +615.9 ps. Hold at FF went from +68.0 ps to +100.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case worked through and found sound
+     - Covered by
+   * - The NAND2 that drives the job counter's gate enable from
+       ``delivered_seen``'s ``QN`` and the synchronized reset, and the AO21
+       that is the five enable flops' shared select
+     - The edit stage finds both by query and stops unless the enable's
+       driver is a ``NAND2`` with an input on ``delivered_seen``'s ``QN`` and
+       the select reaches the ``D`` input of all five enable flops. Sign-off
+       ``equiv`` and ``rtl``. Pass.
+   * - Both changes' logic on ``QN`` outputs, ECO 1's lane register under the
+       new gate, bits 7:5 left out of the OR, capture over update
+     - Sign-off ``equiv`` and ``rtl`` against the patched RTL, and the bench
+       runs ``product_count``, ``update_bits`` and ``update_race``. Pass.
+   * - An update at the first acting edge after ``ring_rst_n``, ``rst_n``
+       alone, counter wrap
+     - The bench runs ``zero_update_reset`` and ``count_window``, and the
+       release's wrap and reset runs under both patches. Pass.
+   * - Scan shift
+     - No spare flop is used, so the chains are the derivative's. ``make
+       dmu_compact_eco2-run-scan-shift`` through every chain. Pass.
+   * - Hold at FF, since every changed path only gets longer
+     - Sign-off ``slack`` and the endpoint report at FF. Pass.
+   * - Lane 0's spare supply, the ``[frozen]`` items and the supply-only vias
+       V7 and V8
+     - Sign-off ``grid``, ``ir`` and ``frozen`` (no change to V4 to M9).
+       Pass.
+

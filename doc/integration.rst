@@ -374,6 +374,32 @@ The spare cells need nothing from the top. Their inputs are tied inside the
 macro, and the spare flops are clocked by the macro's own trees and sit on its
 chains.
 
+ECO 2 on the compact derivative
+-------------------------------
+
+Release 1.4 is the compact derivative with ECO 2, a change in metal and vias
+alone. Ports, pins, pin order, outline, cells and clock tree are the
+derivative's, so a top built for release 1.3 takes release 1.4 without any
+change to its netlist or floorplan. The LEF in ``views/dmu_compact_eco2``
+equals the derivative's below its title line. The Liberty models are new. Ring bit 0,
+which drives ``ring_out``, gained a load, so the clock-to-output arc of
+``ring_out`` is up to 33 ps slower at SS (15 ps at FF), and the setup and hold
+arcs of ``ring_capture``, whose inverse now also feeds change B, moved by up to
+18 ps. Both are on ``ring_clk`` with 4 ns budgets. No ``clk`` arc moved by more
+than 0.1 ps.
+
+Two rules change for the top, both stated in ``doc/interface.rst``:
+
+- The job counter in ring bits 39:8 now counts products only, so software
+  that wants the number of results delivered adds the exception counter to it.
+- A ``ring_update`` whose bits 4:0 are all zero leaves the enables as they
+  were. Software that cleared every enable to stop the unit now finds it still
+  taking requests on the lanes that were enabled, and must disable lanes by
+  leaving at least one enabled, or stop sending requests.
+
+The masks that change are M1 to M4 and V1 to V3. The base layers, the upper
+signal layers V4 to M7 and the supply layers V7 to M9 are the derivative's.
+
 Status
 ------
 

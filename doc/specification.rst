@@ -1585,3 +1585,196 @@ routing 452 more, against 1,883 in all for release 1.1.
 Timing, power and drop come from sign-off and the loop report on run 15
 (``runs/14_compact.rst``). The figures that rest on the SRAMs' typical-only
 view, the loop report's among them, are estimates.
+
+Metal-only ECO 2
+----------------
+
+ECO 2 makes two late changes to the compact derivative in the metal and via
+layers alone, with the spare cells that it carries. The derivative's base
+layers are taken as taped out, so every cell, fill included, keeps its master
+and its place, and only the masks that the change routes on are new. The level
+is ``dmu_compact_eco2`` and is release 1.4. Its ports, pins, clocks, limits and
+views are the derivative's, and its sign-off configuration
+``signoff/dmu_compact_eco2.toml`` includes the derivative's limits unchanged.
+
+The function changes are those of `Configuration ring`_ as the interface
+states them for release 1.4:
+
+- Change A. The job counter counts products only, that is result transfers
+  with ``res_exception`` low. With the exception counter unchanged, the two
+  counts add up to the results delivered. ECO 1's lane register already loads
+  on products only.
+- Change B. A ``ring_update`` whose ring bits 4:0 are all zero leaves the
+  enable register as it is. With no lane enabled the unit would accept no
+  request, and the load-store unit's next decimal multiply would wait with no
+  timeout. Every other update, ``ring_rst_n``, capture and shift act as before.
+
+The RTL and bench changes are the patches ``eco/eco2/rtl.patch`` and
+``eco/eco2/tb.patch``. ``make dmu_compact_eco2-src`` applies ECO 1's patches
+and then these to a copy under ``build/dmu_compact_eco2/src``. They sit in a
+folder of their own, which the ``eco/*.patch`` list of ECO 1, the grade and
+the derivative does not reach, so releases 1.1 to 1.3 keep their sources. The
+copy is synthesized only for sign-off's equivalence proof. The layout is the
+derivative's routed database changed by three stages of ``flow/eco2``.
+
+.. figure:: images/eco2_spares.png
+   :width: 84%
+
+   The seven spares used (red) over the derivative's cells, with the spares
+   left (green).
+
+Netlist edits
+~~~~~~~~~~~~~
+
+The edit stage finds both places in the derivative's netlist by query. The job
+counter's clock gate ``u_counters.u_jobs_gate.u_cell`` takes its enable from a
+``NAND2x1`` (``_43049_`` in release 1.3's netlist) of ``delivered_seen``'s
+``QN`` and the synchronized core reset, which gives ``delivered_seen | reset``.
+Its ``delivered_seen`` input moves to a spare ``NAND2`` of ``delivered_seen``
+(through a spare inverter) and ``exception_seen``'s ``QN``. The enable becomes
+``(delivered_seen & ~exception_seen) | reset``.
+
+The five enable flops ``u_ring.lane_enable[4:0]`` share one select, an
+``AO21x1`` (``_55615_``) whose AND term is the buffered ``ring_update`` and the
+inverted ``ring_capture``, ORed with the inverted ring reset. The select goes
+high for an update without a capture, and for the ring reset. The change puts
+an AND with "any of ring bits 4:0" into that term. The OR is built from the
+ring flops' ``QN`` outputs as two ``NAND2`` of bit pairs, a ``NOR2`` of those,
+and a ``NAND2`` of the result with bit 4's ``QN``. The AND goes onto the
+capture leg of the term, because the ``ring_update`` net runs up to M5, and
+moving one of its loads would reroute it there and change two more masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Spare
+     - Function
+     - Inputs and output
+   * - ``spare_lane1_under_west_INVx1_0``
+     - A
+     - ``delivered_seen``'s ``QN`` to ``eco2_delivered``
+   * - ``spare_lane1_under_west_NAND2x1_0``
+     - A
+     - ``eco2_delivered`` and ``exception_seen``'s ``QN`` to
+       ``eco2_product_n``, which takes over the gate NAND2's ``A``
+   * - ``spare_lane0_under_east_NAND2x1_0``
+     - B
+     - ring bits 0 and 1 (``QN``) to ``eco2_enables_1_0``
+   * - ``spare_lane0_under_east_NAND2x1_1``
+     - B
+     - ring bits 2 and 3 (``QN``) to ``eco2_enables_3_2``
+   * - ``spare_lane0_under_east_NOR2x1_0``
+     - B
+     - the two pairs to ``eco2_enables_3_0_clear``, high when bits 3:0 are
+       all zero
+   * - ``spare_lane0_under_east_OAI22x1_0``
+     - B
+     - ``A1`` from the NOR2 and ``B1`` from bit 4's ``QN``, with ``A2`` and
+       ``B2`` left on the tie net, so it is a NAND2, to ``eco2_enables_any``
+   * - ``spare_lane0_under_east_AO22x1_0``
+     - B
+     - ``A1`` from the inverted capture and ``A2`` from ``eco2_enables_any``,
+       with ``B1`` and ``B2`` left on the tie net, so it is an AND2, to
+       ``eco2_update_any``, which takes over the select's ``A2``
+
+The plan named a third ``NAND2`` for the OR. Lane 0's eastern group holds two,
+and the next one, in the western group 17 µm away, would have added two legs of
+that length. The group's ``OAI22`` with one input of each pair tied low is the
+same NAND2, so all five gates of change B come from one group, 10 µm to 15 µm
+from the ring flops and from the select. Change A takes the western group of
+lane 1, 13 µm above the counter flops.
+
+The committed list ``flow/eco2/spares_used.tcl`` names each spare with its
+function. The edit stage reads it, lifts ``dont_touch`` from those seven cells
+and their two tie nets and from nothing else, and stops if a listed cell is
+not an unused spare gate. The floorplan check reads the same list. Listed
+cells are exempt from its tie rule and left out of each column's spare counts
+and of its groups' places for the reach, while the contents rule still counts
+every group's masters. Without the list the check fails on the 13 inputs that
+the change takes off the tie nets, and with one cell left off
+(``tests/cases/unlisted_spare.tcl``) it fails on that cell's input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Column
+     - Spares left
+     - Farthest row point from a group
+   * - Lane 0
+     - 16 flops, 47 gates (the eastern group under the macros: 4 flops, 8
+       gates)
+     - 18.4 µm
+   * - Lane 1
+     - 16 flops, 50 gates (the western group under the macros: 4 flops, 11
+       gates)
+     - 18.3 µm
+   * - Lanes 2 to 4, centre column
+     - 16 flops, 52 gates each
+     - 18.3 µm, 15.8 µm in the centre column
+
+Every column still holds more than a change of ECO 1's size, 15 flops and about
+40 gates, within the 20 µm bar.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The change touches 17 nets: the seven spare outputs' new nets, the five ring
+bits' ``QN`` nets and ``exception_seen``'s, which gain a load,
+``delivered_seen``'s and the inverted capture net, which each swap one load
+for another, and the two groups' tie nets, which lose the inputs that the
+spares take over. The router mends a violation by ripping up and moving
+neighbouring wires, which would change masks that the ECO keeps. So the route
+stage holds every other routed net, 38,013 of them, as special wiring with its
+own shapes, which the router only avoids. It sets each held net's wire aside
+and puts it back unchanged afterwards. The 17 nets are routed whole on M2 to
+M4.
+
+M1, V1 and M2 change at every moved pin, since a pin is reached through
+``VIA12``, whose lower enclosure is an M1 shape. Five of the ten existing nets
+already ran on M4 (``exception_seen``'s and ``delivered_seen``'s outputs, ring
+bits 3 and 4 and the inverted capture), so rerouting them changes M4 and V3
+whatever layers the new wires take, and M4 costs no further mask. The ring
+update net runs on M5, which is why change B does not move its load. The masks
+that change are therefore M1, V1, M2, V2, M3, V3 and M4, seven in all.
+Sign-off's ``frozen`` check holds V4, M5, V5, M6, V6 and M7, and the supply
+layers V7, M8, V8 and M9, unchanged. Trimming the old wires of the nets that
+only gain a load, instead of rerouting them whole, could keep M4 and V3, and
+was not tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Nets
+     - Count
+     - Routed before
+     - Routed after
+   * - Ring bits 4:0, ``QN``
+     - 5
+     - 15.3 µm
+     - 88.2 µm
+   * - ``exception_seen`` and ``delivered_seen``, ``QN``
+     - 2
+     - 17.6 µm
+     - 44.6 µm
+   * - Inverted ``ring_capture``
+     - 1
+     - 19.4 µm
+     - 31.9 µm
+   * - Tie nets of the two groups
+     - 2
+     - 16.5 µm
+     - 14.2 µm
+   * - New nets of the spare outputs
+     - 7
+     -
+     - 37.7 µm
+
+The legs of change A from the counter flops at about (46 µm, 3 µm) up to the
+group at y 16 µm and back down to the gate's NAND2 add about 34 µm of wire and
+two gates to the enable's path. The router left no violation and no antenna
+violation. ``make dmu_compact_eco2`` rebuilds the ECO from the committed files,
+and ``scripts/eco_layers.py`` writes the nets and their layers before and after
+to ``build/dmu_compact_eco2/reports/layers.txt``.
