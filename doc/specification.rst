@@ -1778,3 +1778,19 @@ two gates to the enable's path. The router left no violation and no antenna
 violation. ``make dmu_compact_eco2`` rebuilds the ECO from the committed files,
 and ``scripts/eco_layers.py`` writes the nets and their layers before and after
 to ``build/dmu_compact_eco2/reports/layers.txt``.
+
+Timing and drop
+~~~~~~~~~~~~~~~
+
+Change A adds two gates and about 34 µm of wire to one leg of the job
+counter's gate enable in the ``clk`` domain. Setup from the counter flops to
+the enable went from +838.6 ps to +758.4 ps at SS, while the enable's worst
+path, from the reset synchronizer, stayed at +615.9 ps (+617.8 ps before).
+Change B adds five gates to the enable flops' select on the 10 ns ring clock,
+and the worst setup there went from +5,725.6 ps to +5,661.4 ps at SS. Every
+changed path only got longer, so hold improved or stayed: the enable's hold at
+FF went from +68.0 ps to +100.1 ps and the enable flops' from +32.5 ps to
++33.2 ps. The block's own figures are the derivative's: +126.1 ps setup at SS,
++10.3 ps hold at FF, 85.75 mW and 9.75 mV of drop on ``VDD``. The endpoint
+figures come from ``make dmu_compact_eco2-endpoints`` and the others from
+sign-off on run 17 (``runs/15_eco2.rst``).

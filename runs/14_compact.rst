@@ -172,7 +172,10 @@ Utilization, placed     56.6%                   67.5%
 Densest column          65.6% (lane 2)          75.1% (lane 2)
 Global-route overflow   none after repair,      none after repair,
                         tightest 103%           tightest 109%
-Setup, SS / FF          +181.8 / +341.1 ps      +126.1 / +401.9 ps
+Setup at SS, register    +181.8 / +318.1 ps      +126.1 / +163.5 ps
+/ output paths
+Setup at FF, register    +396.9 / +438.3 ps      +401.9 / +366.5 ps
+/ output paths
 Hold, FF / SS           +9.7 / +30.6 ps         +10.3 / +30.8 ps
 Accumulate loop         +524.1 / +18.6 ps       +525.5 / +22.3 ps
 Power (typical)         85.7 mW                 85.75 mW
@@ -188,7 +191,13 @@ Wire length             279,020 µm              271,328 µm
 
 The drop is lower than release 1.1's although the power is the same, because
 the register files' supply stacks have two cuts at every level from the start
-(review row G2). Release 1.1's FF setup figure is from its sign-off report.
+(review row G2). The setup rows give sign-off's items for register paths
+(``setup``) and for paths to the outputs (``output_setup``), from ``make
+signoff`` on a clean clone of c22b10c (release 1.4's rebuild, with the same
+final DEFs). This table first gave +341.1 ps for release 1.1 at FF, which is no
+sign-off item, and the derivative's +401.9 ps at FF, which is its register
+paths alone: its worst setup at FF is +366.5 ps, from ``u_reset_sync`` to
+``res_valid``.
 
 Clean rebuild
 -------------

@@ -210,6 +210,24 @@ typical-only timing view, so those paths are estimates.
      - 0
      - 36,370, 5,777.6 um2
      - `14_compact.rst`
+   * - 16, ECO 2
+     - ECO 2 on the derivative's routed database: 7 spares, 17 nets routed on M2 to M4 with every other net held, spliced into the DEF; the LEF lists the supply pins in another place
+     - +120.7 / not run
+     - 0
+     - +10.7 / not run
+     - none
+     - 0 (router)
+     - 36,370, 5,777.6 um2, no cell changed
+     - `15_eco2.rst`
+   * - 17, ECO 2
+     - the same routes with the held nets' wires set aside and put back in the database; ``signoff run signoff/dmu_compact_eco2.toml --record``: SIGNOFF PASS; ``make signoff`` on a clean clone of c22b10c: SIGNOFF PASS on the five layouts
+     - +120.7 / +126.1
+     - 0
+     - +10.7 / +10.3
+     - none
+     - 0
+     - 36,370, 5,777.6 um2, no cell changed
+     - `15_eco2.rst`
 
 Runs 1 to 5 are the four-lane design, kept as history. Sign-off figures that the
 command records itself are in ``runs/signoff.csv``.
