@@ -783,9 +783,9 @@ from the ECO's runs 16 and 17 (``runs/15_eco2.rst``).
      - ECO 2's patches and its planted faults live in ``eco/eco2``, which the
        ``eco/*.patch`` list does not reach. ``make dmu_compact_eco2-src``
        applies ECO 1's list and then ECO 2's own to a copy of its own.
-     - The final DEF hashes of releases 1.0 to 1.3 in ``make signoff`` on a
-       clean clone, and sign-off ``equiv`` and ``rtl`` of ECO 2's final
-       netlist against its patched RTL.
+     - ``make signoff`` on a clean clone of c22b10c: the final DEFs of
+       releases 1.0 to 1.3 kept their hashes, and sign-off ``equiv`` and
+       ``rtl`` proved ECO 2's final netlist equal to its patched RTL. Pass.
    * - D2
      - The floorplan check requires every spare gate input to be on its
        group's tie net. ECO 2 moves 13 inputs off the tie nets, so the own
@@ -802,7 +802,8 @@ from the ECO's runs 16 and 17 (``runs/15_eco2.rst``).
        fails without it (13 inputs). ``make
        dmu_compact_eco2-run-check-floorplan-spares-fails`` leaves one used
        spare off the list and the check fails on its input. The same case is
-       the sign-off fault ``eco2_unlisted_spare``.
+       the sign-off fault ``eco2_unlisted_spare``, caught in every sign-off
+       run of ECO 2. Pass.
    * - D3
      - ``delivered_seen`` sits at about (45.3 µm, 2.4 µm) and the nearest
        spare group at (42.0 µm, 15.7 µm), so the enable's legs run up to the
@@ -816,6 +817,7 @@ from the ECO's runs 16 and 17 (``runs/15_eco2.rst``).
        wire. Setup from the counter flops to the enable went from +838.6 ps to
        +758.4 ps at SS, and the enable's worst setup, from the reset, from
        +617.8 ps to +615.9 ps. Hold at FF went from +68.0 ps to +100.1 ps.
+       Pass.
 
 .. list-table::
    :header-rows: 1

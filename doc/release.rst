@@ -2,6 +2,148 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 adds ECO 2 on the compact derivative, the level
+``dmu_compact_eco2``, beside releases 1.0 to 1.3. It changes two rules of the
+configuration ring, as ``doc/interface.rst`` states them:
+
+- The job counter counts products only, the result transfers with
+  ``res_exception`` low. With the exception counter unchanged, the two counts
+  add up to the results delivered.
+- A ``ring_update`` whose bits 4:0 are all zero leaves the enable register as
+  it is, so that no update can leave the unit with no lane enabled.
+
+The derivative's base layers are taken as taped out, so the change is made in
+metal and vias alone, with seven of the spare cells that release 1.3 carries:
+an inverter and a NAND2 of lane 1's western group in front of the job
+counter's gate enable, and two NAND2, a NOR2, an OAI22 used as a NAND2 and an
+AO22 used as an AND2 of lane 0's eastern group in the enable register's select.
+No cell is added, removed, resized or moved. The 17 changed nets are routed on
+M2 to M4 with every other net held, so the masks that change are M1, V1, M2,
+V2, M3, V3 and M4. V4 to M7 and the supply layers V7 to M9 are unchanged.
+Releases 1.0 to 1.3 are unchanged: ``make`` rebuilds their final DEFs byte for
+byte, and their sign-off runs still pass.
+
+The RTL and bench changes are patches in ``eco/eco2``, applied after ECO 1's
+to a copy of ECO 2's own and kept out of the list that ECO 1, the grade and
+the derivative apply (review row D1). The floorplan check reads the committed
+list of the spares used (D2).
+
+Views
+-----
+
+``make dmu_compact_eco2-views`` builds the GDS, LEF, SS and FF Liberty,
+netlist, SPEF and the SDC of both modes under ``build/dmu_compact_eco2/views``.
+The LEF and both Liberty files are committed under ``views/dmu_compact_eco2``.
+The LEF equals the derivative's below its first line, so a top built for
+release 1.3 takes release 1.4 as it is. In the Liberty models the
+clock-to-output arc of ``ring_out`` is up to 33 ps slower at SS and the
+constraint arcs of ``ring_capture`` moved by up to 18 ps, both against 4 ns
+budgets. No ``clk`` arc moved by more than 0.1 ps.
+
+Signed-off figures
+------------------
+
+``make signoff`` on a clean clone of commit c22b10c rebuilt the five levels and
+gave SIGNOFF PASS on ``signoff/dmu.toml``, ``signoff/dmu_eco1.toml``,
+``signoff/dmu_1000.toml``, ``signoff/dmu_compact.toml`` and
+``signoff/dmu_compact_eco2.toml`` (31, 32, 32, 32 and 32 checks passed), with
+the own checks passing on the five layouts, in 101 min. The final DEFs have
+these SHA-256 sums:
+
+======================  ========  ====================================
+Level                   Release   Final DEF
+======================  ========  ====================================
+``dmu``                 1.0       05894bbd7de37f0b..., unchanged
+``dmu_eco1``            1.1       dbefec99860bdc70..., unchanged
+``dmu_1000``            1.2       5c2998339e08c1c5..., unchanged
+``dmu_compact``         1.3       19f52ba47a54c2f5..., unchanged
+``dmu_compact_eco2``    1.4       c9ab73573ca91809...
+======================  ========  ====================================
+
+``signoff run signoff/dmu_compact_eco2.toml --release`` on the same build
+passed as well (32 checks, 16 min). CI passed its 18 steps in 17 min 27 s on a
+clean clone of commit efa3b26 with an empty HOME, ECO 2's bench, coverage and
+mutants among them (2 min 21 s). ECO 2's stages need the derivative's routed
+database and run in ``make signoff`` only. The figures below come from ECO 2's run 17, which that rebuild
+repeated (``runs/15_eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Target
+     - ECO 2
+   * - Frozen against the derivative
+     - ports, pins, pin order, outline, base layers, clock tree, V4 to M9
+     - unchanged
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; at most 17
+     - 0, 0, 0, 0; 17
+   * - Setup slack, ``clk``
+     - 1,111 ps, 5% OCV, 33 ps uncertainty
+     - +126.1 ps on register paths and +164.1 ps to the outputs at SS;
+       +401.6 ps and +367.1 ps at FF
+   * - Hold slack
+     - met at SS and FF, 8 ps uncertainty
+     - +10.3 ps at FF, +31.0 ps at SS
+   * - Job counter's gate enable, before and after
+     - none
+     - setup at SS from the counter flops +838.6 to +758.4 ps, its worst
+       (from the reset) +617.8 to +615.9 ps; hold at FF +68.0 to +100.1 ps
+   * - Enable flops, before and after
+     - none
+     - setup at SS +5,725.6 to +5,661.4 ps on ``ring_clk``; hold at FF
+       +32.5 to +33.2 ps
+   * - Power, typical corner
+     - none
+     - 85.75 mW
+   * - Static IR drop
+     - at most 1.8% of 0.7 V (12.6 mV)
+     - 9.75 mV on ``VDD`` and 9.04 mV on ``VSS``, as release 1.3
+   * - Routing, DRC
+     - no violation, no class beyond a stock block's
+     - 0 routing violations; DRC clean on the windows that sign-off drew
+   * - Coverage, mutants
+     - 90%; 85% of the mutants and 70% of the control mutants
+     - lines 100% (382), branches 99.2% (132 of 133); 30 of 30 and 20 of 20
+       mutants caught
+   * - Spares left
+     - a change of ECO 1's size in any column within 20 µm
+     - lane 0: 16 flops and 47 gates, lane 1: 16 and 50, the others 16 and
+       52; every row point within 18.4 µm of a group
+
+Open items
+----------
+
+* The open items of releases 1.1 and 1.3 still stand for ECO 2.
+* Rerouting the touched nets whole changed M4 and V3, which trimming the old
+  wires of the nets that only gained a load could have kept. It was not tried.
+* While the changed nets were routed, the held clock nets were special wiring,
+  so the new wires keep the default spacing to them and not the clock nets'
+  doubled spacing.
+* The one branch that the bench leaves uncovered is the lane register's hold
+  when ``exception_seen`` is high at a counting edge (``dmu_counters.sv``, the
+  ``else`` of the lane register). With the job counter's gate opening on
+  products only, that edge no longer comes, so ECO 1's condition is now
+  redundant. ECO 2's patch leaves it in place.
+* ``make bench CHECK_DESIGN=...`` on a patched copy compiles the bench in
+  ``tb/``, not the copy's, unless ``BENCH_FILES`` is given too. Sign-off's bench
+  check reads the copy's own files.
+
+Not checked
+-----------
+
+Release 1.0's list applies here too. DRC ran on sign-off's sampled windows, 36 of the die's 147 a run. Twelve draws
+(the whole run and eleven runs of ``--only drc`` with seeds 1 to 11) all passed,
+and covered nine of the ten windows that the changed wires cross. The tenth, at
+x 9.6 µm to 19.3 µm and y 0 to 10 µm, holds part of the inverted capture net's
+new route and was not drawn, so the deck has not seen it. Power and the drop rest on the register files' typical view and
+their stated 2.5 mW, so they are estimates.
+
 Release 1.3
 ===========
 
@@ -63,7 +205,9 @@ derivative's run 15, which that rebuild repeated.
      - Compact derivative
    * - Setup slack, ``clk`` at SS
      - 1,111 ps, 5% OCV, 33 ps uncertainty
-     - +126.1 ps (+401.9 ps at FF)
+     - +126.1 ps on register paths and +163.5 ps to the outputs; at FF
+       +401.9 ps and +366.5 ps. This table first gave +401.9 ps as the FF
+       figure, which is the register paths' alone.
    * - Hold slack
      - met at SS and FF, 8 ps uncertainty
      - +10.3 ps at FF, +30.8 ps at SS

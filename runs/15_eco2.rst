@@ -200,6 +200,8 @@ The own checks passed on every layout, eight on each and nine on ECO 2's,
 whose floorplan check also fails once on the list with a spare left off. The
 final DEFs of releases 1.0 to 1.3 kept their hashes (05894bbd..., dbefec99...,
 5c299833..., 19f52ba4...), and ECO 2's equals run 17's (c9ab7357...).
+``signoff run signoff/dmu_compact_eco2.toml --release`` on the same build then
+gave SIGNOFF PASS with 32 checks passed, the record among them, in 16 min.
 
 What was not checked
 --------------------

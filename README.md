@@ -8,75 +8,88 @@ accumulator. A lane finishes a multiply every 16 cycles, so the unit takes a req
 cycles. It is hardened in ASAP7 at 900 MHz as one flat macro, `dmu`, in a 4:1 strip between the
 load-store unit (north, requests) and the store queue (south, results). A 1,000 MHz grade of the
 same function fits the same slot, and a compact derivative fits a slot 15.7% shorter in a strip
-of the same height.
+of the same height. ECO 2 changes two rules of the derivative in its metal layers alone.
 
 ![Placed layout: five lanes with their register-file pairs flush with the north edge, lanes 0 and 1 west of the centre column that holds the front end and collector](doc/images/dmu_placed.png)
 
-**Status: release 1.3, which adds the compact derivative `dmu_compact` to release 1.2 (commit
-9ec3a0b), which added the 1,000 MHz grade to release 1.1 (commit 3df2fe4), which added ECO 1 to
-release 1.0 (commit 3780f09).** The design has five lanes, the count whose first synthesis comes
-nearest the size estimate. The RTL is frozen as of commit 6859f21, which fixed the outline at
-239.76 x 59.94 um (222 rows of 4,440 sites, 14,371 um2); its RTL is that of 5100c36, and `rtl/`
-keeps it. Release 1.1 adds ECO 1, the lane of the last product in ring bits 7:5, as patches in
-`eco/` and an ECO stage (`flow/eco1.tcl`) on release 1.0's routed database.
-
-`make signoff` on a clean clone of commit 9dec24f, placed where the lock check applies, rebuilt
-release 1.0 and then ECO 1 and gave **SIGNOFF PASS** on both: `signoff/dmu.toml` and
-`signoff/dmu_eco1.toml`, with the project's own checks passing on both layouts and
-`signoff run signoff/dmu_eco1.toml --release` passing too. Release 1.0 was signed off the same
-way on commit 15cd12d (`runs/11_release.rst`, `runs/12_eco1.rst`). The 1,000 MHz grade is
-release 1.1's function synthesized and laid out anew for a 1.000 ns core clock in release 1.1's
-outline and pins (`grade.mk`); a clean clone of fd14a66 gave SIGNOFF PASS on the three levels
-(`runs/13_grade_1000.rst`).
+**Status: release 1.4, which adds ECO 2 on the compact derivative, `dmu_compact_eco2`, to release
+1.3 (commit 623f3e3).** Release 1.3 added the compact derivative `dmu_compact`, release 1.2
+(9ec3a0b) the 1,000 MHz grade `dmu_1000`, and release 1.1 (3df2fe4) ECO 1, `dmu_eco1`, to release
+1.0 (3780f09), `dmu`. The design has five lanes, the count whose first synthesis comes nearest the
+size estimate. The RTL is frozen as of commit 6859f21, which fixed the outline at 239.76 x 59.94 um
+(222 rows of 4,440 sites, 14,371 um2), and `rtl/` keeps it. Each later function change is a patch
+applied to a copy: ECO 1 (the lane of the last product in ring bits 7:5) in `eco/`, and ECO 2 (the
+job counter counts products only, and an update that would disable every lane is dropped) in
+`eco/eco2`.
 
 The compact derivative is release 1.1's function at 900 MHz laid out anew in 202.122 x 59.94 um
-(12,115.2 um2, which release 1.1's netlist fills to 63.0%), with release 1.1's ports and pin
-sides, pins of its own, and 437 spare cells for metal-only changes (`compact.mk`,
-`flow/dmu_compact.tcl`, `flow/compact`, `flow/spares.tcl`). `make signoff` on a clean clone of
-commit 54e388a rebuilt the four levels and gave **SIGNOFF PASS** on `signoff/dmu.toml`,
-`signoff/dmu_eco1.toml`, `signoff/dmu_1000.toml` and `signoff/dmu_compact.toml` (31, 32, 32 and
-32 checks passed; the derivative's include lock, goals 6 of 6 items, frozen ports, record, rebuilt
-and faults 14 of 14), and the own checks passed on the four layouts, eight each, in 74 minutes.
-`signoff run signoff/dmu_compact.toml --release` on the same build gave **SIGNOFF PASS**
-(`runs/14_compact.rst`). CI (`make ci`) passes its 17 steps in about 17 minutes on a clean clone.
-Releases 1.0, 1.1 and 1.2 rebuilt to the same final DEFs as before. The release notes (`doc/release.rst`) list the views, the
+(12,115.2 um2, which release 1.1's netlist fills to 63.0%), with release 1.1's ports and pin sides,
+pins of its own, and 437 spare cells for metal-only changes. ECO 2 is made on the derivative's
+routed database with seven of those spares and 17 rerouted nets, in metal and vias alone: no cell
+is added, moved or resized, and only M1 to M4 and V1 to V3 change (`eco2.mk`, `flow/eco2`).
+
+`make signoff` on a clean clone of commit c22b10c rebuilt the five levels to GDS in 101 minutes
+and gave **SIGNOFF PASS** on `signoff/dmu.toml`, `signoff/dmu_eco1.toml`, `signoff/dmu_1000.toml`,
+`signoff/dmu_compact.toml` and `signoff/dmu_compact_eco2.toml` (31, 32, 32, 32 and 32 checks
+passed), and the project's own checks passed on the five layouts. The final DEFs of releases 1.0
+to 1.3 came out byte for byte as before. `signoff run signoff/dmu_compact_eco2.toml --release` on
+the same build gave **SIGNOFF PASS** (`runs/15_eco2.rst`). CI (`make ci`) passes its 18 steps in
+about 17 minutes on a clean clone. The release notes (`doc/release.rst`) list the views, the
 figures, what is open and what was not checked for each release.
 
 Open: the four-state check in the reset order outside the power-up rule stays in
 `signoff/pending` as pessimism, and the weaknesses listed in the release notes.
 
-## Targets and results
+## Targets
 
-Release 1.0's figures come from the layout of run 9 as rebuilt from commit 15cd12d
-(`runs/11_release.rst`), release 1.1's from the ECO 1 layout as rebuilt from commit 9dec24f
-(`runs/12_eco1.rst`), the 1,000 MHz grade's from run 12 as rebuilt from commit fd14a66
-(`runs/13_grade_1000.rst`), and the compact derivative's from run 15 as rebuilt from commit
-54e388a (`runs/14_compact.rst`), unless the row names another run. The grade's and the
-derivative's limits differ where their columns say so.
+| Target | Specification | Measured by |
+|---|---|---|
+| Core clock `clk` | 1,111 ps at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty (the grade: 1,000 ps) | sign-off slack, func mode |
+| Hold | met at SS and FF, 8 ps uncertainty | sign-off slack, func and shift |
+| `ring_clk` and scan shift | 10 ns, asynchronous to `clk` | sign-off slack |
+| Accumulate loop | one cycle, no multicycle path | `make loop-report` |
+| Throughput, latency | one multiply per 16 cycles per lane, 3.2 cycles at the block; at most 32 cycles | bench `test=workload`, `test=latency` |
+| Size | about 48,000 cells (an estimate, ceiling 96,000), two 64x64 SRAMs a lane | synthesis, sign-off size |
+| Vt mix | SLVT at most 25% of cells | `make check-vt` |
+| Outline | 4:1, 53% at RTL freeze; the derivative at most 12,130 um2 and 59.93 to 59.95 um tall | sign-off goals, `make check-floorplan` |
+| Layers | M1 to M7 signals, M8 and M9 power | sign-off routing |
+| Static IR drop | at most 2% of 0.63 V per rail (12.6 mV), SRAMs at 2.5 mW | sign-off ir, typical corner |
+| DRC and LVS | no class beyond a stock block's | sign-off drc, lvs |
+| Scan | full scan, balanced chains that never mix clocks | `make scan-shift` |
 
-| Target | Specification | Release 1.0 (15cd12d) | Release 1.1 (9dec24f) | 1,000 MHz grade (fd14a66) | Compact derivative (54e388a) | Source |
-|---|---|---|---|---|---|---|
-| Core clock `clk` | 1,111 ps at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +181.8 ps | +181.8 ps; +716.7 ps at the ECO's registers | 1,000 ps: +90.5 ps | 1,111 ps: +126.1 ps | sign-off, func, SS; `make eco1-endpoints` |
-| Hold | met at SS and FF, 8 ps uncertainty | +9.7 ps at FF, +30.6 ps at SS | the same; +13.2 ps at FF at the ECO's registers | +10.0 ps at FF, +31.3 ps at SS | +10.3 ps at FF, +30.8 ps at SS | sign-off, func and shift |
-| `ring_clk` and scan shift | 10 ns, asynchronous to `clk` | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack |
-| Accumulate loop | one cycle, no multicycle path | worst lane +524.2 ps setup at SS, +18.6 ps hold at FF | +524.1 ps, +18.6 ps | +379.4 ps, +20.2 ps | +525.5 ps, +22.3 ps | `make loop-report` |
-| Throughput | one multiply per 16 cycles per lane, 3.2 cycles at the block | 15.98 and 3.196 cycles | 15.98 and 3.196 cycles | 15.98 and 3.196 cycles at 1.0 ns | 15.98 and 3.196 cycles | bench `test=workload` |
-| Latency | at most 32 cycles | 31 cycles | 31 cycles | 31 cycles | 31 cycles | bench `test=latency` |
-| Size | about 48,000 cells (an estimate), two 64x64 SRAMs a lane | 31,552 cells synthesized, 36,093 placed; ten SRAMs | 31,540 synthesized, 36,142 placed | 31,787 synthesized, 36,679 placed (ceiling 96,000) | 31,540 synthesized, 36,370 placed, 437 of them spares | synthesis, sign-off |
-| ECO 1 change | ports, pins, pin order, outline and placement kept | | unchanged; 52 cells added, 3 removed, 0 moved, 102 nets rerouted | ports, pins, pin order and outline of release 1.1 kept; laid out anew | ports of release 1.1 kept; pins and outline its own | sign-off frozen and goals |
-| Vt mix | SLVT at most 25% of cells | 1.0% | 1.0% | 1.6% | 1.3% | `make check-vt` |
-| Outline | 4:1, 53% at RTL freeze, then 14,371.0 to 14,371.5 um2, 239.75 to 239.77 x 59.93 to 59.95 um | 14,371.2 um2, 239.76 x 59.94 um, 53.1% | the same | the same | at most 12,130 um2, 59.93 to 59.95 um tall: 12,115.2 um2, 202.122 x 59.94 um, 63.0% | sign-off goals, `make check-floorplan` |
-| Layers | M1 to M7 signals, M8 and M9 power | as specified | as specified | as specified | as specified | sign-off routing |
-| Static IR drop | at most 2% per rail, SRAMs at 2.5 mW | 1.65% (11.5 mV) at 85.7 mW | 1.65% (11.5 mV) at 85.7 mW | 1.56% (10.9 mV) at 94.8 mW, SRAMs at 2.78 mW; limit 1.8% of 0.7 V (12.6 mV) | 1.39% (9.75 mV) at 85.75 mW; limit 1.8% of 0.7 V (12.6 mV) | sign-off ir (typical corner) |
-| DRC and LVS | no class beyond a stock block's | DRC: 0 violations in the sampled windows. LVS: the sign-off lvs check passes, which traces the GDS's metal and vias to every pin and holds each cell to its library layout, with no device extraction (ASAP7 has no LVS deck) | the same | the same | the same | sign-off drc, lvs |
-| Scan | full scan, balanced chains that never mix clocks | eight chains of 969, ring chain of 144 | four chains of 970, four of 971, ring chain of 147 | four chains of 970, four of 971, ring chain of 147 | four chains of 982, four of 983, ring chain of 151, with the spare flops | `make scan-shift`, `make eco1-own-checks` |
-| Port skew at SS | within sign-off's bar for each clock | `clk` 10.4 ps, `ring_clk` 18.0 ps | `clk` 10.8 ps, `ring_clk` 18.3 ps | `clk` 18.1 ps, `ring_clk` 4.1 ps | `clk` 9.4 ps, `ring_clk` 2.3 ps | sign-off clocks |
-| Hand-off views | LEF and Liberty as built | rebuilt views equal the committed ones; a trial top routes all 437 signal pins with no violation | the same, for `views/eco1` | the same, for `views/dmu_1000`; its LEF equals release 1.1's below the title line | the same, for `views/dmu_compact`, with pins of its own | sign-off rebuilt, `make views-trial` |
-| Hold buffers | as few as the clock tree allows | 1,883, against 5,751 with chains stitched by location | 1,899 | 1,592 at the clock tree's repair (1.1: 1,498 there) | 1,653 (1,201 at the clock tree's repair) | flow reports (`runs/09_scan_order.rst`, `runs/12_eco1.rst`) |
+## Results by level
+
+Figures come from the sign-off reports of `make signoff` on the clean clone of c22b10c, whose
+final DEFs equal those of each level's release, and from each level's run record for the loop
+report and the flow. Setup is given for register paths and for paths to the outputs, in ps.
+
+| Level (release) | Setup at SS, register / output | Setup at FF, register / output | Hold at FF / SS | Loop, worst lane: setup at SS / hold at FF | Power (typical) | Drop, worse rail | SLVT | Cells, synthesized / placed | Outline (um) |
+|---|---|---|---|---|---|---|---|---|---|
+| `dmu` (1.0) | +181.8 / +342.7 | +397.3 / +450.4 | +9.7 / +30.6 | +524.2 / +18.6 | 85.7 mW | 11.5 mV, 1.65% | 1.0% | 31,552 / 36,093 | 239.76 x 59.94 |
+| `dmu_eco1` (1.1) | +181.8 / +318.1 | +396.9 / +438.3 | +9.7 / +30.6 | +524.1 / +18.6 | 85.7 mW | 11.5 mV, 1.65% | 1.0% | 31,540 / 36,142 | 239.76 x 59.94 |
+| `dmu_1000` (1.2), 1,000 ps | +90.5 / +183.4 | +287.1 / +309.1 | +10.0 / +31.3 | +379.4 / +20.2 | 94.8 mW | 10.9 mV, 1.56% of 0.7 V | 1.6% | 31,787 / 36,679 | 239.76 x 59.94 |
+| `dmu_compact` (1.3) | +126.1 / +163.5 | +401.9 / +366.5 | +10.3 / +30.8 | +525.5 / +22.3 | 85.75 mW | 9.75 mV, 1.39% of 0.7 V | 1.3% | 31,540 / 36,370 | 202.122 x 59.94 |
+| `dmu_compact_eco2` (1.4) | +126.1 / +164.1 | +401.6 / +367.1 | +10.3 / +31.0 | +525.5 / +22.3 | 85.75 mW | 9.75 mV, 1.39% of 0.7 V | 1.3% | the derivative's 36,370 cells | 202.122 x 59.94 |
+
+At every level: shift mode and `ring_clk` met with margin, 15.98 and 3.196 cycles of interval and
+31 cycles of latency on the bench, no DRC marker beyond a stock block's classes on sign-off's
+sampled windows, the LVS check (the GDS's metal and vias traced to every pin, each cell held to
+its library layout, with no device extraction, since ASAP7 has no LVS deck), port skew within
+sign-off's bar, and rebuilt views equal to the committed ones with a trial top that routes all 437
+signal pins. The grade and the two compact levels are signed off against 1.8% of the 0.7 V at
+which sign-off computes the drop (12.6 mV), release 1.0 and 1.1 against 2%.
+
+| Level | Scan chains | Change against its start | Views |
+|---|---|---|---|
+| `dmu` | eight of 969, ring chain of 144 | | `views/` |
+| `dmu_eco1` | four of 970, four of 971, ring of 147 | 52 cells added, 3 removed, 0 moved, 102 nets rerouted; ports, pins, placement and tree kept | `views/eco1` |
+| `dmu_1000` | as `dmu_eco1` | release 1.1's ports, pins, pin order and outline, laid out anew | `views/dmu_1000`, LEF equal to release 1.1's |
+| `dmu_compact` | four of 982, four of 983, ring of 151, with the spare flops | release 1.1's ports; pins and outline its own | `views/dmu_compact` |
+| `dmu_compact_eco2` | as `dmu_compact` | 0 cells added, removed, resized or moved, 17 nets rerouted, 7 spares used; M1 to M4 and V1 to V3 changed, V4 to M9 and the base layers kept | `views/dmu_compact_eco2`, LEF equal to the derivative's |
 
 Paths through the register files rest on their typical-only timing view, and their power on
-the 2.5 mW that the specification gives, so those figures are estimates. The four-lane design
-that came first is kept in the run records as history (runs 1 to 5).
+the 2.5 mW that the specification gives (2.78 mW in the grade), so those figures are estimates.
+The four-lane design that came first is kept in the run records as history (runs 1 to 5).
 
 ## Running it
 
@@ -93,7 +106,9 @@ passed and failed steps. It then runs the bench, coverage and mutants on ECO 1's
 for the 1,000 MHz grade the bench, coverage and mutants at 1.0 ns, synthesis and layout through
 placement with the placed-design check, equivalence of its placed netlist, its early sign-off run
 and the floorplan check. The compact derivative gets the same layout steps; its bench is ECO 1's
-patched copy at the same period, which the ECO 1 step already runs.
+patched copy at the same period, which the ECO 1 step already runs. ECO 2's bench, coverage and
+mutants run on its own patched copy. ECO 2's stages need the derivative's routed database, so they
+run in `make signoff` and not in CI.
 Other targets:
 
 | Target | What it does |
@@ -103,7 +118,7 @@ Other targets:
 | `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of both modes under `build/views/` |
 | `make views-trial` | a top of its own reads the committed LEF and slow Liberty, places the macro and routes a net to each signal pin |
 | `make update-views` | copies the rebuilt LEF and Liberty files to `views/`, where they are committed and compared at sign-off |
-| `make signoff` | clean rebuild of release 1.0, ECO 1, the 1,000 MHz grade and the compact derivative to GDS and the views, the four whole sign-off runs and the project's own checks on the four layouts |
+| `make signoff` | clean rebuild of release 1.0, ECO 1, the 1,000 MHz grade, the compact derivative and ECO 2 to GDS and the views, the five whole sign-off runs and the project's own checks on the five layouts |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make bench`, `make bench-fails` | every bench run in the simulator (`BENCH_TESTS=...` for some), and each review case's test on its planted fault |
 | `make scan-shift`, `make xcheck`, `make reset-order`, `make check-vt`, `make check-clock`, `make loop-report` | the project's own checks (each has a `-fails` target that plants a fault) |
@@ -123,6 +138,11 @@ Other targets:
 | `make update-dmu_compact-views`, `make dmu_compact-image` | copies the derivative's rebuilt LEF and Liberty files to `views/dmu_compact/`, and draws its routed picture |
 | `make dmu_compact-own-checks` | the own checks on the derivative's layout, with the spare groups' checks in the floorplan check |
 | `make dmu_compact-run-TARGET` | any release target on the derivative's folders and settings, such as `lane-cells`, the cell area of each lane by logic and by place |
+| `make dmu_compact_eco2-src`, `make dmu_compact_eco2-synth` | ECO 2's patched copy under `build/dmu_compact_eco2/src`, and its synthesis for the equivalence proof |
+| `make dmu_compact_eco2`, `make dmu_compact_eco2-views` | ECO 2's edit, route and final stages on a copy of the derivative's final database, the layer report, and its views under `build/dmu_compact_eco2/views` |
+| `make update-dmu_compact_eco2-views`, `make dmu_compact_eco2-image` | copies ECO 2's rebuilt LEF and Liberty files to `views/dmu_compact_eco2/`, and draws the spares used |
+| `make dmu_compact_eco2-own-checks`, `make dmu_compact_eco2-endpoints` | the own checks on ECO 2's layout, with the spare list in the floorplan check and its bad case, and setup and hold at the changed endpoints before and after |
+| `make dmu_compact_eco2-run-TARGET` | any release target on ECO 2's folders |
 
 `build/` may be a link to a scratch folder. Each layout stage reruns only when its inputs change
 by content.
@@ -142,8 +162,9 @@ process kit is ASAP7 as installed with the flow scripts (`$FLOW_HOME/platforms/a
 - `doc/integration.rst`: what chip integration needs, and what each hand-off view holds
 - `doc/release.rst`: the release notes
 - `views/`: the committed LEF abstract and Liberty models, with ECO 1's under `views/eco1/`, the
-  1,000 MHz grade's under `views/dmu_1000/` and the compact derivative's under `views/dmu_compact/`
-- `eco/`: the RTL and testbench patches of ECO 1
+  1,000 MHz grade's under `views/dmu_1000/`, the compact derivative's under `views/dmu_compact/`
+  and ECO 2's under `views/dmu_compact_eco2/`
+- `eco/`: the RTL and testbench patches of ECO 1, and ECO 2's in `eco/eco2/`
 - `doc/design_review.rst`: the review findings and the test that covers each
 - `runs/`: the table of layout runs and a record of each run that decided something
 - `signoff/`: the sign-off configuration, the locked limits and the open items (`signoff/pending`)
