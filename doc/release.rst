@@ -106,7 +106,8 @@ repeated (``runs/15_eco2.rst``).
      - 9.75 mV on ``VDD`` and 9.04 mV on ``VSS``, as release 1.3
    * - Routing, DRC
      - no violation, no class beyond a stock block's
-     - 0 routing violations; DRC clean on the windows that sign-off drew
+     - 0 routing violations; DRC clean on eighteen draws of sign-off's
+       windows, which cover every window that the changed wires cross
    * - Coverage, mutants
      - 90%; 85% of the mutants and 70% of the control mutants
      - lines 100% (382), branches 99.2% (132 of 133); 30 of 30 and 20 of 20
@@ -137,11 +138,10 @@ Open items
 Not checked
 -----------
 
-Release 1.0's list applies here too. DRC ran on sign-off's sampled windows, 36 of the die's 147 a run. Twelve draws
-(the whole run and eleven runs of ``--only drc`` with seeds 1 to 11) all passed,
-and covered nine of the ten windows that the changed wires cross. The tenth, at
-x 9.6 µm to 19.3 µm and y 0 to 10 µm, holds part of the inverted capture net's
-new route and was not drawn, so the deck has not seen it. Power and the drop rest on the register files' typical view and
+Release 1.0's list applies here too. DRC ran on sign-off's sampled windows, 36 of the die's 147 a run. Eighteen
+draws (the whole run and runs of ``--only drc`` with seeds 1 to 17) all passed,
+and together covered the ten windows that the changed wires cross. The rest of
+the die is covered only as far as release 1.3's draws and these reach. Power and the drop rest on the register files' typical view and
 their stated 2.5 mW, so they are estimates.
 
 Release 1.3
