@@ -138,11 +138,12 @@ Open items
 Not checked
 -----------
 
-Release 1.0's list applies here too. DRC ran on sign-off's sampled windows, 36 of the die's 147 a run. Eighteen
-draws (the whole run and runs of ``--only drc`` with seeds 1 to 17) all passed,
-and together covered the ten windows that the changed wires cross. The rest of
-the die is covered only as far as release 1.3's draws and these reach. Power and the drop rest on the register files' typical view and
-their stated 2.5 mW, so they are estimates.
+Release 1.0's list applies here too. DRC ran on sign-off's sampled windows, 36
+of the die's 147 a run. Eighteen draws (the whole run and runs of ``--only
+drc`` with seeds 1 to 17) all passed, and together covered the ten windows that
+the changed wires cross. The rest of the die is covered only as far as release
+1.3's draws and these reach. Power and the drop rest on the register files'
+typical view and their stated 2.5 mW, so they are estimates.
 
 Release 1.3
 ===========
