@@ -270,9 +270,11 @@ loop-report-fails:
 # Every run of design.json, or the runs of the tests in BENCH_TESTS. A run passes on exit 0
 # with its pass line.
 BENCH_DIR = $(CHECKS_DIR)/bench
+# The bench files are those of the design description, so a patched copy runs its own bench.
 # The table read check binds into the design, which the sign-off bench may not do, so it is
-# compiled here and not in the bench files of design.json.
-BENCH_FILES = tb/dmu_model_pkg.sv tb/dmu_tb.sv tb/dmu_read_check.sv
+# compiled here from the bench's folder and not listed in design.json.
+BENCH_DESIGN_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_DESIGN))
+BENCH_FILES = $(BENCH_DESIGN_FILES) $(dir $(lastword $(BENCH_DESIGN_FILES)))dmu_read_check.sv
 BENCH_FAULTS = tests/bench/review_faults.json
 BENCH_TESTS ?=
 
