@@ -131,9 +131,10 @@ Open items
   ``else`` of the lane register). With the job counter's gate opening on
   products only, that edge no longer comes, so ECO 1's condition is now
   redundant. ECO 2's patch leaves it in place.
-* ``make bench CHECK_DESIGN=...`` on a patched copy compiles the bench in
-  ``tb/``, not the copy's, unless ``BENCH_FILES`` is given too. Sign-off's bench
-  check reads the copy's own files.
+* ``make bench CHECK_DESIGN=...`` on a patched copy compiled the bench in
+  ``tb/`` rather than the copy's, until ``tools/checks.mk`` took the bench files
+  from the design description. Sign-off's bench check always read the copy's
+  own files.
 
 Not checked
 -----------
