@@ -66,8 +66,10 @@ Level                   Release   Final DEF
 ``signoff run signoff/dmu_compact_eco2.toml --release`` on the same build
 passed as well (32 checks, 16 min). CI passed its 18 steps in 17 min 27 s on a
 clean clone of commit efa3b26 with an empty HOME, ECO 2's bench, coverage and
-mutants among them (2 min 21 s). ECO 2's stages need the derivative's routed
-database and run in ``make signoff`` only. The figures below come from ECO 2's run 17, which that rebuild
+mutants among them (2 min 21 s), and again in 20 min 1 s on a clean clone of
+32efa25, after ``make bench`` took its bench files from the design
+description. ECO 2's stages need the derivative's routed database and run in
+``make signoff`` only. The figures below come from ECO 2's run 17, which that rebuild
 repeated (``runs/15_eco2.rst``).
 
 .. list-table::

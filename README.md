@@ -34,7 +34,7 @@ and gave **SIGNOFF PASS** on `signoff/dmu.toml`, `signoff/dmu_eco1.toml`, `signo
 passed), and the project's own checks passed on the five layouts. The final DEFs of releases 1.0
 to 1.3 came out byte for byte as before. `signoff run signoff/dmu_compact_eco2.toml --release` on
 the same build gave **SIGNOFF PASS** (`runs/15_eco2.rst`). CI (`make ci`) passes its 18 steps in
-about 17 minutes on a clean clone. The release notes (`doc/release.rst`) list the views, the
+17 to 20 minutes on a clean clone. The release notes (`doc/release.rst`) list the views, the
 figures, what is open and what was not checked for each release.
 
 Open: the four-state check in the reset order outside the power-up rule stays in
