@@ -269,7 +269,30 @@ check_power_grid -net VSS
 
 # Signal pins
 # Placed into the floorplan's regions only now, so that the pin placer keeps them clear of the
-# via stacks on the outermost rails.
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# via stacks on the outermost rails. A level in another's slot copies that level's pins instead.
+if {$pin_reference_lef ne ""} {
+  set lef [open $pin_reference_lef]
+  set pin_name ""
+  set placed 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin_name [expr {$name in {VDD VSS} ? "" : $name}]
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set pin_layer $name
+    } elseif {$pin_name ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      place_pin -pin_name $pin_name -layer $pin_layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+      incr placed
+      set pin_name ""
+    }
+  }
+  close $lef
+  set signal_pins [expr {[llength [$block getBTerms]] - 2}]
+  if {$placed != $signal_pins} {
+    error "$pin_reference_lef places $placed pins of the $signal_pins signal pins"
+  }
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 save_stage 2_2_grid
