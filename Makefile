@@ -78,6 +78,7 @@ FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 GRID_SCRIPT ?= flow/grid.tcl
 PLACE_GLOBAL_SCRIPT ?= flow/global_place.tcl
 PLACE_GLOBAL_INPUTS ?=
+CLOCK_TREE_SCRIPT ?= flow/clock_tree.tcl
 
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(call hashes,$(FLOORPLAN_SCRIPT) $(LAYOUT_NETLIST)) $(STAGE_INPUTS)
 	$(call run_stage,$(FLOORPLAN_SCRIPT),2_1_floorplan)
@@ -100,8 +101,8 @@ $(LAYOUT_DIR)/3_2_scan_stitch.odb: $(call hashes,flow/scan_stitch.tcl flow/scan_
 $(LAYOUT_DIR)/3_3_place_detail.odb: $(call hashes,flow/detail_place.tcl flow/reports.tcl $(LAYOUT_DIR)/3_2_scan_stitch.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/detail_place.tcl,3_3_place_detail)
 
-$(LAYOUT_DIR)/4_1_cts.odb: $(call hashes,flow/clock_tree.tcl flow/reports.tcl $(LAYOUT_DIR)/3_3_place_detail.odb) $(STAGE_INPUTS)
-	$(call run_stage,flow/clock_tree.tcl,4_1_cts)
+$(LAYOUT_DIR)/4_1_cts.odb: $(call hashes,$(CLOCK_TREE_SCRIPT) flow/reports.tcl $(LAYOUT_DIR)/3_3_place_detail.odb) $(STAGE_INPUTS)
+	$(call run_stage,$(CLOCK_TREE_SCRIPT),4_1_cts)
 
 $(LAYOUT_DIR)/4_2_scan_order.odb: $(call hashes,flow/scan_order.tcl flow/scan_procs.tcl $(LAYOUT_DIR)/4_1_cts.odb) $(STAGE_INPUTS)
 	$(call run_stage,flow/scan_order.tcl,4_2_scan_order)
@@ -365,3 +366,4 @@ include eco.mk
 include grade.mk
 include compact.mk
 include eco2.mk
+include low_power.mk

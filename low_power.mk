@@ -1,0 +1,63 @@
+# Low-power derivative: release 1.4's function with the register-file clocks gated by their enables
+#
+# The sources are release 1.4's, the RTL and bench with ECO 1's and ECO 2's patches, and then the
+# level's own RTL patch from power/, applied to a copy under the level's folder. Synthesis, layout,
+# views and own checks are the derivative's rules run with the level's folder and settings, and
+# with a clock-tree stage of its own that keeps every macro clock pin on its gate.
+
+LOW_POWER := dmu_low_power
+LOW_POWER_DIR := $(BUILD)/$(LOW_POWER)
+LOW_POWER_SRC := $(LOW_POWER_DIR)/src
+LOW_POWER_DESIGN := $(LOW_POWER_DIR)/design.json
+LOW_POWER_SIGNOFF_CONFIG := signoff/$(LOW_POWER).toml
+LOW_POWER_VIEWS := views/$(LOW_POWER)
+# The level's RTL patch first, then any other of its own, in name order. The folder is out of
+# the lists that ECO 1, the grade, the derivative and ECO 2 apply.
+LOW_POWER_PATCHES = power/rtl.patch $(filter-out power/rtl.patch,$(sort $(wildcard power/*.patch)))
+
+# Patched copy
+$(LOW_POWER_DESIGN): $(ECO_PATCHES) $(ECO2_PATCHES) $(LOW_POWER_PATCHES) $(ECO_COPIED) scripts/eco_design.py
+	rm -rf $(LOW_POWER_SRC)
+	mkdir -p $(LOW_POWER_SRC)
+	cp --parents $(ECO_COPIED) $(LOW_POWER_SRC)/
+	for file in $(ECO_PATCHES) $(ECO2_PATCHES) $(LOW_POWER_PATCHES); do \
+	  patch -s -d $(LOW_POWER_SRC) -p1 --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py $(LOW_POWER_SRC)/design.json --copy $(LOW_POWER_SRC) --out $@
+
+# The derivative's rules on the level's folder
+# The derivative's settings file is read by the level's own, so it counts as a stage input.
+LOW_POWER_VARS = BUILD=$(LOW_POWER_DIR) DESIGN_JSON=$(LOW_POWER_DESIGN) CHECK_DESIGN=$(LOW_POWER_DESIGN) \
+  LAYOUT_SETTINGS="flow/settings.tcl flow/load.tcl flow/$(COMPACT).tcl" GRADE_SETTINGS=flow/$(LOW_POWER).tcl \
+  FLOORPLAN_SCRIPT=flow/floorplan.tcl GRID_SCRIPT=flow/compact/grid.tcl GRID_INPUTS=views/$(ECO2)/dmu.lef \
+  PLACE_GLOBAL_SCRIPT=flow/compact/global_place.tcl PLACE_GLOBAL_INPUTS=flow/spares.tcl \
+  CLOCK_TREE_SCRIPT=flow/low_power/clock_tree.tcl VIEW_TRIAL_VIEWS=$(LOW_POWER_VIEWS) SPARE_CELLS=1
+
+.PHONY: $(LOW_POWER)-src $(LOW_POWER)-synth $(LOW_POWER) $(LOW_POWER)-views update-$(LOW_POWER)-views $(LOW_POWER)-own-checks
+$(LOW_POWER)-src: $(LOW_POWER_DESIGN)
+
+$(LOW_POWER)-synth: $(LOW_POWER_DESIGN)
+	@$(MAKE) --no-print-directory synth $(LOW_POWER_VARS)
+
+# Synthesis to the final database, GDS included
+$(LOW_POWER): $(LOW_POWER)-synth
+	@$(MAKE) --no-print-directory final gds $(LOW_POWER_VARS)
+
+# Any release target on the level's folder, as dmu_low_power-run-TARGET
+$(LOW_POWER)-run-%: $(LOW_POWER_DESIGN)
+	@$(MAKE) --no-print-directory $* $(LOW_POWER_VARS)
+
+# Hand-off views
+# The LEF and both Liberty models are committed under views/dmu_low_power.
+$(LOW_POWER)-views: $(LOW_POWER)
+	@$(MAKE) --no-print-directory views $(LOW_POWER_VARS)
+	sed -i "1{/'make views'/{s/'make views'/'make $(LOW_POWER)-views'/; s/the routed layout/the routed layout of the low-power derivative/}}" \
+	  $(addprefix $(LOW_POWER_DIR)/views/,$(COMMITTED_VIEWS))
+
+update-$(LOW_POWER)-views: $(LOW_POWER)-views
+	@mkdir -p $(LOW_POWER_VIEWS)
+	cp $(addprefix $(LOW_POWER_DIR)/views/,$(COMMITTED_VIEWS)) $(LOW_POWER_VIEWS)/
+
+# Own checks on the level's layout
+$(LOW_POWER)-own-checks: $(LOW_POWER)-views
+	@$(MAKE) --no-print-directory own-checks $(LOW_POWER_VARS)
