@@ -58,6 +58,11 @@ update-$(LOW_POWER)-views: $(LOW_POWER)-views
 	@mkdir -p $(LOW_POWER_VIEWS)
 	cp $(addprefix $(LOW_POWER_DIR)/views/,$(COMMITTED_VIEWS)) $(LOW_POWER_VIEWS)/
 
-# Own checks on the level's layout
+# Own checks on the level's layout, with the macro clock gates' timing
 $(LOW_POWER)-own-checks: $(LOW_POWER)-views
-	@$(MAKE) --no-print-directory own-checks $(LOW_POWER_VARS)
+	@$(MAKE) --no-print-directory own-checks $(LOW_POWER_VARS) OWN_CHECKS="$(OWN_CHECKS) gate-report"
+
+# Hold buffers in all and on the register files' inputs, release 1.4's against the level's
+.PHONY: $(LOW_POWER)-hold-buffers
+$(LOW_POWER)-hold-buffers: $(LOW_POWER)
+	$(PYTHON) scripts/macro_hold_buffers.py $(ECO2_LAYOUT_DIR)/6_final.v $(LOW_POWER_DIR)/layout/6_final.v

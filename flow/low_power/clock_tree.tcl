@@ -90,50 +90,34 @@ proc pin_distance {net x y} {
   return $nearest
 }
 
-proc late_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+# Late arrival at the slow corner and early arrival at the fast one
+proc arrivals {pin} {
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
-# The registers' mean late arrival, for each clock of a gate
-set target_by_net [dict create]
-foreach {iterm gate net} $gated_pins {
-  set name [$net getName]
-  if {[dict exists $target_by_net $name]} {
-    continue
-  }
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks $name] -edge_triggered -clock_pins] {
+# The registers' mean arrival at the slow and the fast corner
+proc register_means {clock_name} {
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
     if {[regexp {^(SDF|DFF)} [get_property [get_property $pin instance] ref_name]]} {
-      lappend arrivals [late_arrival $pin]
+      lassign [arrivals $pin] slow fast
+      lappend late $slow
+      lappend early $fast
     }
   }
-  dict set target_by_net $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
 }
 
 # Macro clock buffers and gates
 # Each gated pin gets a clock buffer beside it, since the gate is the library's smallest and the
-# pin's load would slow its edge past the slew limit, and the gate moves next to the buffer. The
-# gate's clock input then hangs on the net of the tree, among those with a pin within reach of
-# the gate, where the pin's clock, through gate and buffer, arrives closest to the mean of the
-# registers. The levels of one branch lie about 50 ps apart, against the 68 ps that gate and
-# buffer add, so the search takes in the neighbouring branches too.
-set clock_buffer [lindex $cts_buffers 0]
-set tree_nets_by_net [dict create]
-foreach {iterm gate net} $gated_pins {
-  set name [$net getName]
-  if {![dict exists $tree_nets_by_net $name]} {
-    dict set tree_nets_by_net $name [tree_nets $net]
-  }
-}
+# pin's load would slow its edge past the slew limit, and the gate moves next to the buffer.
+set placed_pins {}
 foreach {iterm gate clock_net} $gated_pins {
   set inst [$iterm getInst]
   set inst_name [$inst getName]
   set pin_name [[$iterm getMTerm] getName]
   lassign [centre_of [$iterm getBBox]] pin_x pin_y
-  set target [dict get $target_by_net [$clock_net getName]]
-
-  # Buffer and gate beside the pin
-  set macro_pin [get_pins -of_objects [get_cells $inst_name] -filter "name == $pin_name"]
   set macro_box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
     set outward -1.0
@@ -145,36 +129,66 @@ foreach {iterm gate clock_net} $gated_pins {
   set buffer_x [expr {$edge_x + $outward * ($macro_halo_pin_side + 1.0)}]
   set buffer_y [expr {double($pin_y) / $dbu}]
   set buffer_name [string map {\\ "" [ _ ] _ . _} $inst_name]_${pin_name}
-  insert_buffer -buffer_cell $clock_buffer -load_pins $macro_pin -location [list $buffer_x $buffer_y] \
+  set macro_pin [get_pins -of_objects [get_cells $inst_name] -filter "name == $pin_name"]
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $macro_pin -location [list $buffer_x $buffer_y] \
     -buffer_name $buffer_name -net_name ${buffer_name}_net
-  set gate_x [expr {round(($buffer_x + $outward * $macro_clock_gate_offset) * $dbu)}]
-  set gate_y [expr {round($buffer_y * $dbu)}]
-  $gate setLocation $gate_x $gate_y
-  set gate_clock [$gate findITerm CLK]
+  $gate setLocation [expr {round(($buffer_x + $outward * $macro_clock_gate_offset) * $dbu)}] [expr {round($buffer_y * $dbu)}]
+  lappend placed_pins $macro_pin $gate $clock_net
+}
 
-  # Tree nets driven within reach
-  set best_net "NULL"
-  set best_gap 1e18
-  foreach net [dict get $tree_nets_by_net [$clock_net getName]] {
-    if {[net_driver $net] eq "NULL" || [pin_distance $net $gate_x $gate_y] > $macro_clock_tap_reach * $dbu} {
-      continue
+# Clock taps
+# A gate's clock input hangs on the net of the tree, among those with a pin within reach of the
+# gate, where the pin's clock, through gate and buffer, arrives closest to the mean of the
+# registers at the fast corner, where the macro's input hold binds, and within the clock check's
+# bound of the mean at the slow one. The levels of one branch lie about 50 ps apart,
+# against the 68 ps that gate and buffer add, so the search takes in the neighbouring branches
+# too. A tap's wire slows the net that it joins, so each later pass takes every gate off its tap
+# in turn and searches again with all the others in place.
+set tree_nets_by_net [dict create]
+foreach {macro_pin gate clock_net} $placed_pins {
+  set name [$clock_net getName]
+  if {![dict exists $tree_nets_by_net $name]} {
+    dict set tree_nets_by_net $name [tree_nets $clock_net]
+  }
+}
+set slow_bound [expr {max(0.05 * [get_property [get_clocks clk] period], 30.0)}]
+for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
+  foreach {macro_pin gate clock_net} $placed_pins {
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] ne "NULL"} {
+      $gate_clock disconnect
     }
-    $gate_clock connect $net
     estimate_parasitics -placement
-    set gap [expr {abs([late_arrival $macro_pin] - $target)}]
-    if {$gap < $best_gap} {
-      set best_gap $gap
-      set best_net $net
+    lassign [register_means [$clock_net getName]] slow_target fast_target
+    lassign [centre_of [$gate getBBox]] gate_x gate_y
+
+    set best_net "NULL"
+    set best_gap 1e18
+    foreach net [dict get $tree_nets_by_net [$clock_net getName]] {
+      if {[net_driver $net] eq "NULL" || [pin_distance $net $gate_x $gate_y] > $macro_clock_tap_reach * $dbu} {
+        continue
+      }
+      $gate_clock connect $net
+      estimate_parasitics -placement
+      lassign [arrivals $macro_pin] slow fast
+      set gap [expr {abs($fast - $fast_target)}]
+      if {$gap < $best_gap && abs($slow - $slow_target) <= $slow_bound} {
+        set best_gap $gap
+        set best_net $net
+      }
+      $gate_clock disconnect
     }
-    $gate_clock disconnect
+    if {$best_net eq "NULL"} {
+      error "no net of the [$clock_net getName] tree within reach of [$gate getName]"
+    }
+    set tap_distance [expr {[pin_distance $best_net $gate_x $gate_y] / double($dbu)}]
+    $gate_clock connect $best_net
+    estimate_parasitics -placement
+    lassign [arrivals $macro_pin] slow fast
+    puts [format "pass %d, %s: gate on %s, %.1f um away, arrival %.1f ps at the slow corner and %.1f ps at the fast one, against means of %.1f and %.1f ps" \
+      $pass [get_full_name $macro_pin] [$best_net getName] $tap_distance \
+      $slow $fast $slow_target $fast_target]
   }
-  if {$best_net eq "NULL"} {
-    error "no net of the [$clock_net getName] tree within reach of [$gate getName]"
-  }
-  $gate_clock connect $best_net
-  estimate_parasitics -placement
-  puts [format "%s/%s: gate %s on %s, late arrival %.1f ps against a mean of %.1f ps" \
-    $inst_name $pin_name [$gate getName] [$best_net getName] [late_arrival $macro_pin] $target]
 }
 
 # Tree report
