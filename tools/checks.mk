@@ -235,6 +235,37 @@ check-clock-fails:
 	fi
 	grep '^FAIL no clock tree' $(CHECKS_DIR)/clock_fails.out
 
+# Macro clock gates
+# Setup and hold at the enable of every gate on a register-file clock pin, at both corners.
+GATE_DEF ?= $(BUILD)/layout/6_final.def
+GATE_SPEF ?= $(BUILD)/views/dmu.spef
+GATE_COUNT ?= 20
+GATE_DIR = $(CHECKS_DIR)/gates
+GATE_REPORT ?= $(BUILD)/reports/gate_report.txt
+
+.PHONY: gate-report gate-report-fails gate-corner
+gate-report:
+	$(CHECK_MAKE) gate-corner GATE_CORNER=SS
+	$(CHECK_MAKE) gate-corner GATE_CORNER=FF
+	@mkdir -p $(dir $(GATE_REPORT))
+	@{ echo "# Macro clock gates: worst enable setup and hold slack and the pin's late clock arrival, in ps"; \
+	  printf '%-2s %-42s %8s %8s %8s\n' corner pin setup hold arrival; \
+	  cat $(GATE_DIR)/SS.txt $(GATE_DIR)/FF.txt; } > $(GATE_REPORT)
+	@cat $(GATE_REPORT)
+
+gate-corner:
+	$(call timing_run,scripts/gate_report.tcl,$(GATE_DEF),$(GATE_SPEF),$(GATE_CORNER),$(GATE_DIR)/$(GATE_CORNER).log,GATE_COUNT=$(GATE_COUNT) GATE_ROWS=$(GATE_DIR)/$(GATE_CORNER).txt)
+
+# Must fail on a layout whose macro clocks are not gated
+GATE_UNGATED_DEF ?= $(BUILD)/../dmu_compact/layout/6_final.def
+
+gate-report-fails:
+	@mkdir -p $(GATE_DIR)
+	@if $(CHECK_MAKE) gate-corner GATE_CORNER=SS GATE_DEF=$(GATE_UNGATED_DEF) GATE_SPEF= > $(GATE_DIR)/fails.out 2>&1; then \
+	  echo "gate-report passed a layout without macro clock gates"; false; \
+	fi
+	grep '^FAIL found 0 of' $(GATE_DIR)/fails.out
+
 # Accumulate loop report
 LOOP_DEF ?= $(BUILD)/layout/3_3_place_detail.def
 LOOP_SPEF ?=
@@ -265,6 +296,94 @@ loop-report-fails:
 	  echo "loop-report passed a design without lane 4's accumulator"; false; \
 	fi
 	grep '^FAIL lane 4' $(LOOP_DIR)/fails.out
+
+# Idle power
+# The final netlist runs with both clocks, both resets released and no request, and a window of
+# IDLE_CYCLES core cycles is dumped. Power is counted as sign-off counts it: typical corner, the
+# layout's own extraction, the functional mode's port loads and drivers, and the specification's
+# allowance on top of each register file's Liberty power. Registers and models without a reset
+# start at 0, so that no net is unknown in the window.
+IDLE_NETLIST ?= $(CHECKS_DIR)/6_final.v
+IDLE_DEF ?= $(BUILD)/layout/6_final.def
+IDLE_SPEF ?= $(BUILD)/views/dmu.spef
+IDLE_SDC ?= $(TIMING_SDC)
+IDLE_LEVEL ?= $(if $(filter build,$(BUILD)),dmu,$(notdir $(BUILD)))
+IDLE_LIMITS ?= signoff/$(IDLE_LEVEL).limits.toml
+# 2,000 core cycles hold 222 ring clock cycles, so an edge more or less at either end of the
+# window moves the ring clock's activity by under 0.5 %.
+IDLE_CYCLES ?= 2000
+IDLE_DIR = $(CHECKS_DIR)/idle
+IDLE_VCD ?= $(IDLE_DIR)/idle.vcd
+IDLE_LOG ?= $(IDLE_DIR)/idle.log
+IDLE_REPORT ?= $(IDLE_DIR)/idle_power.txt
+
+# The power engine carries no activity across a clock-to-output arc, so the register file's read
+# data would go without its simulated activity. Power reads a copy whose read arc is
+# combinational, as in sign-off's power run.
+IDLE_MACRO_LIB = $(IDLE_DIR)/fakeregfile_64x64.lib
+IDLE_LIBS = $(filter-out %/fakeregfile_64x64.lib,$(call check_libs,TT)) $(IDLE_MACRO_LIB)
+
+$(IDLE_MACRO_LIB): $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+	@mkdir -p $(dir $@)
+	@test "$$(grep -c 'timing_type : rising_edge;' $<)" -eq 1 || { echo "FAIL expected one clock-to-output arc in $<"; false; }
+	sed 's/timing_type : rising_edge;/timing_type : combinational;/' $< > $@
+
+# Runs the bench for $(1) core cycles into dump $(2), logging to $(3)
+define idle_sim
+	@mkdir -p $(IDLE_DIR) $(dir $(2))
+	@timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --timescale 1ns/1ps --top idle_tb \
+	  -initreg 0 --x-initial 0 $(CHECK_CELLS) $(CHECK_OWN_MODELS) $(IDLE_NETLIST) tests/idle/idle_tb.sv \
+	  +cycles=$(1) +vcd=$(2) $(CHECK_PLUSARGS) > $(3) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || grep -q 'IDLE FAIL' $(3) || ! grep -q '^idle window:' $(3); then \
+	  grep -m 5 'IDLE FAIL\|error' $(3) || tail -5 $(3); echo "FAIL idle simulation ended with status $$status ($(3))"; false; \
+	fi
+	@grep '^idle window:' $(3)
+endef
+
+# Runs the power script on dump $(1) and log $(2) with report $(3), logging to $(4)
+idle_power_run = IDLE_LEFS="$(CHECK_LEFS)" IDLE_LIBS="$(IDLE_LIBS)" IDLE_DEF=$(IDLE_DEF) IDLE_SDC=$(IDLE_SDC) \
+  IDLE_SPEF=$(IDLE_SPEF) IDLE_VCD=$(1) IDLE_LOG=$(2) IDLE_SCOPE=idle_tb/dut IDLE_CYCLES=$(IDLE_CYCLES) \
+  IDLE_LIMITS=$(IDLE_LIMITS) IDLE_REPORT=$(3) timeout $(CHECK_TIMEOUT) $(OPENROAD) -threads $(CHECK_THREADS) \
+  -no_splash -exit scripts/idle_power.tcl > $(4) 2>&1
+
+.PHONY: idle-power idle-power-fails
+idle-power: $(IDLE_NETLIST) $(CHECK_CELLS) $(IDLE_MACRO_LIB)
+	$(call idle_sim,$(IDLE_CYCLES),$(IDLE_VCD),$(IDLE_LOG))
+	@rm -f $(IDLE_REPORT)
+	@$(call idle_power_run,$(IDLE_VCD),$(IDLE_LOG),$(IDLE_REPORT),$(IDLE_DIR)/power.log); status=$$?; \
+	grep '^idle \|^FAIL\|^Error\|^\[ERROR' $(IDLE_DIR)/power.log; \
+	if [ $$status -eq 124 ]; then \
+	  echo "FAIL idle power timed out ($(IDLE_DIR)/power.log)"; false; \
+	elif [ $$status -ne 0 ] || grep -q '^FAIL' $(IDLE_DIR)/power.log; then \
+	  grep -q '^FAIL' $(IDLE_DIR)/power.log || echo "FAIL idle power ended with status $$status ($(IDLE_DIR)/power.log)"; false; \
+	elif ! grep -q '^idle power:' $(IDLE_DIR)/power.log || [ ! -s $(IDLE_REPORT) ]; then \
+	  echo "FAIL idle power gave no figure ($(IDLE_DIR)/power.log)"; false; \
+	fi
+
+# Must fail on a missing dump, an empty one and a run of half the cycles asked, each with its own
+# line
+IDLE_FAILS_DIR = $(IDLE_DIR)/fails
+
+idle-power-fails: $(IDLE_NETLIST) $(CHECK_CELLS) $(IDLE_MACRO_LIB)
+	@mkdir -p $(IDLE_FAILS_DIR)
+	@rm -f $(IDLE_FAILS_DIR)/missing.vcd
+	@: > $(IDLE_FAILS_DIR)/empty.vcd
+	$(call idle_sim,$$(($(IDLE_CYCLES) / 2)),$(IDLE_FAILS_DIR)/short.vcd,$(IDLE_FAILS_DIR)/short.log)
+	@failed=0; \
+	for dump in missing empty short; do \
+	  case $$dump in \
+	    missing) expected='^FAIL no activity file' ;; \
+	    empty) expected='^FAIL activity file .* is empty' ;; \
+	    short) expected='^FAIL the run dumped [0-9]* core cycles, fewer than' ;; \
+	  esac; \
+	  out=$(IDLE_FAILS_DIR)/$$dump.out; \
+	  if $(call idle_power_run,$(IDLE_FAILS_DIR)/$$dump.vcd,$(IDLE_FAILS_DIR)/short.log,$(IDLE_FAILS_DIR)/$$dump.txt,$$out); then \
+	    echo "idle-power passed the $$dump dump"; failed=1; \
+	  elif ! grep "$$expected" $$out; then \
+	    echo "idle-power failed on the $$dump dump without its own line ($$out)"; tail -3 $$out; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # Testbench in the simulator
 # Every run of design.json, or the runs of the tests in BENCH_TESTS. A run passes on exit 0
