@@ -336,22 +336,26 @@ OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) C
                  LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
 
 # Release 1.0 first, then ECO 1 on its database, then the 1,000 MHz grade, the compact
-# derivative and ECO 2 on the derivative's database. Every whole run and every set of own checks
-# runs before the verdicts are read.
+# derivative, ECO 2 on the derivative's database and the low-power derivative. Every whole run
+# and every set of own checks runs before the verdicts are read. Release 1.4's idle power is
+# measured beside the low-power level's, which its own checks include.
 .PHONY: signoff own-checks
-signoff: gds views eco1-views dmu_1000-views dmu_compact-views dmu_compact_eco2-views
+signoff: gds views eco1-views dmu_1000-views dmu_compact-views dmu_compact_eco2-views dmu_low_power-views
 	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu
 	-$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu_eco1
 	-$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(GRADE)
 	-$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(COMPACT)
 	-$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(ECO2)
+	-$(SIGNOFF) run $(LOW_POWER_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(LOW_POWER)
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco1-own-checks || status=1; \
 	$(MAKE) $(GRADE)-own-checks || status=1; \
 	$(MAKE) $(COMPACT)-own-checks || status=1; \
 	$(MAKE) $(ECO2)-own-checks || status=1; \
-	for name in dmu dmu_eco1 $(GRADE) $(COMPACT) $(ECO2); do \
+	$(MAKE) $(LOW_POWER)-own-checks || status=1; \
+	$(MAKE) $(ECO2)-run-idle-power || status=1; \
+	for name in dmu dmu_eco1 $(GRADE) $(COMPACT) $(ECO2) $(LOW_POWER); do \
 	  $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print(sys.argv[2], "verdict:", r["verdict"]); sys.exit(r["verdict"] != "PASS")' \
 	    $(BUILD)/signoff/$$name/report.json $$name || status=1; \
 	done; \

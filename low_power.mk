@@ -60,7 +60,15 @@ update-$(LOW_POWER)-views: $(LOW_POWER)-views
 
 # Own checks on the level's layout, with the macro clock gates' timing
 $(LOW_POWER)-own-checks: $(LOW_POWER)-views
-	@$(MAKE) --no-print-directory own-checks $(LOW_POWER_VARS) OWN_CHECKS="$(OWN_CHECKS) gate-report"
+	@$(MAKE) --no-print-directory own-checks $(LOW_POWER_VARS) OWN_CHECKS="$(OWN_CHECKS) gate-report idle-power"
+
+# Idle power of release 1.4 and of the level, from the same check
+.PHONY: idle-power-compare
+idle-power-compare:
+	@status=0; \
+	$(MAKE) --no-print-directory $(ECO2)-run-idle-power || status=1; \
+	$(MAKE) --no-print-directory $(LOW_POWER)-run-idle-power || status=1; \
+	exit $$status
 
 # Hold buffers in all and on the register files' inputs, release 1.4's against the level's
 .PHONY: $(LOW_POWER)-hold-buffers
