@@ -79,3 +79,19 @@ dmu_eco1,setup_slack_ns,0.181793
 dmu_eco1,synth_cells,31540
 dmu_eco1,timed_endpoints,33816
 dmu_eco1,wire_length_um,279020
+dmu_low_power,bench_block_interval_cycles,3.196
+dmu_low_power,bench_lane_interval_cycles,15.98
+dmu_low_power,bench_latency_cycles,31
+dmu_low_power,cell_area_um2,5811.17
+dmu_low_power,core_area_um2,12115.2
+dmu_low_power,die_area_um2,12115.2
+dmu_low_power,excepted_endpoints,304
+dmu_low_power,exceptions,9
+dmu_low_power,hold_slack_ns,0.009879
+dmu_low_power,max_delays_ns,1.111
+dmu_low_power,period_ns,1.111
+dmu_low_power,power_mw,66.6857
+dmu_low_power,setup_slack_ns,0.164528
+dmu_low_power,synth_cells,31612
+dmu_low_power,timed_endpoints,34056
+dmu_low_power,wire_length_um,272387
