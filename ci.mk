@@ -8,13 +8,12 @@ PLACED = $(LAYOUT_DIR)/3_3_place_detail
 
 .PHONY: ci ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
   ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
-  ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan ci-dmu_compact_eco2-function
+  ci-dmu_compact-early ci-dmu_low_power-function ci-dmu_low_power-place ci-dmu_low_power-equiv ci-dmu_low_power-floorplan
 
 ci:
 	@bash scripts/ci_steps.sh ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
 	  ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
-	  ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan \
-	  ci-dmu_compact_eco2-function
+	  ci-dmu_compact-early ci-dmu_low_power-function ci-dmu_low_power-place ci-dmu_low_power-equiv ci-dmu_low_power-floorplan
 
 # Bench and mutants on the RTL
 ci-function:
@@ -68,13 +67,18 @@ ci-dmu_1000-function: dmu_1000-src
 ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan: ci-dmu_1000-%: dmu_1000-synth
 	@$(MAKE) --no-print-directory ci-$* $(GRADE_VARS) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG)
 
-# The compact derivative: synthesis and layout through placement with the same checks, on its own
-# folder. Its bench runs the same sources at the same period as ECO 1's, so ci-eco1-function
-# covers it.
-ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan: ci-dmu_compact-%: dmu_compact-synth
-	@$(MAKE) --no-print-directory ci-$* $(COMPACT_VARS) SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG)
+# The compact derivative: early sign-off on its synthesized netlist. The low-power level is laid
+# out from the same floorplan, settings and stages up to placement, so its steps below cover the
+# derivative's placement, equivalence and floorplan.
+ci-dmu_compact-early: dmu_compact-synth
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_DIR)/synth/$(TOP).v --out $(CI_DIR)/dmu_compact_early
 
-# ECO 2: bench, coverage and mutants on its patched copy. The ECO itself needs the derivative's
-# routed database, so it runs in make signoff.
-ci-dmu_compact_eco2-function: dmu_compact_eco2-src
-	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/dmu_compact_eco2_function -j 8
+# The low-power level: bench, coverage and mutants on its patched copy, which holds ECO 2's sources
+# and bench and so stands for ECO 2's too, then synthesis and layout through placement with the
+# release's checks on its own folder. ECO 2 itself needs the derivative's routed database, so it
+# runs in make signoff.
+ci-dmu_low_power-function: dmu_low_power-src
+	$(SIGNOFF) run $(LOW_POWER_SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/dmu_low_power_function -j 8
+
+ci-dmu_low_power-place ci-dmu_low_power-equiv ci-dmu_low_power-floorplan: ci-dmu_low_power-%: dmu_low_power-synth
+	@$(MAKE) --no-print-directory ci-$* $(LOW_POWER_VARS) SIGNOFF_CONFIG=$(LOW_POWER_SIGNOFF_CONFIG)
