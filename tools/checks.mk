@@ -261,7 +261,8 @@ GATE_UNGATED_DEF ?= $(BUILD)/../dmu_compact/layout/6_final.def
 
 gate-report-fails:
 	@mkdir -p $(GATE_DIR)
-	@if $(CHECK_MAKE) gate-corner GATE_CORNER=SS GATE_DEF=$(GATE_UNGATED_DEF) GATE_SPEF= > $(GATE_DIR)/fails.out 2>&1; then \
+	@if $(CHECK_MAKE) gate-corner GATE_CORNER=SS GATE_DIR=$(GATE_DIR)/fails GATE_DEF=$(GATE_UNGATED_DEF) GATE_SPEF= \
+	  > $(GATE_DIR)/fails.out 2>&1; then \
 	  echo "gate-report passed a layout without macro clock gates"; false; \
 	fi
 	grep '^FAIL found 0 of' $(GATE_DIR)/fails.out
