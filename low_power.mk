@@ -74,3 +74,17 @@ idle-power-compare:
 .PHONY: $(LOW_POWER)-hold-buffers
 $(LOW_POWER)-hold-buffers: $(LOW_POWER)
 	$(PYTHON) scripts/macro_hold_buffers.py $(ECO2_LAYOUT_DIR)/6_final.v $(LOW_POWER_DIR)/layout/6_final.v
+
+# Liberty arcs of the level against release 1.4's, at 20 ps input slew and 4 fF load, largest
+# first. Must fail on a file with no timing arcs.
+.PHONY: $(LOW_POWER)-lib-compare $(LOW_POWER)-lib-compare-fails
+$(LOW_POWER)-lib-compare:
+	@for corner in slow fast; do \
+	  $(PYTHON) scripts/lib_compare.py $(ECO2_VIEWS)/dmu_$$corner.lib $(LOW_POWER_VIEWS)/dmu_$$corner.lib --show 20 || exit 1; \
+	done
+
+$(LOW_POWER)-lib-compare-fails:
+	@if $(PYTHON) scripts/lib_compare.py $(ECO2_VIEWS)/dmu_slow.lib $(ECO2_VIEWS)/dmu.lef > $(BUILD)/lib_compare_fails.out 2>&1; then \
+	  echo "lib_compare passed a file with no timing arcs"; false; \
+	fi
+	grep '^FAIL no timing arcs read' $(BUILD)/lib_compare_fails.out
