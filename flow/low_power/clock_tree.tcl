@@ -17,10 +17,10 @@ proc net_driver {net} {
 }
 
 # Register file clocks
-# Every macro clock pin has a clock gate of its own. The tree builder would give the gates a tree
-# of their own, clocked far ahead of the registers, so each gate's clock input leaves the clock
-# net before the tree is built and hangs on the register tree afterwards. The pins stay on their
-# gates.
+# Every macro clock pin has a clock gate of its own. Left on clk, a gate would be one more sink of
+# the tree and its pin would land a gate and a buffer after the registers, so each gate's clock
+# input leaves the net before the tree is built and hangs on the tree afterwards, where its pin
+# lands on the registers' mean. The pins stay on their gates.
 set gated_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
