@@ -88,3 +88,11 @@ $(LOW_POWER)-lib-compare-fails:
 	  echo "lib_compare passed a file with no timing arcs"; false; \
 	fi
 	grep '^FAIL no timing arcs read' $(BUILD)/lib_compare_fails.out
+
+# Picture of the 20 gates and their clock buffers beside the register files, under doc/images
+LOW_POWER_IMAGE := doc/images/low_power_gates.png
+
+.PHONY: $(LOW_POWER)-image
+$(LOW_POWER)-image: $(LOW_POWER_DIR)/layout/6_final.def scripts/eco_image.py
+	$(KLAYOUT_PYTHON) scripts/eco_image.py --final $(LOW_POWER_DIR)/layout/6_final.def \
+	  --highlight '_(read|write)_gate|u_table_u_(low|high)_[rw]clk[0-9]+$$' --output $(LOW_POWER_IMAGE)

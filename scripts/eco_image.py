@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Draw an ECO's new cells over its final layout: macros, the other cells in grey, new cells as
 red markers, and the start cells that the ECO removed as blue ones. For a metal-only ECO, the
-spares that it used are the red markers and the spares left are green."""
+spares that it used are the red markers and the spares left are green. Without a start, the
+cells whose names match --highlight are the red markers."""
 
 import argparse
 import re
@@ -41,7 +42,8 @@ def spares_used(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", required=True, help="DEF before the ECO")
+    parser.add_argument("--start", help="DEF before the ECO")
+    parser.add_argument("--highlight", help="regular expression of the cell names to mark, without a start")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--output", required=True)
     parser.add_argument("--spares", help="list of the spares used, for a metal-only ECO")
@@ -50,9 +52,17 @@ def main():
                         help="width and height of the register file macro, in um, from its LEF")
     args = parser.parse_args()
 
-    start, _, _ = components(args.start)
     final, units, die = components(args.final)
-    added = [name for name in final if name not in start]
+    if args.start:
+        start, _, _ = components(args.start)
+        added = [name for name in final if name not in start]
+    elif args.highlight:
+        start = {}
+        added = [name for name in final if re.search(args.highlight, name)]
+        if not added:
+            raise SystemExit(f"eco image: no cell matches {args.highlight}")
+    else:
+        raise SystemExit("eco image: give --start or --highlight")
     removed = [name for name in start if name not in final]
     spare_marks = []
     if args.spares:
@@ -104,6 +114,8 @@ def main():
     view.save_image(args.output, args.width, height)
     if args.spares:
         print(f"eco image: {len(added)} spares used, {len(spare_marks)} left, written to {args.output}")
+    elif args.highlight:
+        print(f"eco image: {len(added)} cells marked, written to {args.output}")
     else:
         print(f"eco image: {len(added)} new cells, {len(removed)} removed, written to {args.output}")
 
