@@ -8,7 +8,9 @@ architecture, reviewed the same way. Rows R1 to R4 come from a second reading
 of the plan, rows L1 to L7 from a review of the change to five lanes, rows E1
 to E5 from a review of ECO 1 in release 1.1, rows G1 to G3 from a review of the
 1,000 MHz grade, rows C1 to C5 from a review of the compact derivative's
-plan, and rows D1 to D3 from a review of metal-only ECO 2. Each row gives the severity, the fix that the specification now carries
+plan, rows D1 to D3 from a review of metal-only ECO 2, and rows P1 to P3 from
+a review of the low-power derivative. Each row gives the severity, the fix that
+the specification now carries
 and the test or run that covers it. Tests named ``test=...`` are runs of the
 top-level testbench. Where a row's fix was later replaced, the row says so.
 
@@ -850,3 +852,102 @@ from the ECO's runs 16 and 17 (``runs/15_eco2.rst``).
      - Sign-off ``grid``, ``ir`` and ``frozen`` (no change to V4 to M9).
        Pass.
 
+
+Low-power derivative review
+---------------------------
+
+Rows P1 to P3 come from a review of the plan for the low-power derivative
+(the register files' clocks gated by their port enables, in release 1.4's
+slot), made with the requirements, the plan, the locked limits, the released
+project and the register file's Liberty. The review also worked through the
+cases in the second table and found them sound. Figures are from run 22
+(``runs/16_low_power.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The release's clock-tree stage takes every register-file clock pin off
+       its net before the tree is built and looks for register leaves on that
+       net afterwards. With the pins on the gates' outputs, the gates are left
+       driving nothing and the stage stops on an empty list. Pointed at
+       ``clk`` instead, it hangs both pins of every macro on one free buffer,
+       power stays at about 85.75 mW and the routed clocks no longer match the
+       RTL.
+     - blocks sign-off
+     - The level runs a clock-tree stage of its own,
+       ``flow/low_power/clock_tree.tcl``. Each pin stays on its gate, and the
+       gate's clock input hangs on the tree where the pin lands closest to the
+       register mean. ``flow/clock_tree.tcl`` is unchanged.
+     - Sign-off ``equiv`` and ``rtl`` prove the final netlist equal to the
+       level's patched RTL, with 1,440 macro inputs, the 20 clock pins among
+       them, compared. Sign-off power 66.69 mW on the workload. ``make signoff``
+       on a clean clone of 94400a2: the final DEFs of releases 1.0 to 1.4 kept
+       their hashes. Pass.
+   * - P2
+     - ``dmu_clock_gate`` instantiates the fixed ``ICGx1``. Driving the 25 fF
+       pin it takes about 149 ps with a 302 ps edge at SS, against the 320 ps
+       slew limit, and puts the pin 124 ps to 174 ps after the register mean,
+       where the own clock check allows 55.6 ps. The macros' inputs would then
+       need about 3,900 hold buffers.
+     - blocks sign-off
+     - Each gate drives its pin through a ``BUFx12`` beside the pin and sits
+       next to it. The taps are searched over the tree for the fast corner's
+       register mean, where the macros' input hold binds.
+     - The own clock check on run 22: the 20 pins within -20.3 ps to +4.8 ps
+       of the mean at SS and -7.3 ps to +8.5 ps at FF. Sign-off ``electrical``
+       and ``slack``. ``make dmu_low_power-hold-buffers``: 255 hold buffers at
+       the macro inputs against release 1.4's 130, 2,000 in all against 1,653
+       (the specification's section on the level says why). Pass, with more hold
+       buffers than release 1.4.
+   * - P3
+     - A sixth level's steps (placement, equivalence, early sign-off, the
+       floorplan check and a bench, coverage and mutants step) would take CI
+       from 17.5 to 20 minutes to about 22 to 25.
+     - costs margin
+     - The level's bench, coverage and mutants replace ECO 2's, whose sources
+       and bench it holds, and its placement, equivalence and floorplan steps
+       replace the derivative's. The derivative keeps its early sign-off, on
+       its synthesized netlist.
+     - ``.ci/run`` with an empty HOME on a clean clone of 12bf1bb: 18 of 18
+       steps in 19 min 26 s. The level's bench, coverage and mutants took
+       161 s, its placement 82 s, equivalence 9 s and floorplan check 34 s,
+       and the derivative's early run on its netlist 41 s. Pass, 34 s inside
+       the aim, so the steps still run one after another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case worked through and found sound
+     - Covered by
+   * - The power estimate: 1.345 pJ an edge, 2.42 mW a pin, 34 mW for the
+       gated pins and about 71.5 mW for the block
+     - Sign-off power 66.69 mW, and the ten register files' own 30.81 mW in
+       ``power/instances.tsv``. Pass.
+   * - Same-cycle gating against the read port that holds while ``ren_in`` is
+       low, and the read register on its own gate
+     - The unchanged bench, gate-level runs of the final netlist and sign-off
+       ``equiv``. The planted faults ``read_gate_late`` and
+       ``write_gate_on_read`` are caught by the bench. Pass.
+   * - A zero digit, an all-zero multiplier, back-to-back jobs, slot reuse,
+       each reset alone, a lane disabled by the ring
+     - The release 1.4 bench runs on the level's copy, 16 of 16. Pass.
+   * - Scan shift and capture through the gates, with the test enable on
+       ``scan_en``
+     - ``make dmu_low_power-run-scan-shift`` through every chain, and
+       sign-off ``slack`` in shift mode. Pass.
+   * - Four-state after reset
+     - ``make dmu_low_power-run-xcheck`` and ``reset-order`` in the level's
+       own checks. Pass.
+   * - The idle estimate, about 28 mW
+     - ``make idle-power-compare``: 27.45 mW against release 1.4's 76.22 mW.
+       Pass.
+   * - The drop, the added area and the lock file
+     - Sign-off ``ir`` (7.29 mV), ``size`` and ``lock``. Pass.

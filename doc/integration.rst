@@ -400,6 +400,54 @@ Two rules change for the top, both stated in ``doc/interface.rst``:
 The masks that change are M1 to M4 and V1 to V3. The base layers, the upper
 signal layers V4 to M7 and the supply layers V7 to M9 are the derivative's.
 
+Low-power derivative
+--------------------
+
+Release 1.5 is release 1.4's function with the register files' clocks gated by
+their port enables, the level ``dmu_low_power``. Its ports, pin places and
+order, outline and supply pins are release 1.4's, and the LEF in
+``views/dmu_low_power`` equals release 1.4's below its title line, so a top
+built for release 1.4 takes it in the same slot without any change to its
+netlist or floorplan. The function at the ports is release 1.4's cycle for
+cycle, and the ring registers and their rules are unchanged.
+
+The top's power budget can count on these figures, at the typical corner with
+each register file at the specification's 2.5 mW:
+
+=========================================  ============  ===============
+Figure                                     Release 1.4   Release 1.5
+=========================================  ============  ===============
+Sustained workload (sign-off)              85.75 mW      66.69 mW
+Idle: clocks running, resets released,     76.22 mW      27.45 mW
+no request (``make idle-power-compare``)
+Static drop on the worse rail              9.75 mV       7.29 mV
+=========================================  ============  ===============
+
+Of the idle figure, 25 mW is the flat allowance for the ten register files,
+which sign-off charges whatever they do. A die with sixteen units that are
+mostly idle draws about 0.78 W less with release 1.5.
+
+The Liberty models are new, since the level is laid out anew. At 20 ps of
+input slew and 4 fF of load (``make dmu_low_power-lib-compare``), the arcs
+moved by these amounts at SS, with FF in brackets. Every port still meets its
+budget in sign-off, but a top must time with the new models.
+
+=====================================  =================================
+Arcs                                   Change, SS (FF)
+=====================================  =================================
+``clk`` insertion delay                -8.2 to +3.5 ps (-0.4 to +1.8)
+``req_*`` setup and hold               -54.8 to +27.0 ps (-30.0 to +17.8)
+``req_ready`` clock to output          up to 115.4 ps faster (61.1)
+``res_*`` clock to output              -81.3 to +46.6 ps (-36.5 to +24.3)
+``rst_n`` setup                        up to 113.4 ps more (60.1)
+``ring_*`` on ``ring_clk``             -38.2 to +34.3 ps (-18.8 to +15.1)
+``scan_*``                             -48.5 to +60.0 ps (-24.4 to +27.3)
+=====================================  =================================
+
+The register files' clock pins are each behind a clock gate and a buffer
+inside the macro's outline, so nothing changes for the top's clock tree. The
+scan chains keep their lengths, and the gates open in shift on ``scan_en``.
+
 Status
 ------
 
@@ -426,3 +474,6 @@ Status
 * The SRAM model has a typical view only, and the figures that rest on it are
   estimates.
 * The SRAMs have no memory test.
+* The views of the low-power derivative are built from the routed layout of
+  run 22 (``runs/16_low_power.rst``). Its power on the workload is 66.69 mW, at
+  idle 27.45 mW, and its static drop 1.04% (7.29 mV) on the worse rail.

@@ -2,6 +2,156 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 adds the low-power derivative, the level ``dmu_low_power``, beside
+releases 1.0 to 1.4. It is release 1.4's function, clock, slot and pins with
+each register file's ``wclk`` gated by its write enable and its ``rclk`` by its
+read enable, through a clock gate of its own beside the macro, 20 in all
+(``power/rtl.patch``). The gates' enables are the same signals as the ports'
+enables in the same cycle, so the function at the ports is release 1.4's cycle
+for cycle, and the bench is release 1.4's, unchanged. Releases 1.0 to 1.4 are
+unchanged: ``make`` rebuilds their final DEFs byte for byte, and their
+sign-off runs still pass.
+
+The release's clock-tree stage would take the gated pins off their gates, so
+the level runs a clock-tree stage of its own (review row P1). Each gate drives
+its pin through a clock buffer beside the pin (P2), and its clock input hangs
+on the tree, within 60 µm, where the pin lands closest to the register mean at
+the fast corner. The level is laid out from the compact derivative's
+floorplan, grid, spares and settings, with release 1.4's pins copied from its
+LEF.
+
+Views
+-----
+
+``make dmu_low_power-views`` builds the GDS, LEF, SS and FF Liberty, netlist,
+SPEF and the SDC of both modes under ``build/dmu_low_power/views``. The LEF and
+both Liberty files are committed under ``views/dmu_low_power``. The LEF equals
+release 1.4's below its first line. The Liberty models are the level's own:
+at 20 ps of slew and 4 fF, ``req_ready``'s clock-to-output arc is up to
+115 ps faster at SS, ``rst_n``'s setup up to 113 ps larger, and the other
+port arcs moved by -81 ps to +60 ps, all within the port budgets
+(``doc/integration.rst``).
+
+Signed-off figures
+------------------
+
+``make signoff`` on a clean clone of commit 94400a2 rebuilt the six levels and
+gave SIGNOFF PASS on ``signoff/dmu.toml``, ``signoff/dmu_eco1.toml``,
+``signoff/dmu_1000.toml``, ``signoff/dmu_compact.toml``,
+``signoff/dmu_compact_eco2.toml`` and ``signoff/dmu_low_power.toml`` (31, 32,
+32, 32, 32 and 32 checks passed), with the own checks passing on the six
+layouts, the gate report and the idle power among the level's, in 114 min. The
+final DEFs have these SHA-256 sums:
+
+======================  ========  ====================================
+Level                   Release   Final DEF
+======================  ========  ====================================
+``dmu``                 1.0       05894bbd7de37f0b..., unchanged
+``dmu_eco1``            1.1       dbefec99860bdc70..., unchanged
+``dmu_1000``            1.2       5c2998339e08c1c5..., unchanged
+``dmu_compact``         1.3       19f52ba47a54c2f5..., unchanged
+``dmu_compact_eco2``    1.4       c9ab73573ca91809..., unchanged
+``dmu_low_power``       1.5       b04c3c1331b3c3a3...
+======================  ========  ====================================
+
+``signoff run signoff/dmu_low_power.toml --release`` on the same build passed
+as well (32 checks, the record among them, 13 min). CI passed its 18 steps in
+19 min 26 s on a clean clone of commit 12bf1bb with an empty HOME. The
+level's bench, coverage and mutants took the place of ECO 2's, and its
+placement, equivalence and floorplan steps the derivative's, which keeps its
+early run on its synthesized netlist (review row P3). The figures below come from the level's run 22, which that rebuild
+repeated (``runs/16_low_power.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Target
+     - Low-power derivative
+   * - Frozen against release 1.4
+     - ports, pins, pin order, outline
+     - unchanged
+   * - Power on the workload, typical corner
+     - at most 72.9 mW
+     - 66.69 mW (release 1.4: 85.75 mW); internal 36.05, switching 4.30,
+       leakage 1.34 mW; macros 55.81, sequential 4.94, combinational 3.97,
+       clock 1.97 mW
+   * - Ten register files' own power
+     - none
+     - 30.81 mW, of which 29.47 mW internal (release 1.4: 49.81 mW and
+       48.46 mW)
+   * - Idle power, ``make idle-power-compare``
+     - at most 30 mW
+     - 27.45 mW (release 1.4: 76.22 mW)
+   * - Setup slack, ``clk``
+     - 1,111 ps, 5% OCV, 33 ps uncertainty
+     - +164.5 ps on register paths and +251.4 ps to the outputs at SS;
+       +400.0 ps and +409.5 ps at FF
+   * - Hold slack
+     - met at SS and FF, 8 ps uncertainty
+     - +9.9 ps at FF, +26.5 ps at SS
+   * - ``shift`` mode
+     - 10 ns on both clocks
+     - +981.0 ps setup
+   * - The 20 gates' enables, ``make dmu_low_power-run-gate-report``
+     - met with the same margins as every path
+     - setup +163.1 ps at SS and +582.3 ps at FF, hold +177.7 ps and
+       +88.0 ps
+   * - Macro clock pins from the register mean
+     - within 55.6 ps
+     - -20.3 ps to +4.8 ps at SS, -7.3 ps to +8.5 ps at FF
+   * - Hold buffers, in all and at the macro inputs
+     - none
+     - 2,000 and 255 (release 1.4: 1,653 and 130)
+   * - Accumulate loop, worst lane
+     - one cycle
+     - setup +529.6 ps at SS, hold +20.2 ps at FF
+   * - Static IR drop
+     - at most 1.8% of 0.7 V (12.6 mV)
+     - 7.29 mV on ``VDD`` and 6.95 mV on ``VSS``
+   * - SLVT share
+     - at most 25%
+     - 1.1%
+   * - Routing, DRC
+     - no violation, no class beyond a stock block's
+     - 0 routing violations; DRC clean on sign-off's 36 windows
+   * - Coverage, mutants
+     - 90%; 85% of the mutants and 70% of the control mutants
+     - lines 100% (382), branches 99.2% (132 of 133); 30 of 30 and 20 of 20
+       mutants caught
+   * - Faults
+     - each caught
+     - 19 of 19, the two gating faults among them
+
+Open items
+----------
+
+* The open items of release 1.4 still stand, and apply to this level where
+  they concern the derivative's function and flow. The branch that the bench
+  leaves uncovered is the same one.
+* The flow added 255 hold buffers at the register files' inputs against
+  release 1.4's 130, and 2,000 in all against 1,653. The gated pins land
+  within release 1.4's spread of the register mean, but the registers that
+  launch the write data and address arrive up to 5 ps ahead of it at FF in
+  this tree. Taps aimed ahead of the mean were not tried.
+* The gate report and the own clock check read the layout's own extraction,
+  whose wire capacitance is about 9.5% above sign-off's.
+* The idle figure comes from a zero-delay simulation of the final netlist in
+  which registers without a reset start at 0. On release 1.4 random start
+  states gave the same figure, and on this level they were not tried.
+
+Not checked
+-----------
+
+Release 1.0's list applies here too. DRC ran on sign-off's draw of 36 of the
+die's 147 windows. Power and the drop rest on the register files' typical view
+and their stated 2.5 mW, so they are estimates. At idle the flat allowance is
+25 of the 27.45 mW.
+
 Release 1.4
 ===========
 

@@ -7,7 +7,9 @@ to 31 digits by one of up to 15 digits and returns the 47-digit packed product.
 It is hardened in ASAP7 as one flat macro and runs at 900 MHz. A second grade
 of the same macro runs at 1,000 MHz (see `1,000 MHz grade`_). A compact
 derivative has the same function and ports in a slot 15.7% smaller, with spare
-cells for metal-only changes (see `Compact derivative`_). The work is spread
+cells for metal-only changes (see `Compact derivative`_), and a low-power
+derivative gates the SRAMs' clocks in the same slot (see `Low-power
+derivative`_). The work is spread
 over five identical lanes. A lane builds the nine multiples of its
 multiplicand into a table held in two 64x64 two-port SRAMs, then walks the
 multiplier from its least significant digit and adds one table word a cycle
@@ -1794,3 +1796,254 @@ FF went from +68.0 ps to +100.1 ps and the enable flops' from +32.5 ps to
 +10.3 ps hold at FF, 85.75 mW and 9.75 mV of drop on ``VDD``. The endpoint
 figures come from ``make dmu_compact_eco2-endpoints`` and the others from
 sign-off on run 17 (``runs/15_eco2.rst``).
+
+Low-power derivative
+--------------------
+
+The low-power derivative, ``dmu_low_power``, is release 1.4's function in
+release 1.4's slot with the register files' clocks gated by their port
+enables. Ports, pin places and order, outline, clocks, budgets and limits are
+release 1.4's, so a top can take it in place of release 1.4 without any change
+to its netlist or floorplan. The level is release 1.5. Its sign-off
+configuration ``signoff/dmu_low_power.toml`` includes the derivative's limits
+and adds a goal of at most 72.9 mW on the workload, 15% below release 1.4's
+85.75 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 draws 85.75 mW on the workload at the typical corner. The ten
+register files take 74.81 mW of it: the specification's 2.5 mW each (25 mW),
+their leakage (1.29 mW) and the internal power of their clock pins (48.46 mW).
+The register file's view charges 1.345 pJ on every rising and every falling
+edge of ``rclk`` and of ``wclk``, 2.42 mW a pin at 900 MHz, whether the port
+acts or not. Both pins ran on the free ``clk``, so that 48.4 mW was drawn at
+idle too. The standard cells take the other 10.9 mW, of which leakage is about
+0.05 mW at the typical corner, so a change of threshold voltage would gain
+nothing.
+
+A lane writes nine words in each frame of 16 cycles and reads one for each
+nonzero multiplier digit, about 13.5 of 15 with the workload's uniform digits.
+With each pin clocked only when its port acts, the pins would draw about
+48.4 x (9 + 13.5) / 32 = 34 mW at full rate, and the block about 71.5 mW with
+the gates' own power. At idle the pins stop, and the block would draw the
+25 mW allowance, the macros' 1.3 mW of leakage, the clock tree and the few
+free registers, about 28 mW.
+
+Clock gating of the register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is one patch, ``power/rtl.patch``, applied to ``dmu_table`` after
+ECO 1's and ECO 2's. ``make dmu_low_power-src`` applies the three to a copy
+under ``build/dmu_low_power/src``. The folder ``power/`` is out of reach of the
+``eco/*.patch`` list and of ``eco/eco2``, so releases 1.1 to 1.4 keep their
+sources. The bench is release 1.4's, unchanged.
+
+Each macro gets two ``dmu_clock_gate`` instances, four a lane and 20 in all.
+``wclk`` is gated by the write enable and ``rclk`` by the read enable, the same
+signals that drive ``wen_in`` and ``ren_in`` in the same cycle, and the test
+enable is ``scan_en`` as on every other gate. The gate's latch opens while
+``clk`` is low, so an edge reaches the pin exactly when the port acts on it,
+which is when the macro acted before. A write needs its edge and gets it. The
+read port's data holds while ``ren_in`` is low, so the read register, which
+loads on its own gate, sees the same data in every cycle as on the free clock.
+Nothing else changes, and the function at the ports is release 1.4's cycle for
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Gate
+     - Enable
+     - Source of the enable
+   * - ``u_low_write_gate``, ``u_high_write_gate``
+     - ``write_enable``
+     - the lane's build state (``building``), from registers
+   * - ``u_low_read_gate``, ``u_high_read_gate``
+     - ``read_enable``
+     - ``issue & (digit != 0)``, about ten gates through the slot and digit
+       multiplexers and the stall logic
+
+Two planted faults in ``power/faults`` break one gating rule each: the read
+gates enabled by the read enable of the cycle before
+(``read_gate_late.patch``), and the low macro's write gate enabled by the read
+enable (``write_gate_on_read.patch``). Each patch adds a file to ``power/``,
+which the level applies after ``rtl.patch``, and the unchanged bench must fail
+on it. Both are sign-off faults of the level. Equivalence is proved between the
+final netlist and the level's own patched RTL, with the macros compared at
+their pins.
+
+Macro clock step
+~~~~~~~~~~~~~~~~
+
+The release's clock-tree stage takes every register-file clock pin off ``clk``
+before the tree is built, because the tree builder clocked the macros far
+ahead of the registers, and afterwards hangs each macro's two pins on one
+buffer beside them. On this level that would leave each gate driving nothing,
+and pointing it at ``clk`` instead would put the 20 pins back on free buffers.
+The level therefore runs a clock-tree stage of its own,
+``flow/low_power/clock_tree.tcl``, which the others never run.
+``flow/clock_tree.tcl`` is unchanged, and releases 1.0 to 1.4 keep their final
+DEFs.
+
+.. figure:: images/low_power_gates.png
+   :width: 84%
+
+   The 20 gates and their clock buffers (red) beside the register files' clock
+   pins, over the cells of run 22.
+
+Each pin stays on its gate. Before the tree is built, the stage takes each
+gate's clock input off ``clk``, so the tree builder sees neither gate nor macro.
+Afterwards each pin gets a clock buffer beside it, 4 µm out from the macro's
+pin edge, and its gate moves 2.5 µm beyond the buffer. The gate is the fixed
+``ICGx1``, which the flow never resizes. Driving the 25 fF pin alone it would
+take about 149 ps with a 302 ps edge at SS, against the 320 ps slew limit and
+the clock check's bound of 55.6 ps from the register mean. Behind the buffer
+it drives about 1.4 fF.
+
+Gate and buffer add about 68 ps at SS, while the levels of one branch of the
+tree lie about 50 ps apart, so no level of the nearest branch brings the pin
+onto the register mean. The stage therefore tries every net of the tree with a
+pin within 60 µm of the gate and hangs the gate's clock input where the pin's
+arrival at the fast corner lands closest to the registers' mean there, among
+the nets that keep the slow corner within the clock check's bound. The fast
+corner decides because the macros' input hold binds there (50 ps in the view
+plus 8 ps of uncertainty). A tap's wire slows the net that it joins, so a
+second pass takes each gate off in turn and searches again with the other 19
+in place. With a reach of 100 µm, taps picked for the worse of the two corners
+left the pins between -2.5 ps and +10.3 ps of the mean at FF, and the flow
+added 364 hold buffers at the macro inputs, against 236 with the fast corner's
+rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Setting (``flow/dmu_low_power.tcl``)
+     - Value
+     - Reason
+   * - ``pin_reference_lef``
+     - ``views/dmu_compact_eco2/dmu.lef``
+     - the signal pins are copied from release 1.4's LEF, so the level's LEF
+       equals it
+   * - ``macro_clock_buffer``
+     - ``BUFx12_ASAP7_75t_L``
+     - the tree's own buffer; ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx16f``
+       and ``BUFx24`` were 2 to 10 ps slower into the pin
+   * - ``macro_clock_gate_offset``
+     - 2.5 µm
+     - the gate next to its buffer, in the row segment beside the macro
+   * - ``macro_clock_tap_reach``
+     - 60 µm
+     - 255 hold buffers at the macro inputs and 2,000 in all; 100 µm gave 236
+       and 2,193, and a first search of 30 µm for the slow corner alone left
+       the pins up to 29 ps late and 782 at the macro inputs
+   * - ``macro_clock_passes``
+     - 2
+     - each tap searched again with every other in place
+
+Every other setting is the compact derivative's (`Settings that differ`_),
+read from ``flow/dmu_compact.tcl``. The derivative's grid script now copies
+the pins from ``pin_reference_lef`` when it is set, as the release's does for
+the grade, and places them as before when it is not.
+
+Results
+~~~~~~~
+
+The layout passed sign-off on run 22 (``runs/16_low_power.rst``), and the
+figures below come from that run, ``make dmu_low_power-own-checks`` and ``make
+dmu_low_power-hold-buffers`` on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Low-power derivative
+   * - Power on the workload, typical corner
+     - 85.75 mW
+     - 66.69 mW
+   * - Internal, switching, leakage
+     - 55.07, 4.34, 1.34 mW
+     - 36.05, 4.30, 1.34 mW
+   * - Clock, sequential, combinational
+     - 2.08, 4.94, 3.93 mW
+     - 1.97, 4.94, 3.97 mW
+   * - Macros, with the 25 mW allowance
+     - 74.81 mW
+     - 55.81 mW
+   * - Ten register files' own power (internal, leakage)
+     - 49.81 mW (48.46, 1.29)
+     - 30.81 mW (29.47, 1.29)
+   * - The 20 gates, the 20 clock buffers
+     -
+     - 0.03 mW, 0.20 mW
+   * - Idle power (``make idle-power-compare``)
+     - 76.22 mW
+     - 27.45 mW
+   * - Drop on the worse rail
+     - 9.75 mV (1.39%)
+     - 7.29 mV (1.04%)
+   * - Setup at SS, register / output
+     - +126.1 / +164.1 ps
+     - +164.5 / +251.4 ps
+   * - Setup at FF, register / output
+     - +401.6 / +367.1 ps
+     - +400.0 / +409.5 ps
+   * - Hold at FF / SS
+     - +10.3 / +31.0 ps
+     - +9.9 / +26.5 ps
+   * - Hold buffers, in all / at the macro inputs
+     - 1,653 / 130
+     - 2,000 / 255
+   * - Cells placed, cell area, SLVT
+     - 36,370, 5,777.6 µm², 1.3%
+     - 36,804, 5,811.2 µm², 1.1%
+
+The gated pins draw 29.47 mW of internal power against 48.46 mW, 61% of the
+free-running figure, where the estimate took 70% (22.5 of 32 edges). The
+workload does not keep every lane at full rate from its first to its last
+cycle, so fewer edges pass. The block lands 4.8 mW under the estimate of
+71.5 mW. At idle only the clock tree, the register clock pins that are not
+gated and leakage remain besides the allowance, and the measured 27.45 mW
+agrees with the estimate of about 28 mW. Of that, 25 mW is the flat allowance,
+which sign-off adds to each register file whatever it does.
+
+The hold buffers at the macro inputs rose from 130 to 255. The pins land
+between -7.3 ps and +8.5 ps of the register mean at FF (-20.3 ps to +4.8 ps at
+SS), within the spread of release 1.4's pins, but the worst inputs before hold
+repair are the top bits of the write data and the write address, whose
+launching registers (``sum``, ``build_slot``) arrive up to 5 ps ahead of the
+mean at FF in this tree. The other 222 added hold buffers sit on paths between
+lane registers and come with this layout's tree, whose skew at SS is 73.0 ps
+against 68.2 ps in release 1.4.
+
+Timing at the gates
+~~~~~~~~~~~~~~~~~~~
+
+The gates hang on the tree ahead of the registers, since gate and buffer
+follow them, and their enables come from registers on the register tree, so
+the check at each gate's enable has less time than a register path. ``make
+dmu_low_power-run-gate-report`` times all 20 at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Worst enable setup
+     - Worst enable hold
+   * - SS
+     - +163.1 ps (lane 0, low macro's read gate)
+     - +177.7 ps
+   * - FF
+     - +582.3 ps
+     - +88.0 ps
+
+The read gates bind, through the read enable's cone, at about the block's
+worst register path (+164.5 ps at SS in sign-off, on a counter path). The gate
+report reads the layout's own extraction, whose wire capacitance is about 9.5%
+above sign-off's, so its figures are slightly pessimistic. The gates' checks
+carry the same 33 ps of setup uncertainty as every other path.

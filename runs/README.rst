@@ -228,6 +228,51 @@ typical-only timing view, so those paths are estimates.
      - 0
      - 36,370, 5,777.6 um2, no cell changed
      - `15_eco2.rst`
+   * - 18, low power
+     - GDS; the release's branch walk for the gated pins, gates where placement put them
+     - +100.8 / not run
+     - 0
+     - +10.4 / not run
+     - not kept
+     - not run
+     - 38,693, 3,888 hold buffers
+     - `16_low_power.rst`
+   * - 19, low power
+     - GDS; gates beside their pins' buffers, taps searched within 30 µm for the slow corner; ``signoff run signoff/dmu_low_power.toml``: 30 passed, ``rebuilt`` and ``record`` failed
+     - +153.6 / +177.8
+     - 0
+     - +10.0 / +9.6
+     - not kept
+     - 0
+     - 38,001, 5,909.8 um2, 3,219 hold buffers, 782 at the macro inputs
+     - `16_low_power.rst`
+   * - 20, low power
+     - GDS; taps within 60 µm and within 100 µm, one pass
+     - +135.1 and +159.3 / not run
+     - 0
+     - +10.1 and +10.1 / not run
+     - not kept
+     - not run
+     - 37,387 and 37,715; 500 and 444 hold buffers at the macro inputs
+     - `16_low_power.rst`
+   * - 21, low power
+     - GDS; two passes within 100 µm, for the worse corner and for the fast corner
+     - +147.5 and +150.0 / not run
+     - 0
+     - +10.2 and +10.0 / not run
+     - not kept
+     - not run
+     - 37,619 and 36,908; 364 and 236 hold buffers at the macro inputs
+     - `16_low_power.rst`
+   * - 22, low power
+     - GDS; two passes within 60 µm for the fast corner; ``signoff run signoff/dmu_low_power.toml --record``: SIGNOFF PASS; ``make signoff`` on a clean clone of 94400a2: SIGNOFF PASS on the six layouts
+     - +151.8 / +164.5
+     - 0
+     - +10.4 / +9.9
+     - 603 tracks at the first global routes, none after repair
+     - 0
+     - 36,804, 5,811.2 um2, 2,000 hold buffers, 255 at the macro inputs
+     - `16_low_power.rst`
 
 Runs 1 to 5 are the four-lane design, kept as history. Sign-off figures that the
 command records itself are in ``runs/signoff.csv``.

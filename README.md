@@ -8,19 +8,21 @@ accumulator. A lane finishes a multiply every 16 cycles, so the unit takes a req
 cycles. It is hardened in ASAP7 at 900 MHz as one flat macro, `dmu`, in a 4:1 strip between the
 load-store unit (north, requests) and the store queue (south, results). A 1,000 MHz grade of the
 same function fits the same slot, and a compact derivative fits a slot 15.7% shorter in a strip
-of the same height. ECO 2 changes two rules of the derivative in its metal layers alone.
+of the same height. ECO 2 changes two rules of the derivative in its metal layers alone, and a
+low-power derivative gates the register files' clocks in ECO 2's slot.
 
 ![Placed layout: five lanes with their register-file pairs flush with the north edge, lanes 0 and 1 west of the centre column that holds the front end and collector](doc/images/dmu_placed.png)
 
-**Status: release 1.4, which adds ECO 2 on the compact derivative, `dmu_compact_eco2`, to release
-1.3 (commit 623f3e3).** Release 1.3 added the compact derivative `dmu_compact`, release 1.2
+**Status: release 1.5, which adds the low-power derivative, `dmu_low_power`, to release 1.4
+(commit d8536d3).** Release 1.4 added ECO 2 on the compact derivative, `dmu_compact_eco2`,
+release 1.3 (623f3e3) the compact derivative `dmu_compact`, release 1.2
 (9ec3a0b) the 1,000 MHz grade `dmu_1000`, and release 1.1 (3df2fe4) ECO 1, `dmu_eco1`, to release
 1.0 (3780f09), `dmu`. The design has five lanes, the count whose first synthesis comes nearest the
 size estimate. The RTL is frozen as of commit 6859f21, which fixed the outline at 239.76 x 59.94 um
 (222 rows of 4,440 sites, 14,371 um2), and `rtl/` keeps it. Each later function change is a patch
-applied to a copy: ECO 1 (the lane of the last product in ring bits 7:5) in `eco/`, and ECO 2 (the
+applied to a copy: ECO 1 (the lane of the last product in ring bits 7:5) in `eco/`, ECO 2 (the
 job counter counts products only, and an update that would disable every lane is dropped) in
-`eco/eco2`.
+`eco/eco2`, and the low-power derivative's clock gates in `power/`.
 
 The compact derivative is release 1.1's function at 900 MHz laid out anew in 202.122 x 59.94 um
 (12,115.2 um2, which release 1.1's netlist fills to 63.0%), with release 1.1's ports and pin sides,
@@ -28,14 +30,22 @@ pins of its own, and 437 spare cells for metal-only changes. ECO 2 is made on th
 routed database with seven of those spares and 17 rerouted nets, in metal and vias alone: no cell
 is added, moved or resized, and only M1 to M4 and V1 to V3 change (`eco2.mk`, `flow/eco2`).
 
-`make signoff` on a clean clone of commit c22b10c rebuilt the five levels to GDS in 101 minutes
+The low-power derivative is release 1.4's function, pins and outline with each register file's
+`wclk` gated by its write enable and its `rclk` by its read enable, 20 clock gates in all, laid out
+anew with a clock-tree stage of its own (`low_power.mk`, `flow/low_power`). Sign-off puts it at
+66.69 mW on the workload against release 1.4's 85.75 mW (goal 72.9 mW), and the project's idle
+check (`make idle-power-compare`) at 27.45 mW with both clocks running and no request, against
+release 1.4's 76.22 mW (target 30 mW).
+
+`make signoff` on a clean clone of commit 94400a2 rebuilt the six levels to GDS in 114 minutes
 and gave **SIGNOFF PASS** on `signoff/dmu.toml`, `signoff/dmu_eco1.toml`, `signoff/dmu_1000.toml`,
-`signoff/dmu_compact.toml` and `signoff/dmu_compact_eco2.toml` (31, 32, 32, 32 and 32 checks
-passed), and the project's own checks passed on the five layouts. The final DEFs of releases 1.0
-to 1.3 came out byte for byte as before. `signoff run signoff/dmu_compact_eco2.toml --release` on
-the same build gave **SIGNOFF PASS** (`runs/15_eco2.rst`). CI (`make ci`) passes its 18 steps in
-17 to 20 minutes on a clean clone. The release notes (`doc/release.rst`) list the views, the
-figures, what is open and what was not checked for each release.
+`signoff/dmu_compact.toml`, `signoff/dmu_compact_eco2.toml` and `signoff/dmu_low_power.toml` (31,
+32, 32, 32, 32 and 32 checks passed), and the project's own checks passed on the six layouts. The
+final DEFs of releases 1.0 to 1.4 came out byte for byte as before. `signoff run
+signoff/dmu_low_power.toml --release` on the same build gave **SIGNOFF PASS** (32 checks, the
+record among them). CI (`make ci`) passes its 18 steps in 19 min 26 s on a clean clone
+(`runs/16_low_power.rst`). The release notes (`doc/release.rst`) list the views, the figures,
+what is open and what was not checked for each release.
 
 Open: the four-state check in the reset order outside the power-up rule stays in
 `signoff/pending` as pessimism, and the weaknesses listed in the release notes.
@@ -59,9 +69,9 @@ Open: the four-state check in the reset order outside the power-up rule stays in
 
 ## Results by level
 
-Figures come from the sign-off reports of `make signoff` on the clean clone of c22b10c, whose
-final DEFs equal those of each level's release, and from each level's run record for the loop
-report and the flow. Setup is given for register paths and for paths to the outputs, in ps.
+Figures come from the sign-off reports of `make signoff` on the clean clone of 94400a2,
+whose final DEFs equal those of each level's release, and from each level's run record for the
+loop report and the flow. Setup is given for register paths and for paths to the outputs, in ps.
 
 | Level (release) | Setup at SS, register / output | Setup at FF, register / output | Hold at FF / SS | Loop, worst lane: setup at SS / hold at FF | Power (typical) | Drop, worse rail | SLVT | Cells, synthesized / placed | Outline (um) |
 |---|---|---|---|---|---|---|---|---|---|
@@ -70,6 +80,7 @@ report and the flow. Setup is given for register paths and for paths to the outp
 | `dmu_1000` (1.2), 1,000 ps | +90.5 / +183.4 | +287.1 / +309.1 | +10.0 / +31.3 | +379.4 / +20.2 | 94.8 mW | 10.9 mV, 1.56% of 0.7 V | 1.6% | 31,787 / 36,679 | 239.76 x 59.94 |
 | `dmu_compact` (1.3) | +126.1 / +163.5 | +401.9 / +366.5 | +10.3 / +30.8 | +525.5 / +22.3 | 85.75 mW | 9.75 mV, 1.39% of 0.7 V | 1.3% | 31,540 / 36,370 | 202.122 x 59.94 |
 | `dmu_compact_eco2` (1.4) | +126.1 / +164.1 | +401.6 / +367.1 | +10.3 / +31.0 | +525.5 / +22.3 | 85.75 mW | 9.75 mV, 1.39% of 0.7 V | 1.3% | the derivative's 36,370 cells | 202.122 x 59.94 |
+| `dmu_low_power` (1.5) | +164.5 / +251.4 | +400.0 / +409.5 | +9.9 / +26.5 | +529.6 / +20.2 | 66.69 mW, idle 27.45 mW | 7.29 mV, 1.04% of 0.7 V | 1.1% | 31,612 / 36,804 | 202.122 x 59.94 |
 
 At every level: shift mode and `ring_clk` met with margin, 15.98 and 3.196 cycles of interval and
 31 cycles of latency on the bench, no DRC marker beyond a stock block's classes on sign-off's
@@ -86,6 +97,7 @@ which sign-off computes the drop (12.6 mV), release 1.0 and 1.1 against 2%.
 | `dmu_1000` | as `dmu_eco1` | release 1.1's ports, pins, pin order and outline, laid out anew | `views/dmu_1000`, LEF equal to release 1.1's |
 | `dmu_compact` | four of 982, four of 983, ring of 151, with the spare flops | release 1.1's ports; pins and outline its own | `views/dmu_compact` |
 | `dmu_compact_eco2` | as `dmu_compact` | 0 cells added, removed, resized or moved, 17 nets rerouted, 7 spares used; M1 to M4 and V1 to V3 changed, V4 to M9 and the base layers kept | `views/dmu_compact_eco2`, LEF equal to the derivative's |
+| `dmu_low_power` | as `dmu_compact` | release 1.4's ports, pins, pin order and outline, laid out anew with 20 register-file clock gates | `views/dmu_low_power`, LEF equal to release 1.4's |
 
 Paths through the register files rest on their typical-only timing view, and their power on
 the 2.5 mW that the specification gives (2.78 mW in the grade), so those figures are estimates.
@@ -105,10 +117,12 @@ netlist with the RTL, the early sign-off run and the floorplan check, and closes
 passed and failed steps. It then runs the bench, coverage and mutants on ECO 1's patched copy, and
 for the 1,000 MHz grade the bench, coverage and mutants at 1.0 ns, synthesis and layout through
 placement with the placed-design check, equivalence of its placed netlist, its early sign-off run
-and the floorplan check. The compact derivative gets the same layout steps; its bench is ECO 1's
-patched copy at the same period, which the ECO 1 step already runs. ECO 2's bench, coverage and
-mutants run on its own patched copy. ECO 2's stages need the derivative's routed database, so they
-run in `make signoff` and not in CI.
+and the floorplan check. The compact derivative's bench is ECO 1's
+patched copy at the same period, which the ECO 1 step already runs, and its early sign-off run
+reads its synthesized netlist. The low-power derivative gets the bench, coverage and mutants on its
+own patched copy, which holds ECO 2's sources and bench, and the layout steps through placement,
+equivalence and the floorplan check, which cover the derivative's floorplan and settings. ECO 2's
+stages need the derivative's routed database, so they run in `make signoff` and not in CI.
 Other targets:
 
 | Target | What it does |
@@ -118,7 +132,7 @@ Other targets:
 | `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of both modes under `build/views/` |
 | `make views-trial` | a top of its own reads the committed LEF and slow Liberty, places the macro and routes a net to each signal pin |
 | `make update-views` | copies the rebuilt LEF and Liberty files to `views/`, where they are committed and compared at sign-off |
-| `make signoff` | clean rebuild of release 1.0, ECO 1, the 1,000 MHz grade, the compact derivative and ECO 2 to GDS and the views, the five whole sign-off runs and the project's own checks on the five layouts |
+| `make signoff` | clean rebuild of release 1.0, ECO 1, the 1,000 MHz grade, the compact derivative, ECO 2 and the low-power derivative to GDS and the views, the six whole sign-off runs, the project's own checks on the six layouts and release 1.4's idle power |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make bench`, `make bench-fails` | every bench run in the simulator (`BENCH_TESTS=...` for some), and each review case's test on its planted fault |
 | `make scan-shift`, `make xcheck`, `make reset-order`, `make check-vt`, `make check-clock`, `make loop-report` | the project's own checks (each has a `-fails` target that plants a fault) |
@@ -143,6 +157,14 @@ Other targets:
 | `make update-dmu_compact_eco2-views`, `make dmu_compact_eco2-image` | copies ECO 2's rebuilt LEF and Liberty files to `views/dmu_compact_eco2/`, and draws the spares used |
 | `make dmu_compact_eco2-own-checks`, `make dmu_compact_eco2-endpoints` | the own checks on ECO 2's layout, with the spare list in the floorplan check and its bad case, and setup and hold at the changed endpoints before and after |
 | `make dmu_compact_eco2-run-TARGET` | any release target on ECO 2's folders |
+| `make dmu_low_power-src`, `make dmu_low_power-synth` | the low-power derivative's patched copy under `build/dmu_low_power/src`, and its synthesis |
+| `make dmu_low_power`, `make dmu_low_power-views` | the level's layout to GDS under `build/dmu_low_power/layout`, and its views under `build/dmu_low_power/views` |
+| `make update-dmu_low_power-views` | copies the level's rebuilt LEF and Liberty files to `views/dmu_low_power/` |
+| `make dmu_low_power-own-checks` | the own checks on the level's layout, with the gate report and the idle power |
+| `make dmu_low_power-run-gate-report` | setup and hold at the enables of the 20 register-file clock gates, at SS and FF |
+| `make idle-power-compare` | idle power of release 1.4 and of the low-power level, from the final netlists in the simulator |
+| `make dmu_low_power-hold-buffers`, `make dmu_low_power-lib-compare` | hold buffers in all and at the register-file inputs, and the Liberty arcs, against release 1.4 |
+| `make dmu_low_power-run-TARGET` | any release target on the level's folders |
 
 `build/` may be a link to a scratch folder. Each layout stage reruns only when its inputs change
 by content.
@@ -162,9 +184,11 @@ process kit is ASAP7 as installed with the flow scripts (`$FLOW_HOME/platforms/a
 - `doc/integration.rst`: what chip integration needs, and what each hand-off view holds
 - `doc/release.rst`: the release notes
 - `views/`: the committed LEF abstract and Liberty models, with ECO 1's under `views/eco1/`, the
-  1,000 MHz grade's under `views/dmu_1000/`, the compact derivative's under `views/dmu_compact/`
-  and ECO 2's under `views/dmu_compact_eco2/`
+  1,000 MHz grade's under `views/dmu_1000/`, the compact derivative's under `views/dmu_compact/`,
+  ECO 2's under `views/dmu_compact_eco2/` and the low-power derivative's under
+  `views/dmu_low_power/`
 - `eco/`: the RTL and testbench patches of ECO 1, and ECO 2's in `eco/eco2/`
+- `power/`: the low-power derivative's RTL patch and its planted faults
 - `doc/design_review.rst`: the review findings and the test that covers each
 - `runs/`: the table of layout runs and a record of each run that decided something
 - `signoff/`: the sign-off configuration, the locked limits and the open items (`signoff/pending`)
