@@ -141,8 +141,9 @@ Open items
 * The gate report and the own clock check read the layout's own extraction,
   whose wire capacitance is about 9.5% above sign-off's.
 * The idle figure comes from a zero-delay simulation of the final netlist in
-  which registers without a reset start at 0. On release 1.4 random start
-  states gave the same figure, and on this level they were not tried.
+  which registers without a reset start at 0. With the cells' flops started
+  from random values instead (two seeds, one-off runs), release 1.4 and this
+  level gave the same figures. The register-file model always starts at 0.
 
 Not checked
 -----------

@@ -174,6 +174,7 @@ What was not checked
 - 222 more hold buffers sit on paths between lane registers than in release
   1.4. They come with this layout's tree and were not traced further.
 - The idle figure rests on a zero-delay simulation whose registers without a
-  reset start at 0. Random start states gave the same figure on release 1.4,
-  and were not tried on this level.
+  reset start at 0. One-off runs with the cells' flops started from random
+  values (seeds 1 and 2) gave the same 27.45 mW on this level, and the same
+  figure on release 1.4. The register-file model always starts at 0.
 - DRC ran on sign-off's one draw of 36 of the die's 147 windows.
