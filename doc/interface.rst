@@ -647,3 +647,169 @@ have acted, and both are asserted this way at the start of each run.
        rising edge after ``ring_rst_n`` rises. An update at that edge copies
        the reset value, so all lanes stay enabled. A capture reads the enables
        as all ones, and its counts and lane field follow the window above.
+
+Memory test level
+-----------------
+
+The memory test level, ``dmu_memory_test`` (release 1.6), is the low-power
+level with a built-in test of its ten register files, which the ring starts and
+reads. Its ports, pins and handshakes are those of every other level. With no
+test requested it behaves as the low-power level at the ports, cycle for cycle,
+except that its ring register is 84 bits long. Everything in this section
+applies to that level alone.
+
+Ring of the memory test level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 71:0 keep the meaning, reset values and update rules given above. Three
+fields are added above them, and ``ring_in`` enters at bit 83. Bit 0 still
+drives ``ring_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 30 30 14
+
+   * - Bits
+     - Field
+     - Loaded by a capture with
+     - An update
+     - Reset value
+   * - 72
+     - test request
+     - the test request register
+     - copies the bit into the test request register
+     - 0
+   * - 73
+     - test done
+     - the snapshot of the done flag
+     - ignores it
+     - 0
+   * - 83:74
+     - test fail flags
+     - the snapshot of the fail flags, bit 74 + 2i for lane i's low register
+       file and bit 75 + 2i for its high one
+     - ignores them
+     - 0
+
+A read or a write of the ring takes a capture or an update and 84 shifts, with
+bit 0 sent or received first, as above. An update copies bit 72 into the test
+request register whatever bits 4:0 hold, and ECO 2's rule still applies to the
+enables alone: an update with bits 4:0 all zero sets or clears the test
+request and leaves the enable register as it is. ``ring_rst_n`` clears the test
+request register, and the snapshot's done flag and fail flags with the counts.
+
+A top may chain macros of this level with older ones on one ring. A chain of N
+macros of this level and M macros of release 1.5 or earlier is 84N + 72M bits
+long. Each older macro's fields sit in its own 72 bits of the chain.
+
+Running a test
+~~~~~~~~~~~~~~
+
+The test request and the done flag form a four-phase handshake. The controller
+runs a test in these steps:
+
+#. Write the ring with bit 72 set and the enables that it wants in bits 4:0.
+#. Capture and read the ring until bit 73 reads 1.
+#. Take the fail flags from bits 83:74 of that capture.
+#. Write the ring with bit 72 clear.
+#. Capture and read the ring until bit 73 reads 0, and only then ask for the
+   next test.
+
+A set fail flag means that at least one read of that register file returned a
+word other than the one written. The flags and the done flag hold until the
+next test starts or ``rst_n`` is asserted. Every job writes its table words
+before it reads them, so the contents that the test leaves in the register
+files do no harm.
+
+The test request register crosses to ``clk`` through a two-flop synchronizer,
+and a test starts at a rising edge of the synchronized request. A request that
+is already high when ``rst_n`` is released starts none, and neither does a
+rising edge while a test is running. In the timing below the edges are rising
+``clk`` edges, counted from the ``ring_clk`` edge of the update that sets
+bit 72.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - What happens
+   * - S
+     - the start, the third edge after the update edge (the fourth when the
+       update falls just ahead of a ``clk`` edge). ``req_ready`` is low from S
+       on. A request can still be accepted at S, because ``req_ready`` was high
+       in the cycle before it. The done flag and the fail flags are cleared.
+   * - D
+     - the edge after the first cycle, from S on, in which every accepted
+       request has left through the result port. That is S + 1 when nothing is
+       outstanding after S, and otherwise the edge after the one at which the
+       last outstanding result transfers. A stalled result port delays D. The
+       test takes the register files at D.
+   * - E = D + 1,284
+     - the end. The fail flags are loaded, and the done flag is set if the
+       synchronized request is still high.
+   * - E + 1
+     - ``req_ready`` is high again if a lane is enabled, and requests are taken
+       by the usual rules
+
+``req_ready`` is therefore low for D - S + 1,285 cycles, 1,286 when nothing is
+outstanding. The results of the requests accepted before D leave as usual,
+bit-exact and in order. The test moves no counter and leaves the lane field as
+it is. Every register file is tested, those of disabled lanes included.
+
+The testbench prints ``FIGURE memory_test_cycles N`` for a test started with
+nothing outstanding before S and one request waiting, which is accepted at S.
+N is the number of ``clk`` cycles for which ``req_ready`` stays low, counted at
+the ports. Sign-off records the largest as ``bench_max_memory_test_cycles``,
+whose goal is 2,048 (2.3 us at 900 MHz). With the latency of 31 edges the
+figure is about 1,318.
+
+Done and fail flags in the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The done flag is set at E and cleared at the first edge at which the
+synchronized request is low, that is the third edge after the update that
+clears bit 72 (or the fourth). A request that falls during a test does not stop
+it, but its done flag is cleared as soon as it is set. The done flag and the
+fail flags travel with the counters through the holding register and the
+snapshot, so a capture sees them with the counters' delay and window (see
+`Counters and the snapshot's age`_): a capture at ``ring_clk`` edge t returns a
+done flag, fail flags, counts and lane field that the unit held together at one
+``clk`` edge of the window. A capture made more than T (16 ``ring_clk``
+periods) after E therefore reads bit 73 as 1 and the test's fail flags, and one
+made more than T after the edge that clears the done flag reads 0 in bit 73.
+Between S and E the done flag and the fail flags are 0.
+
+Resets during a test
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect on the test
+   * - ``rst_n`` alone
+     - The test is abandoned at once, and the done flag and the fail flags are
+       cleared, with the rest of the ``clk`` domain. The test request register
+       keeps its value, and no test starts at the release even if it is high.
+       The controller writes bit 72 to 0 and then to 1 to start another test.
+       After the release the unit takes requests and returns correct products
+       as after any other reset.
+   * - ``ring_rst_n`` alone
+     - The test request register is cleared. A test that is running goes on to
+       E and loads its fail flags, and its done flag is cleared at once, since
+       the synchronized request is low. Requests and results on ``clk`` go on
+       as above.
+
+What the test covers
+~~~~~~~~~~~~~~~~~~~~
+
+The test runs March C- over the 64 words of every register file with two data
+backgrounds, all zeros and alternating bits. It finds a bit cell stuck at 0 or
+at 1, a transition fault in either direction, a fault of the write or the read
+address decoder that reaches another word instead of (or as well as) the one
+addressed, a coupling fault between two words, and a short between
+neighbouring bits of one word. Each fault sets the fail flag of the register
+file that holds it and no other. The write mask pins are tied high in every
+level and are not tested.

@@ -2047,3 +2047,161 @@ worst register path (+164.5 ps at SS in sign-off, on a counter path). The gate
 report reads the layout's own extraction, whose wire capacitance is about 9.5%
 above sign-off's, so its figures are slightly pessimistic. The gates' checks
 carry the same 33 ps of setup uncertainty as every other path.
+
+Memory test derivative
+----------------------
+
+The memory test derivative, ``dmu_memory_test``, is release 1.5's low-power
+level with a built-in test of its ten register files. Scan reaches every flop
+but none of the register files, so without it neither production test nor a
+field diagnosis can find a bad bit cell, a bad decoder or a coupling between
+cells. The controller starts the test and reads a fail flag for each register
+file over the configuration ring, which grows from 72 to 84 bits. The level
+keeps release 1.5's function, clocks, budgets, slot, pins and gated register
+file clocks, so a top can take it in release 1.5's place with a longer ring.
+It is release 1.6, and its sign-off configuration
+``signoff/dmu_memory_test.toml`` includes the low-power level's limits and a
+goal of at most 2,048 ``clk`` cycles for the test. The interface document
+gives the ring's fields and the test as seen at the ports (section "Memory
+test level").
+
+The RTL change is one patch, ``memory_test/rtl.patch``, applied after ECO 1's,
+ECO 2's and the low-power patch to a copy under
+``build/dmu_memory_test/src``. The folder ``memory_test/`` is out of reach of
+``eco/*.patch``, ``eco/eco2`` and ``power/``, so releases 1.0 to 1.5 keep their
+sources.
+
+Sequencer
+~~~~~~~~~
+
+One sequencer, ``dmu_test_sequencer``, sits in the centre column beside the
+counters. It detects the rising edge of the synchronized test request, holds
+``req_ready`` low through the credit logic, waits for the drain, runs the march
+and keeps the done flag and the ten fail flags, which join the counters in the
+holding register. Its states are idle, drain, run and a four-cycle tail that
+lets the last read's comparison land.
+
+The drain waits until every order-queue credit has come back and the output
+register is empty. A credit is taken when a request is accepted and comes back
+one edge after its result enters the output register, so the wait also covers a
+request accepted at the start's own edge, which is still in the request,
+unpack or dispatch register when the lanes look empty (review row M1). The
+drain therefore reads the credit count, the request register's valid bit and
+the output register's valid bit, and nothing in the lanes.
+
+In run, the sequencer issues one operation a cycle from three counters: the
+background, the march element and the word, with a phase bit for the elements
+that read and then write each word. March C- takes 10 operations a word, 640
+for each background and 1,280 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 48
+
+   * - Element
+     - Order
+     - Operations
+     - Value written or expected
+   * - 0
+     - up
+     - w
+     - write 0
+   * - 1
+     - up
+     - r, w
+     - read 0, write 1
+   * - 2
+     - up
+     - r, w
+     - read 1, write 0
+   * - 3
+     - down
+     - r, w
+     - read 0, write 1
+   * - 4
+     - down
+     - r, w
+     - read 1, write 0
+   * - 5
+     - up
+     - r
+     - read 0
+
+A value v is the word with every bit v in the first background, and with bit i
+equal to v XOR (i mod 2) in the second, so the second background writes
+64'hAAAA_AAAA_AAAA_AAAA for 0 and 64'h5555_5555_5555_5555 for 1. With one
+operation a cycle the two ports never address one word in one cycle, and a
+word written in the last operation of an element is read one cycle later at
+the earliest.
+
+Lane stage and comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wire from the sequencer to lanes 0 and 4 is about 100 µm, so each lane
+registers the operation in a stage of its own, ``dmu_test_lane``, beside
+its table. From the stage the test takes over, in front of ``dmu_table``, both
+enables, both addresses, the write data and the read registers' ``load`` and
+``load_zero``. The register files' clock gates stay enabled by exactly the
+signals that drive ``wen_in`` and ``ren_in``, which are now the selected ones.
+
+The write data is selected at the table's input, 128 multiplexers a lane. The
+dispatch bus and the lane's 1x register carry only 124 bits, because digit 31
+of a multiplicand is always zero, so they could never write a one into bits
+63:60 of a high register file (review row M3). ``load_zero`` is taken over
+because it comes from the idle reader's digit, which after a drain is a digit
+of an old job and is zero one time in ten, and would load zeros on a test read
+(review row M4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Operation issued by the sequencer at edge t
+   * - t
+     - sequencer registers hold the operation
+   * - t + 1
+     - the lane stage holds it and drives the register files' inputs
+   * - t + 2
+     - the register file writes, or reads into its output
+   * - t + 3
+     - the read registers load the word, with ``load`` forced high and
+       ``load_zero`` low
+   * - t + 4
+     - the comparison sets the sticky fail flag of a half that differs
+   * - t + 5
+     - after the last operation, the sequencer copies the ten flags and sets
+       done
+
+The last of the 1,280 operations is held at D + 1,279, so the flags are copied
+at D + 1,284. The expected half depends on the value and the background alone,
+so each half's comparison is four reductions, AND and NOR over its even bits
+and over its odd bits, and a selection by those two bits, rather than a 64-bit
+comparator. Each lane keeps two fail flags, cleared in the first cycle of the
+run.
+
+In functional mode the sequencer and the lane stages sit behind clock gates
+that open only while a test runs or during ``rst_n``. The synchronizer, the
+edge detector and the done flag run on the free clock, four flops in all.
+Every new flop is a scan flop on the existing chains, the test request
+register on the ring chain. The new crossings are the test request, through a
+two-flop synchronizer like an enable bit, and the done flag and fail flags,
+held stable through the counters' four-phase handshake.
+
+Cost and timing
+~~~~~~~~~~~~~~~
+
+The plan counted about 150 cells for the sequencer and, a lane, about 14
+address and enable multiplexers, 20 flops of stage, 100 cells of comparison
+and the 128 write data multiplexers: about 1,500 cells, 4% of release 1.5's
+36,804 placed cells and about 250 µm². The placed density in the fixed outline
+rises from about 67% to about 69%, and lane 2 was already placed at 75%, so
+the lane density at global route decides.
+
+Every path is single-cycle and no timing exception is added. The selection
+adds one level in front of every register file input. The read enable
+``issue & (digit != 0)`` drives both the register files' ``ren_in`` and the
+read gates' enables, whose setup was +163.1 ps at SS in release 1.5, so the
+gate report is the check to watch. The comparison runs from the read registers
+to the lane's flags within one lane, and the flags reach the sequencer's
+result register in a cycle of their own.
