@@ -77,9 +77,10 @@ scan-shift-fails: $(SCAN_NETLIST) $(CHECK_CELLS)
 XCHECK_NETLIST ?= $(BUILD)/synth/dmu.v
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 XCHECK_ORDERS ?= ring overlap
+XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
 
 # Runs the bench on sources $(1) with reset order $(2) and options $(4), logging to $(3)
-xcheck_run = timeout $(CHECK_TIMEOUT) $(POPPY) sim $(4) --threads $(CHECK_THREADS) --timescale 1ns/1ps --top xcheck_tb $(1) tests/xcheck/xcheck_tb.sv +first=$(2) $(CHECK_PLUSARGS) > $(3) 2>&1 && grep -q '^XCHECK PASS' $(3) && ! grep -q 'XCHECK FAIL' $(3)
+xcheck_run = timeout $(CHECK_TIMEOUT) $(POPPY) sim $(4) --threads $(CHECK_THREADS) --timescale 1ns/1ps --top xcheck_tb $(1) $(XCHECK_BENCH) +first=$(2) $(CHECK_PLUSARGS) > $(3) 2>&1 && grep -q '^XCHECK PASS' $(3) && ! grep -q 'XCHECK FAIL' $(3)
 
 .PHONY: xcheck xcheck-fails
 xcheck: $(CHECK_CELLS) $(XCHECK_NETLIST)
