@@ -109,6 +109,24 @@ proc register_means {clock_name} {
   return [list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
 }
 
+# The mean fast-corner arrival of the registers that launch into a macro port's input pins
+proc launch_mean {inst_name pin_patterns} {
+  set sinks {}
+  foreach pattern $pin_patterns {
+    lappend sinks {*}[get_pins -of_objects [get_cells $inst_name] -filter "name =~ $pattern"]
+  }
+  set early {}
+  foreach pin [get_fanin -to $sinks -startpoints_only -flat] {
+    if {[regexp {^(SDF|DFF)} [get_property [get_property $pin instance] ref_name]]} {
+      lappend early [lindex [arrivals $pin] 1]
+    }
+  }
+  if {[llength $early] == 0} {
+    error "no register launches into $inst_name $pin_patterns"
+  }
+  return [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+}
+
 # Macro clock buffers and gates
 # Each gated pin gets a clock buffer beside it, since the gate is the library's smallest and the
 # pin's load would slow its edge past the slew limit, and the gate moves next to the buffer.
@@ -140,7 +158,9 @@ foreach {iterm gate clock_net} $gated_pins {
 # A gate's clock input hangs on the net of the tree, among those with a pin within reach of the
 # gate, where the pin's clock, through gate and buffer, arrives closest to the mean of the
 # registers at the fast corner, where the macro's input hold binds, and within the clock check's
-# bound of the mean at the slow one. The levels of one branch lie about 50 ps apart,
+# bound of the mean at the slow one. With macro_clock_tap_aim set to launch, the fast corner's aim
+# is the mean of the registers that launch into the port's inputs instead, so that the pin does
+# not trail them. The levels of one branch lie about 50 ps apart,
 # against the 68 ps that gate and buffer add, so the search takes in the neighbouring branches
 # too. A tap's wire slows the net that it joins, so each later pass takes every gate off its tap
 # in turn and searches again with all the others in place.
@@ -160,6 +180,10 @@ for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
     }
     estimate_parasitics -placement
     lassign [register_means [$clock_net getName]] slow_target fast_target
+    if {[info exists macro_clock_tap_aim] && $macro_clock_tap_aim eq "launch"} {
+      set inputs [dict get {wclk {wdata_in* waddr_in* wen_in} rclk {raddr_in* ren_in}} [get_property $macro_pin lib_pin_name]]
+      set fast_target [launch_mean [get_name [get_property $macro_pin instance]] $inputs]
+    }
     lassign [centre_of [$gate getBBox]] gate_x gate_y
 
     set best_net "NULL"
