@@ -335,30 +335,39 @@ OWN_CHECKS = check-floorplan scan-shift xcheck reset-order check-vt check-clock 
 OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
                  LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
 
-# Release 1.0 first, then ECO 1 on its database, then the 1,000 MHz grade, the compact
-# derivative, ECO 2 on the derivative's database and the low-power derivative. Every whole run
-# and every set of own checks runs before the verdicts are read. Release 1.4's idle power is
-# measured beside the low-power level's, which its own checks include.
+# Levels in the order of their sign-off runs. The memory test level joins when
+# SIGNOFF_MEMORY_TEST is set, once its make include is in place.
+SIGNOFF_MEMORY_TEST ?=
+SIGNOFF_LEVELS = dmu dmu_eco1 $(GRADE) $(COMPACT) $(ECO2) $(LOW_POWER) $(if $(SIGNOFF_MEMORY_TEST),dmu_memory_test)
+
+# Layouts and views, each group with its threads and a chain of levels that builds on another's
+# database: ECO 1 on release 1.0's and ECO 2 on the derivative's. Together the groups take the
+# machine's 15 cores. The final DEFs do not depend on the thread count.
+SIGNOFF_CORES ?= 15
+SIGNOFF_LAYOUT_THREADS = $(if $(SIGNOFF_MEMORY_TEST),3,4)
+SIGNOFF_LAYOUT_GROUPS = "release $(SIGNOFF_LAYOUT_THREADS) gds views eco1-views" \
+  "compact $(SIGNOFF_LAYOUT_THREADS) $(COMPACT)-views $(ECO2)-views" "grade $(SIGNOFF_LAYOUT_THREADS) $(GRADE)-views" \
+  "low_power 3 $(LOW_POWER)-views" "memory_test 3 $(if $(SIGNOFF_MEMORY_TEST),dmu_memory_test-views)"
+
+# Each level's own checks. ECO 2's add release 1.4's idle power, the figure that the low-power
+# level's is compared with. They run on OWN_CHECK_THREADS beside sign-off's SIGNOFF_JOBS cores.
+OWN_CHECK_THREADS ?= 4
+SIGNOFF_OWN_CHECKS = "dmu own-checks" "dmu_eco1 eco1-own-checks" "$(GRADE) $(GRADE)-own-checks" \
+  "$(COMPACT) $(COMPACT)-own-checks" "$(ECO2) $(ECO2)-own-checks $(ECO2)-run-idle-power" \
+  "$(LOW_POWER) $(LOW_POWER)-own-checks" $(if $(SIGNOFF_MEMORY_TEST),"dmu_memory_test dmu_memory_test-own-checks")
+
+# The layouts first, then the sign-off runs one at a time, each with another level's own checks
+# beside it, and the verdicts last
 .PHONY: signoff own-checks
-signoff: gds views eco1-views dmu_1000-views dmu_compact-views dmu_compact_eco2-views dmu_low_power-views
-	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu
-	-$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/dmu_eco1
-	-$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(GRADE)
-	-$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(COMPACT)
-	-$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(ECO2)
-	-$(SIGNOFF) run $(LOW_POWER_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(LOW_POWER)
-	@status=0; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco1-own-checks || status=1; \
-	$(MAKE) $(GRADE)-own-checks || status=1; \
-	$(MAKE) $(COMPACT)-own-checks || status=1; \
-	$(MAKE) $(ECO2)-own-checks || status=1; \
-	$(MAKE) $(LOW_POWER)-own-checks || status=1; \
-	$(MAKE) $(ECO2)-run-idle-power || status=1; \
-	for name in dmu dmu_eco1 $(GRADE) $(COMPACT) $(ECO2) $(LOW_POWER); do \
+signoff:
+	+@bash scripts/run_groups.sh $(DRY_RUN) layouts $(BUILD)/signoff_logs $(SIGNOFF_CORES) $(SIGNOFF_LAYOUT_GROUPS)
+	+@status=0; \
+	SIGNOFF=$(SIGNOFF) bash scripts/signoff_levels.sh $(DRY_RUN) $(BUILD) $(SIGNOFF_JOBS) $(OWN_CHECK_THREADS) \
+	  $(SIGNOFF_OWN_CHECKS) || status=1; \
+	$(if $(DRY_RUN),,for name in $(SIGNOFF_LEVELS); do \
 	  $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print(sys.argv[2], "verdict:", r["verdict"]); sys.exit(r["verdict"] != "PASS")' \
 	    $(BUILD)/signoff/$$name/report.json $$name || status=1; \
-	done; \
+	done;) \
 	exit $$status
 
 own-checks: $(FINAL_DEF) $(FINAL_SPEF)
