@@ -1,0 +1,440 @@
+=====================
+Building and checking
+=====================
+
+Every level of the macro is built by make from the sources in this repository.
+Release 1.0 builds under ``build/``. Each later level runs the release's rules
+on a folder of its own, ``build/<level>``, which its make include passes as
+``BUILD`` together with the level's patched copy, constraints and settings (the
+``*_VARS`` variables of ``eco.mk``, ``grade.mk``, ``compact.mk``, ``eco2.mk``
+and ``low_power.mk``). ECO 1 is made on release 1.0's routed database and ECO 2
+on the compact derivative's, each in its own folder. ``build/`` may be a link
+to a scratch folder. Each layout stage reruns only when one of its inputs
+changes by content.
+
+Thread counts
+-------------
+
+Four make variables set how many threads the tools take. Each can be given on
+the make command line, and every sub-make inherits it from there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Variable
+     - Default
+     - Used by
+   * - ``THREADS``
+     - 8
+     - synthesis and equivalence
+   * - ``LAYOUT_THREADS``
+     - 8
+     - every layout stage and view
+   * - ``CHECK_THREADS``
+     - 4
+     - the simulations and timing sessions of the own checks
+   * - ``SIGNOFF_JOBS``
+     - 8
+     - ``-j`` of every sign-off run, the early runs included
+
+The layouts do not depend on these counts. Release 1.0, ECO 1 and the
+low-power level, rebuilt at 4 threads on a clean clone of bc8b2df, gave the
+final DEFs of their releases (05894bbd..., dbefec99... and b04c3c13...), and
+release 1.0's rebuilt LEF and Liberty models equal the committed ones.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - synthesis to ``build/synth/dmu.v``
+   * - ``make place``, ``make route``, ``make gds``
+     - layout stages, each saved as a database and a DEF under
+       ``build/layout/``
+   * - ``make views``
+     - hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC
+       of both modes under ``build/views/``
+   * - ``make views-trial``
+     - a top of its own reads the committed LEF and slow Liberty, places the
+       macro and routes a net to each signal pin
+   * - ``make update-views``
+     - copies the rebuilt LEF and Liberty files to ``views/``, where they are
+       committed and compared at sign-off
+   * - ``make ci``
+     - the test command, below
+   * - ``make signoff``
+     - clean rebuild of every level to GDS and the views, the whole sign-off
+       runs, the project's own checks on every layout and release 1.4's idle
+       power, below
+   * - ``make equiv``
+     - equivalence of a netlist with the RTL
+   * - ``make bench``, ``make bench-fails``
+     - every bench run in the simulator (``BENCH_TESTS=...`` for some), and
+       each review case's test on its planted fault
+   * - ``make scan-shift``, ``make xcheck``, ``make reset-order``,
+       ``make check-vt``, ``make check-clock``, ``make loop-report``
+     - the project's own checks (each has a ``-fails`` target that plants a
+       fault)
+   * - ``make plant-fault FAULT=...``
+     - damages one own check's input, for the sign-off run's fault items
+   * - ``make eco1-src``, ``make eco1-synth``
+     - ECO 1's patched copy under ``build/eco1/src``, and its synthesis
+   * - ``make eco1``, ``make eco1-views``
+     - ECO 1 on release 1.0's final database, and its views under
+       ``build/eco1/views``
+   * - ``make update-eco1-views``
+     - copies ECO 1's rebuilt LEF and Liberty files to ``views/eco1/``
+   * - ``make eco1-own-checks``, ``make eco1-endpoints``
+     - the own checks on ECO 1's layout, and setup and hold at its own
+       registers
+   * - ``make eco1-run-TARGET``
+     - any own check or fault target on ECO 1's folders
+   * - ``make dmu_1000-src``, ``make dmu_1000-synth``
+     - the 1,000 MHz grade's patched copy under ``build/dmu_1000/src``, with
+       every bench run at 1.0 ns, and its synthesis
+   * - ``make dmu_1000``, ``make dmu_1000-views``
+     - the grade's layout to GDS under ``build/dmu_1000/layout``, and its
+       views under ``build/dmu_1000/views``
+   * - ``make update-dmu_1000-views``, ``make dmu_1000-image``
+     - copies the grade's rebuilt LEF and Liberty files to
+       ``views/dmu_1000/``, and draws its routed picture
+   * - ``make dmu_1000-own-checks``
+     - the own checks on the grade's layout, at 1.0 ns where they simulate
+   * - ``make dmu_1000-run-TARGET``
+     - any release target on the grade's folders, constraints and settings
+   * - ``make dmu_compact-src``, ``make dmu_compact-synth``
+     - the compact derivative's patched copy under ``build/dmu_compact/src``,
+       and its synthesis
+   * - ``make dmu_compact``, ``make dmu_compact-views``
+     - the derivative's layout to GDS under ``build/dmu_compact/layout``, and
+       its views under ``build/dmu_compact/views``
+   * - ``make update-dmu_compact-views``, ``make dmu_compact-image``
+     - copies the derivative's rebuilt LEF and Liberty files to
+       ``views/dmu_compact/``, and draws its routed picture
+   * - ``make dmu_compact-own-checks``
+     - the own checks on the derivative's layout, with the spare groups'
+       checks in the floorplan check
+   * - ``make dmu_compact-run-TARGET``
+     - any release target on the derivative's folders and settings, such as
+       ``lane-cells``, the cell area of each lane by logic and by place
+   * - ``make dmu_compact_eco2-src``, ``make dmu_compact_eco2-synth``
+     - ECO 2's patched copy under ``build/dmu_compact_eco2/src``, and its
+       synthesis for the equivalence proof
+   * - ``make dmu_compact_eco2``, ``make dmu_compact_eco2-views``
+     - ECO 2's edit, route and final stages on a copy of the derivative's
+       final database, the layer report, and its views under
+       ``build/dmu_compact_eco2/views``
+   * - ``make update-dmu_compact_eco2-views``, ``make dmu_compact_eco2-image``
+     - copies ECO 2's rebuilt LEF and Liberty files to
+       ``views/dmu_compact_eco2/``, and draws the spares used
+   * - ``make dmu_compact_eco2-own-checks``, ``make dmu_compact_eco2-endpoints``
+     - the own checks on ECO 2's layout, with the spare list in the floorplan
+       check and its bad case, and setup and hold at the changed endpoints
+       before and after
+   * - ``make dmu_compact_eco2-run-TARGET``
+     - any release target on ECO 2's folders
+   * - ``make dmu_low_power-src``, ``make dmu_low_power-synth``
+     - the low-power derivative's patched copy under
+       ``build/dmu_low_power/src``, and its synthesis
+   * - ``make dmu_low_power``, ``make dmu_low_power-views``
+     - the level's layout to GDS under ``build/dmu_low_power/layout``, and its
+       views under ``build/dmu_low_power/views``
+   * - ``make update-dmu_low_power-views``
+     - copies the level's rebuilt LEF and Liberty files to
+       ``views/dmu_low_power/``
+   * - ``make dmu_low_power-own-checks``
+     - the own checks on the level's layout, with the gate report and the idle
+       power
+   * - ``make dmu_low_power-run-gate-report``
+     - setup and hold at the enables of the 20 register-file clock gates, at SS
+       and FF
+   * - ``make idle-power-compare``
+     - idle power of release 1.4 and of the low-power level, from the final
+       netlists in the simulator
+   * - ``make dmu_low_power-hold-buffers``, ``make dmu_low_power-lib-compare``
+     - hold buffers in all and at the register-file inputs, and the Liberty
+       arcs, against release 1.4
+   * - ``make dmu_low_power-run-TARGET``
+     - any release target on the level's folders
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command, which CI runs on a clean checkout through
+``.ci/run``. Its steps check the levels from the RTL to the placed design.
+They are make targets named ``ci-...``, and each level's steps run in this
+order:
+
+#. The bench with coverage and mutants in the sign-off command
+   (``ci-function``, ``--only lock,design,bench,coverage,mutants``).
+#. For release 1.0 only, the bench again in the simulator, each review case's
+   test on a copy of the RTL with that case's fault, the late ring reset check
+   and a check that the sign-off fault patches match the bench's fault list
+   (``ci-bench``).
+#. Synthesis and layout through placement, stopped by the placed-design check
+   (``ci-place``), which for release 1.0 must also stop on a name that matches
+   nothing and on unconstrained endpoints (``ci-place-fails``, the two cases
+   side by side).
+#. Equivalence of the last netlist of the placement flow with the RTL
+   (``ci-equiv``).
+#. The early sign-off run on the placed design, which judges constraints and
+   taps (``ci-early``).
+#. The floorplan check with its planted cases (``ci-floorplan``).
+
+The levels take these steps as follows. The grade's bench runs at 1.0 ns. ECO
+1, ECO 2 and the low-power level each run the first step on their own patched
+copy, and the low-power level's copy holds ECO 2's sources and bench under its
+own clock gates. The compact derivative's bench runs the same sources at the
+same period as ECO 1's, so ECO 1's step covers it. ECO 2's stages need the
+derivative's routed database, so they run in ``make signoff`` and not in CI.
+
+To keep the serial CI within 20 minutes, release 1.5 had left out ECO 2's
+bench step and the derivative's placement, equivalence and floorplan steps,
+and run the derivative's early run on its synthesized netlist. With the
+groups side by side these steps are back, and the derivative's early run
+judges its placed design again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 12 12 12 12
+
+   * - Level
+     - Function
+     - Simulator
+     - Placement
+     - Equivalence
+     - Early run
+     - Floorplan
+   * - ``dmu``
+     - yes
+     - yes
+     - yes, and bad cases
+     - yes
+     - yes
+     - yes
+   * - ``dmu_eco1``
+     - yes
+     -
+     -
+     -
+     -
+     -
+   * - ``dmu_1000``
+     - yes, 1.0 ns
+     -
+     - yes
+     - yes
+     - yes
+     - yes
+   * - ``dmu_compact``
+     - by ECO 1's
+     -
+     - yes
+     - yes
+     - yes
+     - yes
+   * - ``dmu_compact_eco2``
+     - yes
+     -
+     -
+     -
+     -
+     -
+   * - ``dmu_low_power``
+     - yes
+     -
+     - yes
+     - yes
+     -
+     - yes
+
+Groups
+~~~~~~
+
+The steps run in groups side by side (``scripts/run_groups.sh``). A group runs
+its steps in turn, so the steps of one level keep their order, and a failed
+step stops neither the rest of its group nor another group. Each level builds
+in its own folder, so no two groups write to the same one. Each group has a
+thread count of its own, which is pinned on its make command lines as
+``THREADS``, ``LAYOUT_THREADS``, ``CHECK_THREADS`` and ``SIGNOFF_JOBS``. The
+counts add up to the machine's 15 cores (``CI_CORES``), and the runner refuses
+groups that ask for more.
+
+The bench, coverage and mutants steps take most of the time, and they take
+about twice as long at 4 threads as at 8. The groups are therefore balanced by
+those steps first and by the serial step times of release 1.5 next. The serial
+CI of release 1.5 passed its 18 steps in 19 min 26 s on a clean clone of
+12bf1bb (run record 16). The derivative's four steps and ECO 2's bench step
+were last timed in the serial CI of releases 1.3 and 1.4 (run record 14 and
+the release notes of 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 10 17 17
+
+   * - Group
+     - Steps
+     - Threads
+     - Serial time
+     - Time in the trial
+   * - ``release``
+     - release 1.0's seven steps, then the compact derivative's four
+     - 5
+     - 367 s + 135 s
+     - 13 min 57 s
+   * - ``grade``
+     - the 1,000 MHz grade's five steps, then ECO 2's bench step
+     - 5
+     - 309 s + 141 s
+     - 12 min 21 s
+   * - ``low_power``
+     - the low-power level's four steps, then ECO 1's bench step
+     - 5
+     - 286 s + 163 s
+     - 10 min 42 s
+
+In the trial, on a clean clone of bc8b2df with an empty HOME, CI passed its 22
+steps in 13 min 57 s, beside a whole sign-off run of another level on 8 of the
+cores. The bench steps took 248 to 297 s there, against 137 to 163 s in the
+serial CI. Running the two bad cases of the placed-design check side by side
+then took the release group's ``ci-place-fails`` from 91 s to 41 s. A second
+trial with 6, 5 and 4 threads passed in 13 min 41 s, but the low-power group's
+two bench steps took 319 and 376 s at 4 threads and made it the longest, so
+the groups stay at 5 threads each.
+
+Each group writes its output to ``build/ci/<group>.log``. While the groups
+run, CI prints each step's result as it comes. When all have ended it prints
+the logs one after another, then each group's time and its steps' results
+with the last 30 lines of every failed step, and closes with the failed steps
+and the count::
+
+    === group release on 5 threads: 13 min 57 s, build/ci/release.log
+    === ci-function passed in 248 s
+    ...
+    ci took 13 min 57 s in 3 groups on 15 threads
+    ci: 22 passed, 0 failed
+
+A step without a result line in its log, such as one in a group that was
+killed, counts as failed. CI exits with status 1 on any failure.
+
+The memory test level
+~~~~~~~~~~~~~~~~~~~~~
+
+The memory test level's steps are written (``ci-dmu_memory_test-function``,
+``-place``, ``-equiv``, ``-early`` and ``-floorplan``, the low-power level's
+steps with an early run on the placed design) and wait behind one variable in
+``ci.mk``. Once the level's make include is in place, they are switched on
+with::
+
+    CI_MEMORY_TEST_STEPS = $(CI_MEMORY_TEST_TARGETS)
+
+They then run as a fourth group, ``memory_test``, on 3 threads, and the
+release, grade and low-power groups drop to 4 threads each. The level's steps
+take about 8 minutes at 8 threads. A bench step took 5 to 6 minutes at 4
+threads in the second trial, and two groups hold two of them, so CI is
+expected to take about 14 to 16 minutes with the fourth group.
+
+``make -n ci`` prints each group's make commands and runs none.
+
+Sign-off
+--------
+
+``make signoff`` rebuilds every level from a clean checkout, runs the whole
+sign-off on each and then the project's own checks on each final layout. ASAP7
+has one set of extraction rules, so the slow view's parasitics serve both
+corners. It works in three phases.
+
+First the layouts and views are built in four groups side by side, through
+the same runner as CI, with threads that take the machine's 15 cores
+(``SIGNOFF_CORES``) together. A level that is made on another's database
+follows it in the same group, so that no layout runs twice at the same time in
+one folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Group
+     - Targets, in turn
+     - Threads
+   * - ``release``
+     - ``gds``, ``views``, ``eco1-views``
+     - 4
+   * - ``compact``
+     - ``dmu_compact-views``, ``dmu_compact_eco2-views``
+     - 4
+   * - ``grade``
+     - ``dmu_1000-views``
+     - 4
+   * - ``low_power``
+     - ``dmu_low_power-views``
+     - 3
+
+Then the sign-off runs follow one at a time, at ``-j 8`` (``SIGNOFF_JOBS``),
+each with its own ``--out build/signoff/<level>`` (``scripts/signoff_levels.sh``).
+Beside each run, the own checks of another level run on 4 threads
+(``OWN_CHECK_THREADS``), 12 threads in all. Each level's own checks run beside
+the next level's sign-off run, and the last level's beside the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Stage
+     - Sign-off run
+     - Own checks beside it
+   * - 1
+     - ``dmu``
+     - ``dmu_low_power-own-checks``
+   * - 2
+     - ``dmu_eco1``
+     - ``own-checks`` (release 1.0)
+   * - 3
+     - ``dmu_1000``
+     - ``eco1-own-checks``
+   * - 4
+     - ``dmu_compact``
+     - ``dmu_1000-own-checks``
+   * - 5
+     - ``dmu_compact_eco2``
+     - ``dmu_compact-own-checks``
+   * - 6
+     - ``dmu_low_power``
+     - ``dmu_compact_eco2-own-checks``, then release 1.4's idle power
+       (``dmu_compact_eco2-run-idle-power``)
+
+This order keeps three rules. A sign-off run copies the project and its build
+for its fault runs, so a level's own checks never run while its own sign-off
+runs. The own checks of ECO 1 evaluate release 1.0's layout stamps, and those
+of ECO 2 the derivative's, so release 1.0 and ECO 1 never check at the same
+time, nor the derivative and ECO 2. The low-power level's checks read the
+derivative's final DEF and its sign-off run reads ECO 2's, and the first phase
+has built both. Each set of own checks writes to
+``build/signoff_logs/<level>.log``, which is printed when its stage ends.
+
+Last, the verdict of every run is read from its report, one line a level::
+
+    dmu verdict: PASS
+
+The target fails if a layout, an own check or a verdict failed. A failed
+layout stops it before the first sign-off run.
+
+The serial target of release 1.5 took 114 minutes on this machine (run record
+16). Its own checks took about 24 minutes of that, and the layouts and the six
+sign-off runs the other 90, at 13 to 16 minutes a run (run records 15 and 16).
+Here the own checks hide behind the runs and the layouts take about 4 minutes
+side by side, so the target should take about 85 to 90 minutes on this
+machine, and a seventh level adds one run.
+
+``make -n signoff`` prints the layout groups and the stages and runs nothing.
+The memory test level joins with ``SIGNOFF_MEMORY_TEST=1``: its views
+(``dmu_memory_test-views``) as a fifth layout group, which gives each group 3
+threads, its sign-off run (``signoff/dmu_memory_test.toml``, into
+``build/signoff/dmu_memory_test``) as the seventh stage, and its own checks
+(``dmu_memory_test-own-checks``) beside the first.

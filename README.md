@@ -13,7 +13,9 @@ low-power derivative gates the register files' clocks in ECO 2's slot.
 
 ![Placed layout: five lanes with their register-file pairs flush with the north edge, lanes 0 and 1 west of the centre column that holds the front end and collector](doc/images/dmu_placed.png)
 
-**Status: release 1.5, which adds the low-power derivative, `dmu_low_power`, to release 1.4
+## Status
+
+**Release 1.5, which adds the low-power derivative, `dmu_low_power`, to release 1.4
 (commit d8536d3).** Release 1.4 added ECO 2 on the compact derivative, `dmu_compact_eco2`,
 release 1.3 (623f3e3) the compact derivative `dmu_compact`, release 1.2
 (9ec3a0b) the 1,000 MHz grade `dmu_1000`, and release 1.1 (3df2fe4) ECO 1, `dmu_eco1`, to release
@@ -43,9 +45,9 @@ and gave **SIGNOFF PASS** on `signoff/dmu.toml`, `signoff/dmu_eco1.toml`, `signo
 32, 32, 32, 32 and 32 checks passed), and the project's own checks passed on the six layouts. The
 final DEFs of releases 1.0 to 1.4 came out byte for byte as before. `signoff run
 signoff/dmu_low_power.toml --release` on the same build gave **SIGNOFF PASS** (32 checks, the
-record among them). CI (`make ci`) passes its 18 steps in 19 min 26 s on a clean clone
-(`runs/16_low_power.rst`). The release notes (`doc/release.rst`) list the views, the figures,
-what is open and what was not checked for each release.
+record among them). CI, then 18 steps one after another, passed in 19 min 26 s on a clean
+clone of 12bf1bb (`runs/16_low_power.rst`). The release notes (`doc/release.rst`) list the
+views, the figures, what is open and what was not checked for each release.
 
 Open: the four-state check in the reset order outside the power-up rule stays in
 `signoff/pending` as pessimism, and the weaknesses listed in the release notes.
@@ -103,92 +105,42 @@ Paths through the register files rest on their typical-only timing view, and the
 the 2.5 mW that the specification gives (2.78 mW in the grade), so those figures are estimates.
 The four-lane design that came first is kept in the run records as history (runs 1 to 5).
 
-## Running it
+## Test
 
-The test command, which CI runs, is:
+The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench with coverage and mutants, the bench again in the simulator with each review
-case's test on a copy of the RTL with that case's fault, the late ring reset check, a check
-that the sign-off fault patches match the bench's fault list, synthesis
-and layout through placement stopped by the placed-design check, equivalence of the placed
-netlist with the RTL, the early sign-off run and the floorplan check, and closes with a line of
-passed and failed steps. It then runs the bench, coverage and mutants on ECO 1's patched copy, and
-for the 1,000 MHz grade the bench, coverage and mutants at 1.0 ns, synthesis and layout through
-placement with the placed-design check, equivalence of its placed netlist, its early sign-off run
-and the floorplan check. The compact derivative's bench is ECO 1's
-patched copy at the same period, which the ECO 1 step already runs, and its early sign-off run
-reads its synthesized netlist. The low-power derivative gets the bench, coverage and mutants on its
-own patched copy, which holds ECO 2's sources and bench, and the layout steps through placement,
-equivalence and the floorplan check, which cover the derivative's floorplan and settings. ECO 2's
-stages need the derivative's routed database, so they run in `make signoff` and not in CI.
-Other targets:
+It runs the bench with coverage and mutants on the sources of every level, and the review faults,
+synthesis and placement with the placed-design check, equivalence, the early sign-off run and the
+floorplan check on the levels that are laid out anew, in groups side by side, and closes with a
+line of passed and failed steps. `doc/build.rst` gives the steps and groups, the other make
+targets and the order of `make signoff`.
 
-| Target | What it does |
-|---|---|
-| `make synth` | synthesis to `build/synth/dmu.v` |
-| `make place`, `make route`, `make gds` | layout stages, each saved as a database and a DEF under `build/layout/` |
-| `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of both modes under `build/views/` |
-| `make views-trial` | a top of its own reads the committed LEF and slow Liberty, places the macro and routes a net to each signal pin |
-| `make update-views` | copies the rebuilt LEF and Liberty files to `views/`, where they are committed and compared at sign-off |
-| `make signoff` | clean rebuild of release 1.0, ECO 1, the 1,000 MHz grade, the compact derivative, ECO 2 and the low-power derivative to GDS and the views, the six whole sign-off runs, the project's own checks on the six layouts and release 1.4's idle power |
-| `make equiv` | equivalence of a netlist with the RTL |
-| `make bench`, `make bench-fails` | every bench run in the simulator (`BENCH_TESTS=...` for some), and each review case's test on its planted fault |
-| `make scan-shift`, `make xcheck`, `make reset-order`, `make check-vt`, `make check-clock`, `make loop-report` | the project's own checks (each has a `-fails` target that plants a fault) |
-| `make plant-fault FAULT=...` | damages one own check's input, for the sign-off run's fault items |
-| `make eco1-src`, `make eco1-synth` | ECO 1's patched copy under `build/eco1/src`, and its synthesis |
-| `make eco1`, `make eco1-views` | ECO 1 on release 1.0's final database, and its views under `build/eco1/views` |
-| `make update-eco1-views` | copies ECO 1's rebuilt LEF and Liberty files to `views/eco1/` |
-| `make eco1-own-checks`, `make eco1-endpoints` | the own checks on ECO 1's layout, and setup and hold at its own registers |
-| `make eco1-run-TARGET` | any own check or fault target on ECO 1's folders |
-| `make dmu_1000-src`, `make dmu_1000-synth` | the 1,000 MHz grade's patched copy under `build/dmu_1000/src`, with every bench run at 1.0 ns, and its synthesis |
-| `make dmu_1000`, `make dmu_1000-views` | the grade's layout to GDS under `build/dmu_1000/layout`, and its views under `build/dmu_1000/views` |
-| `make update-dmu_1000-views`, `make dmu_1000-image` | copies the grade's rebuilt LEF and Liberty files to `views/dmu_1000/`, and draws its routed picture |
-| `make dmu_1000-own-checks` | the own checks on the grade's layout, at 1.0 ns where they simulate |
-| `make dmu_1000-run-TARGET` | any release target on the grade's folders, constraints and settings |
-| `make dmu_compact-src`, `make dmu_compact-synth` | the compact derivative's patched copy under `build/dmu_compact/src`, and its synthesis |
-| `make dmu_compact`, `make dmu_compact-views` | the derivative's layout to GDS under `build/dmu_compact/layout`, and its views under `build/dmu_compact/views` |
-| `make update-dmu_compact-views`, `make dmu_compact-image` | copies the derivative's rebuilt LEF and Liberty files to `views/dmu_compact/`, and draws its routed picture |
-| `make dmu_compact-own-checks` | the own checks on the derivative's layout, with the spare groups' checks in the floorplan check |
-| `make dmu_compact-run-TARGET` | any release target on the derivative's folders and settings, such as `lane-cells`, the cell area of each lane by logic and by place |
-| `make dmu_compact_eco2-src`, `make dmu_compact_eco2-synth` | ECO 2's patched copy under `build/dmu_compact_eco2/src`, and its synthesis for the equivalence proof |
-| `make dmu_compact_eco2`, `make dmu_compact_eco2-views` | ECO 2's edit, route and final stages on a copy of the derivative's final database, the layer report, and its views under `build/dmu_compact_eco2/views` |
-| `make update-dmu_compact_eco2-views`, `make dmu_compact_eco2-image` | copies ECO 2's rebuilt LEF and Liberty files to `views/dmu_compact_eco2/`, and draws the spares used |
-| `make dmu_compact_eco2-own-checks`, `make dmu_compact_eco2-endpoints` | the own checks on ECO 2's layout, with the spare list in the floorplan check and its bad case, and setup and hold at the changed endpoints before and after |
-| `make dmu_compact_eco2-run-TARGET` | any release target on ECO 2's folders |
-| `make dmu_low_power-src`, `make dmu_low_power-synth` | the low-power derivative's patched copy under `build/dmu_low_power/src`, and its synthesis |
-| `make dmu_low_power`, `make dmu_low_power-views` | the level's layout to GDS under `build/dmu_low_power/layout`, and its views under `build/dmu_low_power/views` |
-| `make update-dmu_low_power-views` | copies the level's rebuilt LEF and Liberty files to `views/dmu_low_power/` |
-| `make dmu_low_power-own-checks` | the own checks on the level's layout, with the gate report and the idle power |
-| `make dmu_low_power-run-gate-report` | setup and hold at the enables of the 20 register-file clock gates, at SS and FF |
-| `make idle-power-compare` | idle power of release 1.4 and of the low-power level, from the final netlists in the simulator |
-| `make dmu_low_power-hold-buffers`, `make dmu_low_power-lib-compare` | hold buffers in all and at the register-file inputs, and the Liberty arcs, against release 1.4 |
-| `make dmu_low_power-run-TARGET` | any release target on the level's folders |
+## Sign-off and tools
 
-`build/` may be a link to a scratch folder. Each layout stage reruns only when its inputs change
-by content.
-
-## Tools
-
-The sign-off command `signoff` is the project's sign-off tool and must be installed. Synthesis,
-layout, simulation and equivalence run on the tools named in `tools/README.rst`, which also gives
-their versions and the step each one runs. OpenROAD draws the pictures and runs the floorplan
-checks, KLayout merges the GDS, and Verilator runs the bench inside the sign-off command. The
-process kit is ASAP7 as installed with the flow scripts (`$FLOW_HOME/platforms/asap7`).
+Sign-off runs on `signoff`, the machine's sign-off command, which the project needs and does not
+contain. Synthesis, layout, simulation and equivalence run on the tools named in `tools/`, whose
+`README.rst` also gives their versions and the step each one runs. OpenROAD draws the pictures
+and runs the floorplan checks, KLayout merges the GDS, and Verilator runs the bench inside the
+sign-off command. The process kit is ASAP7 as installed with the flow scripts
+(`$FLOW_HOME/platforms/asap7`).
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports, handshakes, ring registers and resets, as seen from outside
 - `doc/integration.rst`: what chip integration needs, and what each hand-off view holds
+- `doc/build.rst`: building and checking, with the make targets, CI and `make signoff`
 - `doc/release.rst`: the release notes
+- `doc/design_review.rst`: the review findings and the test that covers each
+- `runs/README.rst`: the table of layout runs, with a record of each run that decided something
+  beside it in `runs/`
+- `tools/README.rst`: the tools, their versions and the step each one runs
 - `views/`: the committed LEF abstract and Liberty models, with ECO 1's under `views/eco1/`, the
   1,000 MHz grade's under `views/dmu_1000/`, the compact derivative's under `views/dmu_compact/`,
   ECO 2's under `views/dmu_compact_eco2/` and the low-power derivative's under
   `views/dmu_low_power/`
 - `eco/`: the RTL and testbench patches of ECO 1, and ECO 2's in `eco/eco2/`
 - `power/`: the low-power derivative's RTL patch and its planted faults
-- `doc/design_review.rst`: the review findings and the test that covers each
-- `runs/`: the table of layout runs and a record of each run that decided something
 - `signoff/`: the sign-off configuration, the locked limits and the open items (`signoff/pending`)
