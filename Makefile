@@ -335,10 +335,10 @@ OWN_CHECKS = check-floorplan scan-shift xcheck reset-order check-vt check-clock 
 OWN_CHECK_VARS = SCAN_STAGE=6_final VT_DEF=$(FINAL_DEF) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
                  LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(FINAL_SPEF)
 
-# Levels in the order of their sign-off runs. The memory test level joins when
-# SIGNOFF_MEMORY_TEST is set, once its make include is in place.
-SIGNOFF_MEMORY_TEST ?=
-SIGNOFF_LEVELS = dmu dmu_eco1 $(GRADE) $(COMPACT) $(ECO2) $(LOW_POWER) $(if $(SIGNOFF_MEMORY_TEST),dmu_memory_test)
+# Levels in the order of their sign-off runs. The memory test level, whose run is the longest,
+# goes first. SIGNOFF_MEMORY_TEST= leaves it out.
+SIGNOFF_MEMORY_TEST ?= 1
+SIGNOFF_LEVELS = $(if $(SIGNOFF_MEMORY_TEST),dmu_memory_test) dmu dmu_eco1 $(GRADE) $(COMPACT) $(ECO2) $(LOW_POWER)
 
 # Layouts and views, each group with its threads and a chain of levels that builds on another's
 # database: ECO 1 on release 1.0's and ECO 2 on the derivative's. Together the groups take the
@@ -352,9 +352,10 @@ SIGNOFF_LAYOUT_GROUPS = "release $(SIGNOFF_LAYOUT_THREADS) gds views eco1-views"
 # Each level's own checks. ECO 2's add release 1.4's idle power, the figure that the low-power
 # level's is compared with. They run on OWN_CHECK_THREADS beside sign-off's SIGNOFF_JOBS cores.
 OWN_CHECK_THREADS ?= 4
-SIGNOFF_OWN_CHECKS = "dmu own-checks" "dmu_eco1 eco1-own-checks" "$(GRADE) $(GRADE)-own-checks" \
+SIGNOFF_OWN_CHECKS = $(if $(SIGNOFF_MEMORY_TEST),"dmu_memory_test dmu_memory_test-own-checks") \
+  "dmu own-checks" "dmu_eco1 eco1-own-checks" "$(GRADE) $(GRADE)-own-checks" \
   "$(COMPACT) $(COMPACT)-own-checks" "$(ECO2) $(ECO2)-own-checks $(ECO2)-run-idle-power" \
-  "$(LOW_POWER) $(LOW_POWER)-own-checks" $(if $(SIGNOFF_MEMORY_TEST),"dmu_memory_test dmu_memory_test-own-checks")
+  "$(LOW_POWER) $(LOW_POWER)-own-checks"
 
 # The layouts first, then the sign-off runs one at a time, each with another level's own checks
 # beside it, and the verdicts last
@@ -380,3 +381,4 @@ include grade.mk
 include compact.mk
 include eco2.mk
 include low_power.mk
+include memory_test.mk

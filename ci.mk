@@ -14,32 +14,25 @@ SIGNOFF_JOBS ?= 8
 # level in its own build folder. Each group's threads are pinned on its make command lines,
 # and together they take the machine's 15 cores. The bench, coverage and mutants steps take
 # most of the time, and about twice as long at 4 threads as at 8, so the groups are balanced
-# by those steps first: the release group has one and the two others two each.
+# by those steps first. The memory test level's copy holds the low-power level's and ECO 2's
+# sources and benches, and its test on top, so its bench, coverage and mutants stand for
+# theirs. It is laid out from the low-power level's floorplan, settings and stages, so its
+# placement, equivalence and floorplan steps stand for the low-power level's.
 CI_CORES ?= 15
 CI_RELEASE_STEPS = ci-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
   ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan
 CI_GRADE_STEPS = ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
-  ci-dmu_compact_eco2-function
-CI_LOW_POWER_STEPS = ci-dmu_low_power-function ci-dmu_low_power-place ci-dmu_low_power-equiv ci-dmu_low_power-floorplan \
   ci-eco1-function
-
-# Memory test level: its group stays empty, and out of CI, until the level's make include is in
-# place. It is switched on by CI_MEMORY_TEST_STEPS = $(CI_MEMORY_TEST_TARGETS), and the four
-# groups then run on 4, 3, 4 and 4 threads instead of 5 each.
-CI_MEMORY_TEST_TARGETS = ci-dmu_memory_test-function ci-dmu_memory_test-place ci-dmu_memory_test-equiv \
+CI_MEMORY_TEST_STEPS = ci-dmu_memory_test-function ci-dmu_memory_test-place ci-dmu_memory_test-equiv \
   ci-dmu_memory_test-early ci-dmu_memory_test-floorplan
-CI_MEMORY_TEST_STEPS ?=
 
-CI_GROUPS = "release $(if $(CI_MEMORY_TEST_STEPS),4,5) $(CI_RELEASE_STEPS)" \
-  "memory_test 3 $(CI_MEMORY_TEST_STEPS)" \
-  "grade $(if $(CI_MEMORY_TEST_STEPS),4,5) $(CI_GRADE_STEPS)" \
-  "low_power $(if $(CI_MEMORY_TEST_STEPS),4,5) $(CI_LOW_POWER_STEPS)"
+CI_GROUPS = "release 4 $(CI_RELEASE_STEPS)" "grade 4 $(CI_GRADE_STEPS)" "memory_test 7 $(CI_MEMORY_TEST_STEPS)"
 
 .PHONY: ci ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
   ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
   ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan ci-dmu_compact_eco2-function \
   ci-dmu_low_power-function ci-dmu_low_power-place ci-dmu_low_power-equiv ci-dmu_low_power-floorplan \
-  $(CI_MEMORY_TEST_TARGETS)
+  $(CI_MEMORY_TEST_STEPS)
 
 # Under make -n the runners print their commands and run none
 DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
