@@ -95,3 +95,20 @@ dmu_low_power,setup_slack_ns,0.164528
 dmu_low_power,synth_cells,31612
 dmu_low_power,timed_endpoints,34056
 dmu_low_power,wire_length_um,272387
+dmu_memory_test,bench_block_interval_cycles,3.196
+dmu_memory_test,bench_lane_interval_cycles,15.98
+dmu_memory_test,bench_latency_cycles,31
+dmu_memory_test,bench_memory_test_cycles,1318
+dmu_memory_test,cell_area_um2,5946.18
+dmu_memory_test,core_area_um2,12115.2
+dmu_memory_test,die_area_um2,12115.2
+dmu_memory_test,excepted_endpoints,352
+dmu_memory_test,exceptions,9
+dmu_memory_test,hold_slack_ns,0.006844
+dmu_memory_test,max_delays_ns,1.111
+dmu_memory_test,period_ns,1.111
+dmu_memory_test,power_mw,66.2116
+dmu_memory_test,setup_slack_ns,0.152565
+dmu_memory_test,synth_cells,32457
+dmu_memory_test,timed_endpoints,34724
+dmu_memory_test,wire_length_um,283606
