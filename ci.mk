@@ -21,12 +21,11 @@ SIGNOFF_JOBS ?= 8
 CI_CORES ?= 15
 CI_RELEASE_STEPS = ci-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
   ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan
-CI_GRADE_STEPS = ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
-  ci-eco1-function
+CI_GRADE_STEPS = ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan
 CI_MEMORY_TEST_STEPS = ci-dmu_memory_test-function ci-dmu_memory_test-place ci-dmu_memory_test-equiv \
-  ci-dmu_memory_test-early ci-dmu_memory_test-floorplan
+  ci-dmu_memory_test-early ci-dmu_memory_test-floorplan ci-eco1-function
 
-CI_GROUPS = "release 4 $(CI_RELEASE_STEPS)" "grade 4 $(CI_GRADE_STEPS)" "memory_test 7 $(CI_MEMORY_TEST_STEPS)"
+CI_GROUPS = "release 5 $(CI_RELEASE_STEPS)" "grade 4 $(CI_GRADE_STEPS)" "memory_test 6 $(CI_MEMORY_TEST_STEPS)"
 
 .PHONY: ci ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
   ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \
