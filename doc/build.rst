@@ -188,17 +188,17 @@ order:
 #. The floorplan check with its planted cases (``ci-floorplan``).
 
 The levels take these steps as follows. The grade's bench runs at 1.0 ns. ECO
-1, ECO 2 and the low-power level each run the first step on their own patched
-copy, and the low-power level's copy holds ECO 2's sources and bench under its
-own clock gates. The compact derivative's bench runs the same sources at the
-same period as ECO 1's, so ECO 1's step covers it. ECO 2's stages need the
+1 and the memory test level run the first step on their own patched copies.
+The memory test level's copy holds the low-power level's sources and bench,
+and through them ECO 2's, with the test on top, so its step stands for theirs.
+It is laid out from the low-power level's floorplan, settings and stages up to
+placement, so its placement, equivalence and floorplan steps stand for the
+low-power level's. The compact derivative's bench runs the same sources at
+the same period as ECO 1's, so ECO 1's step covers it. ECO 2's stages need the
 derivative's routed database, so they run in ``make signoff`` and not in CI.
-
-To keep the serial CI within 20 minutes, release 1.5 had left out ECO 2's
-bench step and the derivative's placement, equivalence and floorplan steps,
-and run the derivative's early run on its synthesized netlist. With the
-groups side by side these steps are back, and the derivative's early run
-judges its placed design again.
+The steps of the low-power level and ECO 2 are still there as make targets
+(``ci-dmu_low_power-function``, ``-place``, ``-equiv``, ``-floorplan`` and
+``ci-dmu_compact_eco2-function``), outside ``make ci``.
 
 .. list-table::
    :header-rows: 1
@@ -240,18 +240,25 @@ judges its placed design again.
      - yes
      - yes
    * - ``dmu_compact_eco2``
-     - yes
+     - by the memory test level's
      -
      -
      -
      -
      -
    * - ``dmu_low_power``
+     - by the memory test level's
+     -
+     - by the memory test level's
+     - by the memory test level's
+     -
+     - by the memory test level's
+   * - ``dmu_memory_test``
      - yes
      -
      - yes
      - yes
-     -
+     - yes
      - yes
 
 Groups
@@ -267,46 +274,36 @@ counts add up to the machine's 15 cores (``CI_CORES``), and the runner refuses
 groups that ask for more.
 
 The bench, coverage and mutants steps take most of the time, and they take
-about twice as long at 4 threads as at 8. The groups are therefore balanced by
-those steps first and by the serial step times of release 1.5 next. The serial
-CI of release 1.5 passed its 18 steps in 19 min 26 s on a clean clone of
-12bf1bb (run record 16). The derivative's four steps and ECO 2's bench step
-were last timed in the serial CI of releases 1.3 and 1.4 (run record 14 and
-the release notes of 1.4).
+about twice as long at 4 threads as at 8, so the groups are balanced by those
+steps first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 42 10 17 17
+   :widths: 16 60 12
 
    * - Group
      - Steps
      - Threads
-     - Serial time
-     - Time in the trial
    * - ``release``
      - release 1.0's seven steps, then the compact derivative's four
      - 5
-     - 367 s + 135 s
-     - 13 min 57 s
    * - ``grade``
-     - the 1,000 MHz grade's five steps, then ECO 2's bench step
-     - 5
-     - 309 s + 141 s
-     - 12 min 21 s
-   * - ``low_power``
-     - the low-power level's four steps, then ECO 1's bench step
-     - 5
-     - 286 s + 163 s
-     - 10 min 42 s
+     - the 1,000 MHz grade's five steps
+     - 4
+   * - ``memory_test``
+     - the memory test level's five steps, then ECO 1's bench step
+     - 6
 
-In the trial, on a clean clone of bc8b2df with an empty HOME, CI passed its 22
-steps in 13 min 57 s, beside a whole sign-off run of another level on 8 of the
-cores. The bench steps took 248 to 297 s there, against 137 to 163 s in the
-serial CI. Running the two bad cases of the placed-design check side by side
-then took the release group's ``ci-place-fails`` from 91 s to 41 s. A second
-trial with 6, 5 and 4 threads passed in 13 min 41 s, but the low-power group's
-two bench steps took 319 and 376 s at 4 threads and made it the longest, so
-the groups stay at 5 threads each.
+A trial on a clean clone of ec876aa, with an empty HOME and a sign-off run of
+the level's record beside it on 3 more threads, passed all 22 steps in
+18 min 37 s. Its groups were set one step apart from the ones above: the
+release group on 4 threads took 16 min 39 s, the grade group on 4 threads with
+ECO 1's bench step took 18 min 37 s (that step alone 424 s), and the memory
+test group on 7 threads took 9 min 12 s (its bench step 317 s). ECO 1's bench
+step therefore moved to the memory test group, and the threads to 5, 4 and 6.
+Earlier trials without the memory test level passed 22 steps in 13 min 41 s
+and 13 min 57 s, and the serial CI of release 1.5 its 18 steps in 19 min 26 s
+on a clean clone of 12bf1bb (run record 16).
 
 Each group writes its output to ``build/ci/<group>.log``. While the groups
 run, CI prints each step's result as it comes. When all have ended it prints
@@ -322,23 +319,6 @@ and the count::
 
 A step without a result line in its log, such as one in a group that was
 killed, counts as failed. CI exits with status 1 on any failure.
-
-The memory test level
-~~~~~~~~~~~~~~~~~~~~~
-
-The memory test level's steps are written (``ci-dmu_memory_test-function``,
-``-place``, ``-equiv``, ``-early`` and ``-floorplan``, the low-power level's
-steps with an early run on the placed design) and wait behind one variable in
-``ci.mk``. Once the level's make include is in place, they are switched on
-with::
-
-    CI_MEMORY_TEST_STEPS = $(CI_MEMORY_TEST_TARGETS)
-
-They then run as a fourth group, ``memory_test``, on 3 threads, and the
-release, grade and low-power groups drop to 4 threads each. The level's steps
-take about 8 minutes at 8 threads. A bench step took 5 to 6 minutes at 4
-threads in the second trial, and two groups hold two of them, so CI is
-expected to take about 14 to 16 minutes with the fourth group.
 
 ``make -n ci`` prints each group's make commands and runs none.
 

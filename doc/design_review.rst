@@ -951,3 +951,86 @@ cases in the second table and found them sound. Figures are from run 22
        Pass.
    * - The drop, the added area and the lock file
      - Sign-off ``ir`` (7.29 mV), ``size`` and ``lock``. Pass.
+
+Memory test derivative review
+-----------------------------
+
+Rows M1 to M5 come from a review of the plan for the memory test derivative
+(a built-in test of the ten register files, started and read over the
+configuration ring, in release 1.5's slot), made with the requirements and the
+whole plan, working cases through it. Each row was fixed in the plan before
+the RTL was written. Figures are from run 24 and its sign-off run
+(``runs/17_memory_test.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 11 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``req_ready`` is a register, so a request can be accepted at the edge
+       where the test starts. It reaches its lane and the order queue only two
+       edges later, so the lanes, the queue and the output register all look
+       empty one edge after the start. The test then takes the table ports,
+       the job's nine writes collide with the march, and a wrong product
+       leaves under a correct tag.
+     - breaks function
+     - The drain waits until every order-queue credit is back, the request
+       register is empty and the output register is empty. A credit is taken
+       at acceptance and returned after the result leaves.
+     - The ``memory_review`` case in run ``lanes_f3,memory_review``: a test
+       started at the edge that accepts a request, with no other traffic, on
+       each lane in turn and with an exception, each product checked. The
+       planted fault ``drain_skips_request`` (the request register left out of
+       the drain) is caught by the bench in sign-off. Pass.
+   * - M2
+     - Test 1 ends with done set. The controller writes the request to 0 and
+       then to 1 and captures soon after. The capture still reads done and
+       test 1's fail flags as the answer to test 2, so a cell that failed
+       between the tests is missed.
+     - breaks function
+     - Request and done form a four-phase handshake. Done is cleared while the
+       synchronized request is low, and the controller polls until done reads
+       0 before it asks again.
+     - The ``memory_review`` case: two tests back to back with a fault set
+       between them, the second requested only after done reads 0, which must
+       see the second test's flag. The planted fault ``done_held`` (done not
+       cleared while the request is low) is caught. Pass.
+   * - M3
+     - Brought through the dispatch bus and the lane's 1x register, whose
+       124 bits leave out digit 31, the write pattern could never set bits
+       63:60 of a high register file, and every high file would fail on good
+       silicon.
+     - breaks function
+     - The pattern is selected at the table's write-data input, 128
+       multiplexers a lane.
+     - The fault-free tests of run ``operands,update_bits,memory_idle``, which
+       end with done and no flag, and the ``memory_review`` case with bit 63
+       (then bits 60 to 62) of a high file stuck at 0, which sets that file's
+       flag alone. Pass.
+   * - M4
+     - The read registers load ``rdata & ~load_zero``, and ``load_zero`` comes
+       from the idle reader's digit, which after a drain is an old job's and is
+       0 one time in ten. Every test read in such a lane would load zeros, and
+       about 41% of tests after traffic would fail falsely. After a reset with
+       no job yet the flags would be unknown in four-state simulation.
+     - breaks function
+     - The test also takes over the read registers' ``load`` and
+       ``load_zero``.
+     - The ``memory_review`` case: a test after jobs whose multipliers leave a
+       zero digit at every lane's reader, with no flag. The planted fault
+       ``load_zero_kept`` is caught. ``make dmu_memory_test-run-xcheck`` runs
+       a test from reset on the RTL and the synthesized netlist with no ring
+       bit of the test unknown. Pass.
+   * - M5
+     - The plan's rule for a mixed ring (84N less 72 for each older macro)
+       gave 768 bits for eight new and eight old macros, against 1,248, and a
+       controller shifting 768 bits would start tests at random.
+     - breaks function
+     - A chain of N macros of this level and M older ones is 84N + 72M bits.
+     - The integration notes (section "Memory test derivative"), read against
+       the interface's ring table: 8 x 84 + 8 x 72 = 1,248. Pass, by reading.

@@ -448,6 +448,74 @@ The register files' clock pins are each behind a clock gate and a buffer
 inside the macro's outline, so nothing changes for the top's clock tree. The
 scan chains keep their lengths, and the gates open in shift on ``scan_en``.
 
+Memory test derivative
+----------------------
+
+Release 1.6 is release 1.5 with a built-in test of its ten register files,
+the level ``dmu_memory_test``. Its ports, pin places and order, outline and
+supply pins are release 1.5's, and the LEF in ``views/dmu_memory_test`` equals
+release 1.5's below its title line, so a top built for release 1.5 takes it in
+the same slot. With no test requested the function at the ports is release
+1.5's cycle for cycle. The only change that a top sees is the ring register,
+which is 84 bits long instead of 72.
+
+The test's fields sit above the 72 bits of release 1.5: bit 72 requests a
+test, bit 73 reads the done flag, and bits 83:74 read one fail flag for each
+register file, bit 74 + 2i for lane i's low one and 75 + 2i for its high one.
+The interface document gives the fields and the test's timing (section "Memory
+test level"). A chain of N macros of this level and M of release 1.5 or
+earlier is 84N + 72M bits long, each macro's fields in its own bits of the
+chain. For example, a chain of eight of each is 8 x 84 + 8 x 72 = 1,248 bits,
+and a controller that shifts another length loads the request bits from other
+macros' counters and can start tests at random.
+
+Software runs the test with the four-phase handshake of the interface:
+
+#. Write bit 72 as 1 in each macro to be tested, with the enables that it
+   wants in bits 4:0, and raise ``ring_update``.
+#. Capture and shift the chain until bit 73 of each of those macros reads 1.
+#. Read the fail flags from bits 83:74 of the same capture.
+#. Write bit 72 as 0 and update.
+#. Capture and shift until bit 73 reads 0 before asking for another test.
+
+From the start the macro takes no request, lets the requests it holds finish
+and leave through the result port, and then runs March C- over all ten
+register files, those of disabled lanes included. With nothing outstanding
+``req_ready`` is low for 1,286 ``clk`` cycles, 1.43 µs at 900 MHz, and with one
+request in flight 1,318 (``FIGURE memory_test_cycles``, against the goal of
+2,048). A stalled result port lengthens the drain. The register files'
+contents are lost, which no job notices, because each job writes its table
+before it reads it. ``rst_n`` during a test abandons it, and ``ring_rst_n``
+clears the request, so the done flag is not set.
+
+The top's power budget can count on release 1.5's figures: in functional mode
+the test's registers sit behind clock gates, and sign-off puts the level at
+66.21 mW on the workload (release 1.5: 66.69 mW) and the idle check at
+27.44 mW (27.45 mW). During a test each register file port acts on about half
+of the cycles, a little below the workload's rate.
+
+The Liberty models are new, since the level is laid out anew. At 20 ps of
+input slew and 4 fF of load (``make dmu_memory_test-lib-compare``), the arcs
+moved by these amounts at SS, with FF in brackets. Every port still meets its
+budget in sign-off, but a top must time with the new models.
+
+=====================================  =================================
+Arcs                                   Change, SS (FF)
+=====================================  =================================
+``req_*`` setup and hold               -59.7 to +34.4 ps (-30.3 to +16.2)
+``req_ready`` clock to output          up to 62.0 ps slower (37.0)
+``res_*`` clock to output              -26.0 to +52.8 ps (-12.0 to +25.8)
+``res_ready`` setup and hold           -21.4 to +18.9 ps (-6.0 to +13.2)
+``rst_n`` setup                        100.9 ps less (59.2)
+``ring_*`` on ``ring_clk``             -5.7 to +86.7 ps (-2.7 to +46.6)
+``ring_clk`` minimum period            +117.8 ps (+67.6), far below 10 ns
+``scan_*``                             -51.7 to +51.6 ps (-20.7 to +25.6)
+=====================================  =================================
+
+The ring chain inside the macro gains the test request register and the
+test's snapshot, so the ring scan chain is longer, and each clock domain's
+chains still hold one clock each.
+
 Status
 ------
 
@@ -473,7 +541,8 @@ Status
   worse rail.
 * The SRAM model has a typical view only, and the figures that rest on it are
   estimates.
-* The SRAMs have no memory test.
+* Releases 1.0 to 1.5 have no memory test of the SRAMs. Release 1.6 tests
+  them from the ring (`Memory test derivative`_).
 * The views of the low-power derivative are built from the routed layout of
   run 22 (``runs/16_low_power.rst``). Its power on the workload is 66.69 mW, at
   idle 27.45 mW, and its static drop 1.04% (7.29 mV) on the worse rail.

@@ -2205,3 +2205,126 @@ read gates' enables, whose setup was +163.1 ps at SS in release 1.5, so the
 gate report is the check to watch. The comparison runs from the read registers
 to the lane's flags within one lane, and the flags reach the sequencer's
 result register in a cycle of their own.
+
+Verification
+~~~~~~~~~~~~
+
+The bench is release 1.5's with the level's bench patch,
+``memory_test/tb.patch``, which lengthens the ring in the model and adds the
+test's cases to the existing runs, since sign-off allows twelve. Faults reach
+the register files without the bench naming the design's hierarchy. The level's
+sign-off configuration names its own register-file model,
+``memory_test/fakeregfile_64x64.sv``, which holds a package of fault settings
+that the bench writes at run time. Each instance finds its own entry from its
+instance path, in the RTL and in both netlists. With no fault set the model
+takes exactly the path of ``models/fakeregfile_64x64.sv``, which releases 1.0
+to 1.5 keep using. The faults are stuck-at 0 and 1, a bit that cannot rise or
+cannot fall, write and read decoder faults that reach another word instead of
+or as well as the one addressed, coupling between two words, and a short
+between neighbouring bits, and several files can be faulted at once. Every
+case is run by sign-off's bench, on the RTL and on both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Memory test cases
+   * - ``operands,update_bits,memory_idle``
+     - test at idle, test with one request waiting (the figure), test in
+       mid-traffic, result port stalled in the drain, bit 72 with the enables
+       all zero, lanes disabled, capture and update at one edge
+   * - ``backpressure_f1,product_count,memory_resets``
+     - ``rst_n`` in the march and in the drain, ``ring_rst_n`` in mid-test,
+       a request already high at the release, a request that falls or falls
+       and rises in mid-test, an access in the first cycle after each reset
+   * - ``lanes_f3,memory_review``
+     - review cases M1 to M4
+   * - ``ring_reset_f7,zero_update_reset,memory_faults``
+     - each fault class in low and high files of all five lanes, five files
+       at once, faults in unused words under traffic
+   * - ``random,memory_random``
+     - eight tests among random traffic, enables and resets
+
+Five planted faults in ``memory_test/faults`` each break one rule: the drain
+leaves out the request register, done is not cleared while the request is
+low, the test leaves ``load_zero`` to the reader, the test ends after the
+first background, and review case r2's fault again, which the level's patch
+would otherwise not take, since it rewrites the lines of the table's loads.
+Each patch adds a file to ``memory_test/``, which the level applies after its
+own patches, and each is a sign-off fault. The four-state check of the level
+(``memory_test/xcheck_tb.sv``, run by ``make dmu_memory_test-run-xcheck``)
+runs a test from reset and requires every control output and ring bits 83:72
+to be known.
+
+Layout
+~~~~~~
+
+The level is laid out from the low-power level's floorplan, grid, spares, pins
+and settings, read from ``flow/dmu_low_power.tcl``, with its macro-clock step.
+One setting differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Setting (``flow/dmu_memory_test.tcl``)
+     - Value
+     - Reason
+   * - ``macro_clock_tap_aim``
+     - ``launch``
+     - each register file's clock pin is aimed at the fast-corner mean of the
+       registers that launch into its port, where the low-power level aims at
+       the mean of all registers. With the lane stages launching into every
+       input, the release's aim left 470 hold buffers at the register-file
+       inputs and 2,566 in all, and this aim 142 and 1,632 (runs 23 and 24)
+
+Results
+~~~~~~~
+
+The layout passed sign-off on run 24 (``runs/17_memory_test.rst``), and the
+figures below come from that run and ``make dmu_memory_test-own-checks`` on the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5
+     - Memory test derivative
+   * - Test length, one request in flight
+     -
+     - 1,318 cycles (goal 2,048)
+   * - Power on the workload, typical corner
+     - 66.69 mW
+     - 66.21 mW
+   * - Idle power (own check)
+     - 27.45 mW
+     - 27.44 mW
+   * - Setup at SS, register / output
+     - +164.5 / +251.4 ps
+     - +152.6 / +259.3 ps
+   * - Hold at FF / SS
+     - +9.9 / +26.5 ps
+     - +6.8 / +30.5 ps
+   * - Gate enables, worst setup at SS
+     - +163.1 ps
+     - +207.0 ps
+   * - Hold buffers, in all / at the register-file inputs
+     - 2,000 / 255
+     - 1,632 / 142
+   * - Cells synthesized / placed, cell area
+     - 31,612 / 36,804, 5,811.2 µm²
+     - 32,467 / 37,241, 5,946.2 µm²
+   * - Densest column at global route
+     - 74.8% (lane 2)
+     - 75.6% (lane 2)
+   * - Drop on the worse rail
+     - 7.29 mV
+     - 7.32 mV
+
+The level took 855 more cells in synthesis and 135 µm² more cell area, about
+half of the plan's 1,500 cells and 250 µm². The cells were not traced back to
+the plan's items. The read gates did not bind in this layout: their worst
+enable setup is +207.0 ps, against +163.1 ps in release 1.5.
