@@ -330,7 +330,7 @@ sign-off on each and then the project's own checks on each final layout. ASAP7
 has one set of extraction rules, so the slow view's parasitics serve both
 corners. It works in three phases.
 
-First the layouts and views are built in four groups side by side, through
+First the layouts and views are built in five groups side by side, through
 the same runner as CI, with threads that take the machine's 15 cores
 (``SIGNOFF_CORES``) together. A level that is made on another's database
 follows it in the same group, so that no layout runs twice at the same time in
@@ -345,22 +345,26 @@ one folder.
      - Threads
    * - ``release``
      - ``gds``, ``views``, ``eco1-views``
-     - 4
+     - 3
    * - ``compact``
      - ``dmu_compact-views``, ``dmu_compact_eco2-views``
-     - 4
+     - 3
    * - ``grade``
      - ``dmu_1000-views``
-     - 4
+     - 3
    * - ``low_power``
      - ``dmu_low_power-views``
+     - 3
+   * - ``memory_test``
+     - ``dmu_memory_test-views``
      - 3
 
 Then the sign-off runs follow one at a time, at ``-j 8`` (``SIGNOFF_JOBS``),
 each with its own ``--out build/signoff/<level>`` (``scripts/signoff_levels.sh``).
 Beside each run, the own checks of another level run on 4 threads
 (``OWN_CHECK_THREADS``), 12 threads in all. Each level's own checks run beside
-the next level's sign-off run, and the last level's beside the first.
+the next level's sign-off run, and the last level's beside the first. The
+memory test level's run, the longest, goes first.
 
 .. list-table::
    :header-rows: 1
@@ -370,21 +374,24 @@ the next level's sign-off run, and the last level's beside the first.
      - Sign-off run
      - Own checks beside it
    * - 1
-     - ``dmu``
+     - ``dmu_memory_test``
      - ``dmu_low_power-own-checks``
    * - 2
+     - ``dmu``
+     - ``dmu_memory_test-own-checks``
+   * - 3
      - ``dmu_eco1``
      - ``own-checks`` (release 1.0)
-   * - 3
+   * - 4
      - ``dmu_1000``
      - ``eco1-own-checks``
-   * - 4
+   * - 5
      - ``dmu_compact``
      - ``dmu_1000-own-checks``
-   * - 5
+   * - 6
      - ``dmu_compact_eco2``
      - ``dmu_compact-own-checks``
-   * - 6
+   * - 7
      - ``dmu_low_power``
      - ``dmu_compact_eco2-own-checks``, then release 1.4's idle power
        (``dmu_compact_eco2-run-idle-power``)
@@ -393,10 +400,11 @@ This order keeps three rules. A sign-off run copies the project and its build
 for its fault runs, so a level's own checks never run while its own sign-off
 runs. The own checks of ECO 1 evaluate release 1.0's layout stamps, and those
 of ECO 2 the derivative's, so release 1.0 and ECO 1 never check at the same
-time, nor the derivative and ECO 2. The low-power level's checks read the
-derivative's final DEF and its sign-off run reads ECO 2's, and the first phase
-has built both. Each set of own checks writes to
-``build/signoff_logs/<level>.log``, which is printed when its stage ends.
+time, nor the derivative and ECO 2. The memory test level's run reads the
+low-power level's final DEF, the low-power level's checks read the
+derivative's and its run reads ECO 2's, and the first phase has built them
+all. Each set of own checks writes to ``build/signoff_logs/<level>.log``,
+which is printed when its stage ends.
 
 Last, the verdict of every run is read from its report, one line a level::
 
@@ -405,16 +413,10 @@ Last, the verdict of every run is read from its report, one line a level::
 The target fails if a layout, an own check or a verdict failed. A failed
 layout stops it before the first sign-off run.
 
-The serial target of release 1.5 took 114 minutes on this machine (run record
-16). Its own checks took about 24 minutes of that, and the layouts and the six
-sign-off runs the other 90, at 13 to 16 minutes a run (run records 15 and 16).
-Here the own checks hide behind the runs and the layouts take about 4 minutes
-side by side, so the target should take about 85 to 90 minutes on this
-machine, and a seventh level adds one run.
+The serial target of release 1.5 took 114 minutes for six levels on this
+machine (run record 16). With the layouts side by side and the own checks
+beside the runs, the target took 134 minutes for seven levels on a clean clone of 9708d0a
+(run record 17), the memory test level's run, at 25 minutes, the longest.
 
-``make -n signoff`` prints the layout groups and the stages and runs nothing.
-The memory test level joins with ``SIGNOFF_MEMORY_TEST=1``: its views
-(``dmu_memory_test-views``) as a fifth layout group, which gives each group 3
-threads, its sign-off run (``signoff/dmu_memory_test.toml``, into
-``build/signoff/dmu_memory_test``) as the seventh stage, and its own checks
-(``dmu_memory_test-own-checks``) beside the first.
+``make -n signoff`` prints the layout groups and the stages and runs nothing,
+and ``SIGNOFF_MEMORY_TEST=`` leaves the memory test level out.

@@ -2,6 +2,173 @@
 Release notes
 =============
 
+Release 1.6
+===========
+
+Release 1.6 adds the memory test derivative, the level ``dmu_memory_test``,
+beside releases 1.0 to 1.5. It is release 1.5's function, clock, slot, pins and
+gated register-file clocks with a built-in test of the ten register files,
+which the ring starts and reads (``memory_test/rtl.patch``). The ring grows
+from 72 to 84 bits: bit 72 requests a test, bit 73 reads the done flag, and
+bits 83:74 read a fail flag for each register file. A test holds requests off,
+lets the jobs in flight finish, and runs March C- with two backgrounds over all
+ten files, those of disabled lanes included. With no test requested the level
+behaves as release 1.5 at the ports, cycle for cycle, apart from the ring's
+length. Releases 1.0 to 1.5 are unchanged: ``make`` rebuilds their final DEFs
+byte for byte, and their sign-off runs still pass.
+
+The plan's review found five faults, each fixed before the RTL
+(``doc/design_review.rst``, rows M1 to M5): the drain counts order-queue
+credits, the request register and the output register, request and done form a
+four-phase handshake, the write pattern is selected at the table's input, the
+test takes over ``load_zero``, and a mixed ring is 84N + 72M bits long. The
+level is laid out from the low-power level's floorplan, grid, spares, pins and
+settings, with one change at the macro-clock step: each register file's clock
+pin is aimed at the fast-corner mean of the registers that launch into its
+port.
+
+Views
+-----
+
+``make dmu_memory_test-views`` builds the GDS, LEF, SS and FF Liberty, netlist,
+SPEF and the SDC of both modes under ``build/dmu_memory_test/views``. The LEF
+and both Liberty files are committed under ``views/dmu_memory_test``. The LEF
+equals release 1.5's below its first line. The Liberty models are the level's
+own: at 20 ps of slew and 4 fF, the ring inputs' setup grew by up to 87 ps at
+SS and ``req_ready``'s clock-to-output arc by up to 62 ps, and the other port
+arcs moved by -101 ps to +53 ps, all within the port budgets
+(``doc/integration.rst``). A top that chains the level with older macros on
+one ring must shift 84 bits for each of these and 72 for each older one.
+
+Signed-off figures
+------------------
+
+``make signoff`` on a clean clone of commit 9708d0a rebuilt the seven levels
+and gave SIGNOFF PASS on ``signoff/dmu_memory_test.toml``, ``signoff/dmu.toml``,
+``signoff/dmu_eco1.toml``, ``signoff/dmu_1000.toml``,
+``signoff/dmu_compact.toml``, ``signoff/dmu_compact_eco2.toml`` and
+``signoff/dmu_low_power.toml`` (32, 31, 32, 32, 32, 32 and 32 checks passed),
+with the own checks passing on the seven layouts, in 134 min with the
+layouts side by side and the own checks beside the sign-off runs. The final
+DEFs have these SHA-256 sums:
+
+======================  ========  ====================================
+Level                   Release   Final DEF
+======================  ========  ====================================
+``dmu``                 1.0       05894bbd7de37f0b..., unchanged
+``dmu_eco1``            1.1       dbefec99860bdc70..., unchanged
+``dmu_1000``            1.2       5c2998339e08c1c5..., unchanged
+``dmu_compact``         1.3       19f52ba47a54c2f5..., unchanged
+``dmu_compact_eco2``    1.4       c9ab73573ca91809..., unchanged
+``dmu_low_power``       1.5       b04c3c1331b3c3a3..., unchanged
+``dmu_memory_test``     1.6       477c372eb5a4df5c...
+======================  ========  ====================================
+
+``signoff run signoff/dmu_memory_test.toml --release`` on the same build passed
+as well (32 checks, the record among them, 52 min on 3 threads beside the other
+levels' runs). CI runs the level's bench, coverage and mutants, placement,
+equivalence, early run and floorplan check in a group of its own, beside
+release 1.0's and the grade's groups (``doc/build.rst``). A trial on a clean
+clone of ec876aa passed its 22 steps in 18 min 37 s beside another run. The
+figures below come from the level's run 24, which that rebuild repeated
+(``runs/17_memory_test.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Target
+     - Memory test derivative
+   * - Frozen against release 1.5
+     - ports, pins, pin order, outline
+     - unchanged
+   * - Test length, ``FIGURE memory_test_cycles``
+     - at most 2,048 cycles
+     - 1,318 cycles with one request in flight, 1,286 with none
+   * - Power on the workload, typical corner
+     - at most 72.9 mW
+     - 66.21 mW (release 1.5: 66.69 mW); internal 35.57, switching 4.30,
+       leakage 1.34 mW; macros 55.46, sequential 4.98, combinational 3.85,
+       clock 1.93 mW (release 1.5: 55.81, 4.94, 3.97, 1.97 mW)
+   * - Idle power, own check
+     - at most 30 mW
+     - 27.44 mW (release 1.5: 27.45 mW)
+   * - Setup slack, ``clk``
+     - 1,111 ps, 5% OCV, 33 ps uncertainty
+     - +152.6 ps on register paths and +259.3 ps to the outputs at SS;
+       +402.2 ps and +414.6 ps at FF
+   * - Hold slack
+     - met at SS and FF, 8 ps uncertainty
+     - +6.8 ps at FF, +30.5 ps at SS
+   * - ``shift`` mode
+     - 10 ns on both clocks
+     - +961.9 ps setup
+   * - The 20 gates' enables, ``make dmu_memory_test-run-gate-report``
+     - met with the same margins as every path
+     - setup +207.0 ps at SS and +609.6 ps at FF, hold +172.6 ps and
+       +88.5 ps
+   * - Macro clock pins from the register mean
+     - within 55.6 ps
+     - -21.7 ps to +9.1 ps at SS, -10.3 ps to +6.4 ps at FF
+   * - Hold buffers, in all and at the macro inputs
+     - none
+     - 1,632 and 142 (release 1.5: 2,000 and 255)
+   * - Accumulate loop, worst lane
+     - one cycle
+     - setup +517.6 ps at SS, hold +24.3 ps at FF
+   * - Static IR drop
+     - at most 1.8% of 0.7 V (12.6 mV)
+     - 7.32 mV on ``VDD`` and 6.85 mV on ``VSS``
+   * - SLVT share
+     - at most 25%
+     - 0.5%
+   * - Placed density, densest column at global route
+     - routes clean
+     - 75.6% (lane 2, release 1.5: 74.8%); 0 routing violations
+   * - Coverage, mutants
+     - 90%; 85% of the mutants and 70% of the control mutants
+     - lines 100% (481), branches 99.0% (191 of 193); 30 of 30 and 20 of 20
+       mutants caught
+   * - Faults
+     - each caught
+     - 23 of 23, the five memory test faults among them
+
+Open items
+----------
+
+* The open items of release 1.5 still stand, and apply to this level where
+  they concern its function and flow, apart from the two that this release
+  settles: the register files now have a memory test, and taps aimed at the
+  launching registers took the hold buffers at the register-file inputs from
+  release 1.5's 255 to 142.
+* The bench leaves two branches uncovered: the counters' branch of release
+  1.4, and the sequencer's idle state without a start, which its clock gate
+  never clocks.
+* With ``--seed 2`` the mutant draw leaves one survivor: lane 1's stage
+  register for the background inverted. The lane then runs the two
+  backgrounds in the other order, finds the same faults and sets the same
+  flags, and only the words left in the register files differ, which the
+  interface leaves open. No test at the ports can see it. The default draw
+  caught all 50.
+* The worst hold at FF is +6.8 ps on the ``res_ready`` input path, against
+  release 1.5's +9.9 ps.
+* The test finds the fault classes that the bench's register-file model
+  injects. The write mask pins stay tied high and are not tested. The test is
+  simulated at zero delay and timed only as the functional paths are.
+* ``make dmu_memory_test-run-bench``, the simulator's run of the bench outside
+  sign-off, is not set up for the level: it names the release's register-file
+  model and builds the table-read check into every run. Sign-off's bench runs
+  are the level's check.
+
+Not checked
+-----------
+
+Release 1.0's list applies here too. DRC ran on sign-off's draw of the die's
+windows. Power and the drop rest on the register files' typical view and
+their stated 2.5 mW, so they are estimates. A real register file's faults were
+not modelled beyond the bench's classes.
+
 Release 1.5
 ===========
 

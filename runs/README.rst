@@ -273,6 +273,24 @@ typical-only timing view, so those paths are estimates.
      - 0
      - 36,804, 5,811.2 um2, 2,000 hold buffers, 255 at the macro inputs
      - `16_low_power.rst`
+   * - 23
+     - final, memory test derivative, taps aimed at the register mean
+     - +126.6 / not run
+     - 0
+     - +9.4 / not run
+     - none, tightest 105%
+     - 0
+     - 38,204, 6,018.9 um2, 2,566 hold buffers, 470 at the macro inputs
+     - `17_memory_test.rst`
+   * - 24
+     - final, memory test derivative, taps aimed at the launching registers
+     - +142.4 / +152.6
+     - 0
+     - +9.6 / +6.8
+     - none, tightest 105%
+     - 0
+     - 37,241, 5,946.2 um2, 1,632 hold buffers, 142 at the macro inputs
+     - `17_memory_test.rst`
 
 Runs 1 to 5 are the four-lane design, kept as history. Sign-off figures that the
 command records itself are in ``runs/signoff.csv``.

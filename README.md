@@ -8,15 +8,18 @@ accumulator. A lane finishes a multiply every 16 cycles, so the unit takes a req
 cycles. It is hardened in ASAP7 at 900 MHz as one flat macro, `dmu`, in a 4:1 strip between the
 load-store unit (north, requests) and the store queue (south, results). A 1,000 MHz grade of the
 same function fits the same slot, and a compact derivative fits a slot 15.7% shorter in a strip
-of the same height. ECO 2 changes two rules of the derivative in its metal layers alone, and a
-low-power derivative gates the register files' clocks in ECO 2's slot.
+of the same height. ECO 2 changes two rules of the derivative in its metal layers alone, a
+low-power derivative gates the register files' clocks in ECO 2's slot, and a memory test
+derivative adds a built-in test of the register files, started and read over the ring, in the
+low-power derivative's slot.
 
 ![Placed layout: five lanes with their register-file pairs flush with the north edge, lanes 0 and 1 west of the centre column that holds the front end and collector](doc/images/dmu_placed.png)
 
 ## Status
 
-**Release 1.5, which adds the low-power derivative, `dmu_low_power`, to release 1.4
-(commit d8536d3).** Release 1.4 added ECO 2 on the compact derivative, `dmu_compact_eco2`,
+**Release 1.6, which adds the memory test derivative, `dmu_memory_test`, to release 1.5
+(commit 54f0ec7).** Release 1.5 added the low-power derivative, `dmu_low_power`, release 1.4
+(d8536d3) ECO 2 on the compact derivative, `dmu_compact_eco2`,
 release 1.3 (623f3e3) the compact derivative `dmu_compact`, release 1.2
 (9ec3a0b) the 1,000 MHz grade `dmu_1000`, and release 1.1 (3df2fe4) ECO 1, `dmu_eco1`, to release
 1.0 (3780f09), `dmu`. The design has five lanes, the count whose first synthesis comes nearest the
@@ -24,7 +27,8 @@ size estimate. The RTL is frozen as of commit 6859f21, which fixed the outline a
 (222 rows of 4,440 sites, 14,371 um2), and `rtl/` keeps it. Each later function change is a patch
 applied to a copy: ECO 1 (the lane of the last product in ring bits 7:5) in `eco/`, ECO 2 (the
 job counter counts products only, and an update that would disable every lane is dropped) in
-`eco/eco2`, and the low-power derivative's clock gates in `power/`.
+`eco/eco2`, the low-power derivative's clock gates in `power/`, and the memory test in
+`memory_test/`.
 
 The compact derivative is release 1.1's function at 900 MHz laid out anew in 202.122 x 59.94 um
 (12,115.2 um2, which release 1.1's netlist fills to 63.0%), with release 1.1's ports and pin sides,
@@ -39,15 +43,23 @@ anew with a clock-tree stage of its own (`low_power.mk`, `flow/low_power`). Sign
 check (`make idle-power-compare`) at 27.45 mW with both clocks running and no request, against
 release 1.4's 76.22 mW (target 30 mW).
 
-`make signoff` on a clean clone of commit 94400a2 rebuilt the six levels to GDS in 114 minutes
-and gave **SIGNOFF PASS** on `signoff/dmu.toml`, `signoff/dmu_eco1.toml`, `signoff/dmu_1000.toml`,
-`signoff/dmu_compact.toml`, `signoff/dmu_compact_eco2.toml` and `signoff/dmu_low_power.toml` (31,
-32, 32, 32, 32 and 32 checks passed), and the project's own checks passed on the six layouts. The
-final DEFs of releases 1.0 to 1.4 came out byte for byte as before. `signoff run
-signoff/dmu_low_power.toml --release` on the same build gave **SIGNOFF PASS** (32 checks, the
-record among them). CI, then 18 steps one after another, passed in 19 min 26 s on a clean
-clone of 12bf1bb (`runs/16_low_power.rst`). The release notes (`doc/release.rst`) list the
-views, the figures, what is open and what was not checked for each release.
+The memory test derivative is release 1.5 with a sequencer in the centre column and a stage in
+each lane that run March C- with two data backgrounds over all ten register files when ring bit
+72 is set, and report done and a fail flag for each file in ring bits 73 to 83 (the ring grows
+from 72 to 84 bits). A test holds requests off for 1,318 cycles with one job in flight (goal
+2,048). Sign-off puts the level at 66.21 mW on the workload and the idle check at 27.44 mW
+(`memory_test.mk`, `memory_test/`).
+
+`make signoff` on a clean clone of commit 9708d0a rebuilt the seven levels to GDS in 134
+minutes and gave **SIGNOFF PASS** on `signoff/dmu_memory_test.toml`, `signoff/dmu.toml`,
+`signoff/dmu_eco1.toml`, `signoff/dmu_1000.toml`, `signoff/dmu_compact.toml`,
+`signoff/dmu_compact_eco2.toml` and `signoff/dmu_low_power.toml` (32, 31, 32, 32, 32, 32 and 32
+checks passed), and the project's own checks passed on the seven layouts. The final DEFs of
+releases 1.0 to 1.5 came out byte for byte as before. `signoff run signoff/dmu_memory_test.toml
+--release` on the same build gave **SIGNOFF PASS** (32 checks, the record among them). CI runs its
+22 steps in three groups side by side; a clean-clone trial passed them in 18 min 37 s beside
+another run (`doc/build.rst`, `runs/17_memory_test.rst`). The release notes (`doc/release.rst`)
+list the views, the figures, what is open and what was not checked for each release.
 
 Open: the four-state check in the reset order outside the power-up rule stays in
 `signoff/pending` as pessimism, and the weaknesses listed in the release notes.
@@ -71,8 +83,8 @@ Open: the four-state check in the reset order outside the power-up rule stays in
 
 ## Results by level
 
-Figures come from the sign-off reports of `make signoff` on the clean clone of 94400a2,
-whose final DEFs equal those of each level's release, and from each level's run record for the
+Figures come from the sign-off reports of `make signoff` on the clean clones of 94400a2 and, for
+`dmu_memory_test`, 9708d0a, whose final DEFs equal those of each level's release, and from each level's run record for the
 loop report and the flow. Setup is given for register paths and for paths to the outputs, in ps.
 
 | Level (release) | Setup at SS, register / output | Setup at FF, register / output | Hold at FF / SS | Loop, worst lane: setup at SS / hold at FF | Power (typical) | Drop, worse rail | SLVT | Cells, synthesized / placed | Outline (um) |
@@ -83,6 +95,7 @@ loop report and the flow. Setup is given for register paths and for paths to the
 | `dmu_compact` (1.3) | +126.1 / +163.5 | +401.9 / +366.5 | +10.3 / +30.8 | +525.5 / +22.3 | 85.75 mW | 9.75 mV, 1.39% of 0.7 V | 1.3% | 31,540 / 36,370 | 202.122 x 59.94 |
 | `dmu_compact_eco2` (1.4) | +126.1 / +164.1 | +401.6 / +367.1 | +10.3 / +31.0 | +525.5 / +22.3 | 85.75 mW | 9.75 mV, 1.39% of 0.7 V | 1.3% | the derivative's 36,370 cells | 202.122 x 59.94 |
 | `dmu_low_power` (1.5) | +164.5 / +251.4 | +400.0 / +409.5 | +9.9 / +26.5 | +529.6 / +20.2 | 66.69 mW, idle 27.45 mW | 7.29 mV, 1.04% of 0.7 V | 1.1% | 31,612 / 36,804 | 202.122 x 59.94 |
+| `dmu_memory_test` (1.6) | +152.6 / +259.3 | +402.2 / +414.6 | +6.8 / +30.5 | +517.6 / +24.3 | 66.21 mW, idle 27.44 mW | 7.32 mV, 1.05% of 0.7 V | 0.5% | 32,467 / 37,241 | 202.122 x 59.94 |
 
 At every level: shift mode and `ring_clk` met with margin, 15.98 and 3.196 cycles of interval and
 31 cycles of latency on the bench, no DRC marker beyond a stock block's classes on sign-off's
@@ -100,6 +113,7 @@ which sign-off computes the drop (12.6 mV), release 1.0 and 1.1 against 2%.
 | `dmu_compact` | four of 982, four of 983, ring of 151, with the spare flops | release 1.1's ports; pins and outline its own | `views/dmu_compact` |
 | `dmu_compact_eco2` | as `dmu_compact` | 0 cells added, removed, resized or moved, 17 nets rerouted, 7 spares used; M1 to M4 and V1 to V3 changed, V4 to M9 and the base layers kept | `views/dmu_compact_eco2`, LEF equal to the derivative's |
 | `dmu_low_power` | as `dmu_compact` | release 1.4's ports, pins, pin order and outline, laid out anew with 20 register-file clock gates | `views/dmu_low_power`, LEF equal to release 1.4's |
+| `dmu_memory_test` | eight of 1,000, ring of 175 | release 1.5's ports, pins, pin order and outline, laid out anew with the register-file test; ring of 84 bits | `views/dmu_memory_test`, LEF equal to release 1.5's |
 
 Paths through the register files rest on their typical-only timing view, and their power on
 the 2.5 mW that the specification gives (2.78 mW in the grade), so those figures are estimates.
@@ -139,8 +153,10 @@ sign-off command. The process kit is ASAP7 as installed with the flow scripts
 - `tools/README.rst`: the tools, their versions and the step each one runs
 - `views/`: the committed LEF abstract and Liberty models, with ECO 1's under `views/eco1/`, the
   1,000 MHz grade's under `views/dmu_1000/`, the compact derivative's under `views/dmu_compact/`,
-  ECO 2's under `views/dmu_compact_eco2/` and the low-power derivative's under
-  `views/dmu_low_power/`
+  ECO 2's under `views/dmu_compact_eco2/`, the low-power derivative's under
+  `views/dmu_low_power/` and the memory test derivative's under `views/dmu_memory_test/`
 - `eco/`: the RTL and testbench patches of ECO 1, and ECO 2's in `eco/eco2/`
 - `power/`: the low-power derivative's RTL patch and its planted faults
+- `memory_test/`: the memory test derivative's RTL and bench patches, its register-file model
+  with faults, its four-state bench and its planted faults
 - `signoff/`: the sign-off configuration, the locked limits and the open items (`signoff/pending`)
