@@ -37,7 +37,8 @@ Ports
      - in
      - 1
      -
-     - ring clock, 10 ns period, asynchronous to ``clk``
+     - ring clock, 10 ns period, asynchronous to ``clk``, running whenever
+       ``clk`` runs
    * - ``ring_rst_n``
      - in
      - 1
@@ -320,8 +321,10 @@ It follows that no request is accepted while all lanes are disabled, and that
 at most 33 requests are accepted and not yet delivered at any time (32 in the
 order queue and one in the output register). A unit that is out of reset, has
 at least one lane enabled and has nothing outstanding holds ``req_ready`` high.
-A request with a data exception takes no lane, but it takes an order queue
-entry and its place in the result order like any other request.
+A request with a data exception is given the picked lane like any other, so
+the round robin moves past it, and the lane's slot and builder are given back
+once unpack finds the exception. It takes an order queue entry and its place in
+the result order like any other request.
 
 Lanes are picked in round-robin order over the enabled lanes that can take a
 job, starting past the lane of the last accepted request. With n lanes enabled,
@@ -433,7 +436,7 @@ enters at bit 71.
      - the enable register, bit i for lane i
      - 5'h1F, every lane enabled
    * - 7:5
-     - lane of the last product (added by ECO 1)
+     - lane of the last product (added by ECO 1), 0 in release 1.0
      - the snapshot of the lane register
      - 3'h7
    * - 39:8
@@ -497,9 +500,9 @@ the unit would then accept no request. ECO 2 of release 1.4 drops such an
 update: the enable register keeps its value, every lane that was enabled goes
 on taking requests, and a later capture reads the old enables in bits 4:0. An
 update with any enable bit set acts as above. In releases 1.0 to 1.3 an update
-of all zeros clears every enable, and no request is accepted at or after the
-sixth rising ``clk`` edge that follows the update edge, until a later update
-sets an enable again.
+of all zeros clears every enable, and no request is accepted after the fourth
+rising ``clk`` edge that follows the update edge, until a later update sets an
+enable again.
 
 Counters and the snapshot's age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,8 +533,11 @@ together at some rising ``clk`` edge in this window:
      - from t - T to t
    * - while ``rst_n`` is asserted, and up to 24 ``ring_clk`` periods after its
        release
-     - from T before the assertion of ``rst_n`` to t
-   * - up to T after the release of ``ring_rst_n``
+     - from T before the assertion of ``rst_n`` to t, or, when each ``rst_n``
+       of a series is asserted within 24 ``ring_clk`` periods of the previous
+       release, from T before the first assertion of the series
+   * - up to T after the release of ``ring_rst_n``, and while the ``rst_n``
+       row applies to an ``rst_n`` asserted within T after that release
      - from T before the assertion of ``ring_rst_n`` to t, or both counts zero
        with the lane field 7
 
@@ -540,9 +546,9 @@ After ``rst_n`` the ``clk`` side does not load its holding register for 64
 after the pin rises), and the request then crosses two ``ring_clk`` flops
 before the snapshot copies it. A capture at or before 64 ``clk`` periods plus
 2 ``ring_clk`` periods after the synchronized release therefore still reads the
-snapshot from before the reset. The ``test=reset_f5`` run captures inside that
-time after six ``rst_n`` pulses and expects the pre-reset counts, and from
-release 1.1 the pre-reset lane field with them.
+snapshot from before the first reset of such a series. The ``test=reset_f5``
+run captures inside that time after six ``rst_n`` pulses and expects the
+pre-reset counts, and from release 1.1 the pre-reset lane field with them.
 
 Lane of the last product
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,7 +620,8 @@ have acted, and both are asserted this way at the start of each run.
        and never delivered. The order queue, the credits and both counters are
        cleared, and the lane register is set to 7. ``res_zero`` and ``res_exception`` are cleared and stay low
        until the first result after the release loads the output register. The ring
-       keeps working, and the lane enables keep their values.
+       keeps working, and the lane enables keep their values. The sender may
+       drop ``req_valid`` or change the payload.
    * - Release
      - ``req_ready`` rises in the first cycle after the synchronized release,
        that is just after the second rising ``clk`` edge following the rise of
@@ -633,10 +640,11 @@ have acted, and both are asserted this way at the start of each run.
      - Seen at the ports
    * - During the reset
      - From the first rising ``ring_clk`` edge with ``ring_rst_n`` low, the
-       ring register holds its reset value (8'hFF in bits 7:0 and zero
-       above), so ``ring_out`` is 1. The enable register is set to all ones,
-       the snapshot's counts to zero and its lane field to 7. ``ring_capture``,
-       ``ring_update`` and ``ring_shift`` are ignored.
+       ring register holds its reset value (8'hFF in bits 7:0, 8'h1F in
+       release 1.0, and zero above), so ``ring_out`` is 1. The enable
+       register is set to all ones, the snapshot's counts to zero and its lane
+       field to 7. ``ring_capture``, ``ring_update`` and ``ring_shift`` are
+       ignored.
    * - ``clk`` side
      - Requests and results go on undisturbed, and the counters and the lane
        register keep counting and loading.
@@ -722,11 +730,11 @@ before it reads them, so the contents that the test leaves in the register
 files do no harm.
 
 The test request register crosses to ``clk`` through a two-flop synchronizer,
-and a test starts at a rising edge of the synchronized request. A request that
-is already high when ``rst_n`` is released starts none, and neither does a
-rising edge while a test is running. In the timing below the edges are rising
-``clk`` edges, counted from the ``ring_clk`` edge of the update that sets
-bit 72.
+and a test starts at a rising edge of the synchronized request. A request set
+at least one ``clk`` cycle before ``rst_n`` rises starts none, and one set
+within that cycle may start a test. A rising edge while a test is running
+starts none either. In the timing below the edges are rising ``clk`` edges,
+counted from the ``ring_clk`` edge of the update that sets bit 72.
 
 .. list-table::
    :header-rows: 1

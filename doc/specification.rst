@@ -1010,7 +1010,9 @@ its figures at both ratios.
        reset, and the wait begins only after the reset and its synchronizer.
    * - A capture at or before 64 ``clk`` periods plus 2 ``ring_clk`` periods
        after the synchronized release of ``rst_n`` still reads the snapshot
-       from before the reset (interface, Counters and the snapshot's age)
+       from before the first reset of a series in which each ``rst_n`` is
+       asserted within 24 ``ring_clk`` periods of the previous release
+       (interface, Counters and the snapshot's age)
      - 91.1 ns, 9.1 ring periods
      - 84.0 ns, 8.4 ring periods
      - This says how long the old snapshot is still seen and asks nothing of
@@ -1024,8 +1026,9 @@ its figures at both ratios.
        Its ``clk`` part shrinks from 6.7 ns to 6.0 ns, so the oldest pair
        that a capture can return is younger than at 9:1.
    * - The window reaches back before ``rst_n`` while it is asserted and up to
-       24 ``ring_clk`` periods after its release (interface, Counters and the
-       snapshot's age)
+       24 ``ring_clk`` periods after its release, or before the first ``rst_n``
+       of a series in which each is asserted within 24 ``ring_clk`` periods of
+       the previous release (interface, Counters and the snapshot's age)
      - 240 ns, 216 ``clk`` cycles
      - 240 ns, 240 ``clk`` cycles
      - The first load after the release comes about 66 ``clk`` cycles after
@@ -1039,11 +1042,11 @@ its figures at both ratios.
      - 4.0 ns, 0.40 ring periods
      - The count runs in ``clk`` edges from the ring edge, and each enable bit
        crosses within one core period into its synchronizer.
-   * - After an update that clears all enables, no request is accepted at or
-       after the sixth rising ``clk`` edge that follows the update edge
+   * - After an update that clears all enables, no request is accepted after
+       the fourth rising ``clk`` edge that follows the update edge
        (interface, Operations)
-     - 6.7 ns, 0.67 ring periods
-     - 6.0 ns, 0.60 ring periods
+     - 4.4 ns, 0.44 ring periods
+     - 4.0 ns, 0.40 ring periods
      - As for the fourth edge above.
 
 No rule breaks at 10:1. The rules that count ``clk`` edges from a ``ring_clk``
