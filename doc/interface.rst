@@ -537,7 +537,8 @@ together at some rising ``clk`` edge in this window:
        of a series is asserted within 24 ``ring_clk`` periods of the previous
        release, from T before the first assertion of the series
    * - up to T after the release of ``ring_rst_n``, and while the ``rst_n``
-       row applies to an ``rst_n`` asserted within T after that release
+       row applies to an ``rst_n`` asserted within T after that release or to
+       a later ``rst_n`` of its series
      - from T before the assertion of ``ring_rst_n`` to t, or both counts zero
        with the lane field 7
 

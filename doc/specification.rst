@@ -90,8 +90,8 @@ The request is registered right under the north edge. In the next cycle the
 unpack stage right-aligns both fields with byte multiplexers, checks each
 nibble, decodes the signs and masks the digits past each field's length. In the
 cycle after that, dispatch hands the job to its lane and writes an entry into
-the order queue. A request with a data exception takes no lane and goes into
-the order queue with its tag alone.
+the order queue. A request with a data exception is not dispatched to a lane
+and goes into the order queue with its tag alone.
 
 ``req_ready`` is computed one cycle ahead from credits, so an accepted request
 never waits inside the front end. The credit logic counts each lane's free
