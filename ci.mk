@@ -12,20 +12,24 @@ SIGNOFF_JOBS ?= 8
 # Groups
 # The steps of one level run in turn in one group, and the groups run side by side, each
 # level in its own build folder. Each group's threads are pinned on its make command lines,
-# and together they take the machine's 15 cores. The bench, coverage and mutants steps take
-# most of the time, and about twice as long at 4 threads as at 8, so the groups are balanced
-# by those steps first. The memory test level's copy holds the low-power level's and ECO 2's
-# sources and benches, and its test on top, so its bench, coverage and mutants stand for
-# theirs. It is laid out from the low-power level's floorplan, settings and stages, so its
-# placement, equivalence and floorplan steps stand for the low-power level's.
+# and together they take the machine's 15 cores. Every step slows down as more run beside it,
+# so the groups are balanced by the sum of their steps' times with all groups running, as
+# measured in the trials that doc/build.rst gives. The memory test level's copy holds the
+# low-power level's and ECO 2's sources and benches, and its test on top, so its bench,
+# coverage and mutants stand for theirs. It is laid out from the low-power level's floorplan,
+# settings and stages, so its placement, equivalence and floorplan steps stand for the
+# low-power level's. The compact derivative runs ECO 1's sources, so its layout steps and
+# ECO 1's bench step share a group.
 CI_CORES ?= 15
-CI_RELEASE_STEPS = ci-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
-  ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan
+CI_RELEASE_STEPS = ci-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan
+CI_COMPACT_STEPS = ci-dmu_compact-place ci-dmu_compact-equiv ci-dmu_compact-early ci-dmu_compact-floorplan \
+  ci-eco1-function
 CI_GRADE_STEPS = ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan
 CI_MEMORY_TEST_STEPS = ci-dmu_memory_test-function ci-dmu_memory_test-place ci-dmu_memory_test-equiv \
-  ci-dmu_memory_test-early ci-dmu_memory_test-floorplan ci-eco1-function
+  ci-dmu_memory_test-early ci-dmu_memory_test-floorplan
 
-CI_GROUPS = "release 5 $(CI_RELEASE_STEPS)" "grade 4 $(CI_GRADE_STEPS)" "memory_test 6 $(CI_MEMORY_TEST_STEPS)"
+CI_GROUPS = "release 4 $(CI_RELEASE_STEPS)" "grade 4 $(CI_GRADE_STEPS)" "memory_test 4 $(CI_MEMORY_TEST_STEPS)" \
+  "compact 3 $(CI_COMPACT_STEPS)"
 
 .PHONY: ci ci-function ci-eco1-function ci-bench ci-place ci-place-fails ci-equiv ci-early ci-floorplan \
   ci-dmu_1000-function ci-dmu_1000-place ci-dmu_1000-equiv ci-dmu_1000-early ci-dmu_1000-floorplan \

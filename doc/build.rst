@@ -273,9 +273,9 @@ thread count of its own, which is pinned on its make command lines as
 counts add up to the machine's 15 cores (``CI_CORES``), and the runner refuses
 groups that ask for more.
 
-The bench, coverage and mutants steps take most of the time, and they take
-about twice as long at 4 threads as at 8, so the groups are balanced by those
-steps first.
+Every step slows down as more steps run beside it, so the groups are balanced
+by the sum of their steps' times with all groups running, as the trials below
+measured them.
 
 .. list-table::
    :header-rows: 1
@@ -285,25 +285,42 @@ steps first.
      - Steps
      - Threads
    * - ``release``
-     - release 1.0's seven steps, then the compact derivative's four
-     - 5
+     - release 1.0's seven steps
+     - 4
    * - ``grade``
      - the 1,000 MHz grade's five steps
      - 4
    * - ``memory_test``
-     - the memory test level's five steps, then ECO 1's bench step
-     - 6
+     - the memory test level's five steps
+     - 4
+   * - ``compact``
+     - the compact derivative's four steps, then ECO 1's bench step, which
+       runs the same sources
+     - 3
 
-A trial on a clean clone of ec876aa, with an empty HOME and a sign-off run of
-the level's record beside it on 3 more threads, passed all 22 steps in
-18 min 37 s. Its groups were set one step apart from the ones above: the
-release group on 4 threads took 16 min 39 s, the grade group on 4 threads with
-ECO 1's bench step took 18 min 37 s (that step alone 424 s), and the memory
-test group on 7 threads took 9 min 12 s (its bench step 317 s). ECO 1's bench
-step therefore moved to the memory test group, and the threads to 5, 4 and 6.
-Earlier trials without the memory test level passed 22 steps in 13 min 41 s
-and 13 min 57 s, and the serial CI of release 1.5 its 18 steps in 19 min 26 s
-on a clean clone of 12bf1bb (run record 16).
+Two trials of the former three groups on clean clones of 3204c78, with an
+empty HOME and nothing else running, passed all 22 steps in 25 min 24 s and
+27 min 19 s (the second with a line added to ``scripts/ci_steps.sh`` that
+printed each step's processor time). Those groups were release 1.0's seven steps and then the compact
+derivative's four on 5 threads, the grade's five on 4, and the memory test
+level's five and then ECO 1's bench step on 6. In the first trial the release
+group took 25 min 23 s, the grade group 20 min 10 s and the memory test group
+24 min 9 s. Release 1.0's bench step took 430 s and 531 s, against 248 s in
+the 13 min 57 s trial below, and the machine kept 7.6 of its 15 cores
+busy on average in the second trial. A trial of the four groups above on the
+same commit, with only ``ci.mk`` changed to them, passed all 22 steps in
+23 min 53 s with 8.0 cores busy on average. The groups ended between
+21 min 53 s and 23 min 53 s; the memory test level's bench step, now on 4
+threads, took 1,002 s.
+
+Earlier trials, in which the same steps ran faster: a clean clone of
+ec876aa with a sign-off run of the level's record beside it on 3 more threads
+passed all 22 steps in 18 min 37 s, with release 1.0's and the derivative's
+steps on 4 threads (16 min 39 s), the grade's with ECO 1's bench step on 4
+(18 min 37 s, that step alone 424 s) and the memory test level's on 7
+(9 min 12 s, its bench step 317 s). Trials without the memory test level
+passed 22 steps in 13 min 41 s and 13 min 57 s, and the serial CI of release
+1.5 its 18 steps in 19 min 26 s on a clean clone of 12bf1bb (run record 16).
 
 Each group writes its output to ``build/ci/<group>.log``. While the groups
 run, CI prints each step's result as it comes. When all have ended it prints
@@ -311,10 +328,10 @@ the logs one after another, then each group's time and its steps' results
 with the last 30 lines of every failed step, and closes with the failed steps
 and the count::
 
-    === group release on 5 threads: 13 min 57 s, build/ci/release.log
-    === ci-function passed in 248 s
+    === group release on 4 threads: 22 min 7 s, build/ci/release.log
+    === ci-function passed in 727 s
     ...
-    ci took 13 min 57 s in 3 groups on 15 threads
+    ci took 23 min 53 s in 4 groups on 15 threads
     ci: 22 passed, 0 failed
 
 A step without a result line in its log, such as one in a group that was

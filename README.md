@@ -57,8 +57,9 @@ minutes and gave **SIGNOFF PASS** on `signoff/dmu_memory_test.toml`, `signoff/dm
 checks passed), and the project's own checks passed on the seven layouts. The final DEFs of
 releases 1.0 to 1.5 came out byte for byte as before. `signoff run signoff/dmu_memory_test.toml
 --release` on the same build gave **SIGNOFF PASS** (32 checks, the record among them). CI runs its
-22 steps in three groups side by side; a clean-clone trial passed them in 18 min 37 s beside
-another run (`doc/build.rst`, `runs/17_memory_test.rst`). The release notes (`doc/release.rst`)
+22 steps in four groups side by side; a clean-clone trial of commit 3204c78 with the four groups
+passed them in 23 min 53 s, where the former three groups took 25 min 24 s
+(`doc/build.rst`). The release notes (`doc/release.rst`)
 list the views, the figures, what is open and what was not checked for each release.
 
 Open: the four-state check in the reset order outside the power-up rule stays in
