@@ -311,7 +311,9 @@ busy on average in the second trial. A trial of the four groups above on the
 same commit, with only ``ci.mk`` changed to them, passed all 22 steps in
 23 min 53 s with 8.0 cores busy on average. The groups ended between
 21 min 53 s and 23 min 53 s; the memory test level's bench step, now on 4
-threads, took 1,002 s.
+threads, took 1,002 s. A clean clone of 2aeb5c9, which commits the four
+groups, then passed all 22 steps in 21 min 32 s, its groups ending between
+18 min 34 s and 21 min 32 s.
 
 Earlier trials, in which the same steps ran faster: a clean clone of
 ec876aa with a sign-off run of the level's record beside it on 3 more threads

@@ -57,8 +57,8 @@ minutes and gave **SIGNOFF PASS** on `signoff/dmu_memory_test.toml`, `signoff/dm
 checks passed), and the project's own checks passed on the seven layouts. The final DEFs of
 releases 1.0 to 1.5 came out byte for byte as before. `signoff run signoff/dmu_memory_test.toml
 --release` on the same build gave **SIGNOFF PASS** (32 checks, the record among them). CI runs its
-22 steps in four groups side by side; a clean-clone trial of commit 3204c78 with the four groups
-passed them in 23 min 53 s, where the former three groups took 25 min 24 s
+22 steps in four groups side by side; clean-clone trials passed them in 23 min 53 s (3204c78 with
+the four groups) and 21 min 32 s (2aeb5c9), where the former three groups took 25 min 24 s
 (`doc/build.rst`). The release notes (`doc/release.rst`)
 list the views, the figures, what is open and what was not checked for each release.
 
